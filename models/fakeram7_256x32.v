@@ -1,0 +1,20 @@
+// Behavioural model of the fakeram7_256x32 macro: read data changes only on a read.
+module fakeram7_256x32 (
+  input         clk,
+  input         ce_in,
+  input         we_in,
+  input  [7:0]  addr_in,
+  input  [31:0] wd_in,
+  output reg [31:0] rd_out
+);
+
+  reg [31:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    if (ce_in && !we_in)
+      rd_out <= mem[addr_in];
+  end
+
+endmodule

@@ -1,0 +1,26 @@
+// Behavioural model of the fakeregfile_128x64 macro with its LEF's pins: a read of the row written at the same edge returns the old word.
+module fakeregfile_128x64 (
+  input         rclk,
+  input         ren_in,
+  input  [6:0]  raddr_in,
+  output reg [63:0] rdata_out,
+  input         wclk,
+  input         wen_in,
+  input  [6:0]  waddr_in,
+  input  [63:0] wdata_in,
+  input  [63:0] wmask_in
+);
+
+  reg [63:0] mem [0:127];
+
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+endmodule
