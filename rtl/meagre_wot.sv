@@ -326,7 +326,9 @@ module meagre_wot
   );
 
   // CONFIGURATION AND RESPONSES
-  wot_cfg u_cfg (
+  wot_cfg #(
+    .NUM_STREAMS (NUM_STREAMS)
+  ) u_cfg (
     .clk                (clk),
     .rst_n              (sync_rst_n),
     .scan_en            (scan_en),
