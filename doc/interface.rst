@@ -29,7 +29,7 @@ fab_reqN_valid      in    1      lane N (0 or 1) carries a packet
 fab_reqN_ready      out   1      lane N takes the packet; both readies are always equal
 fab_reqN_kind       in    2      0 write, 1 flush, 2 configuration read, 3 configuration write
 fab_reqN_class      in    2      credit class of a write or flush
-fab_reqN_stream     in    5      ordering stream, 0 to NUM_STREAMS-1
+fab_reqN_stream     in    5      ordering stream, 0 to NUM_STREAMS-1 (see Streams)
 fab_reqN_attr       in    4      bit 0 relaxed, bit 1 partial (MemWrPtl), bits 3:2 meta value
 fab_reqN_addr       in    44     line address (byte address bits 49:6); register address in bits 11:0
 fab_reqN_data_id    in    12     data identifier, passed to the port with the write
@@ -74,6 +74,14 @@ write           used    used    used    line   used    unused
 flush           used    used    unused  unused unused  unused
 configuration   unused  unused  unused  11:0   unused  write
 =============== ======= ======= ======= ====== ======= =======
+
+Streams
+-------
+
+``NUM_STREAMS`` is a build parameter of 24 to 32, and the ID register gives
+its value. The fabric must use streams 0 to ``NUM_STREAMS-1`` only. A write or
+flush with a higher stream number is dropped and counted in ``DROPPED``, and
+its credit is returned as for any packet that leaves the admission stage.
 
 Ordering rules
 --------------
@@ -168,7 +176,8 @@ ordered writes whose older epochs are answered, two writes a cycle leave on
 the ports (108.8 GB/s of 64-byte lines at 850 MHz) while each port holds
 credits and tags. Two writes a cycle are also sustained while at most half of
 them are parked and released, since the hold buffer carries at most one park
-and one release a cycle on average.
+and one release a cycle on average. These rates need the addresses to spread
+over the ports. Writes that all steer to one port leave at one a cycle.
 
 Timeouts
 --------
@@ -176,12 +185,15 @@ Timeouts
 ``ref_clk`` is divided by 100 to a tick of 1 us, which the block counts.
 Each write records the tick count when it is issued. A write still
 outstanding more than ``CONTROL.timeout`` ticks after its issue is retired
-when the timeout sweep next visits its tag; one sweep pass takes at most
-4,096 cycles. A retired write counts as complete for its flush, whose answer
+when the timeout sweep next visits its tag. The sweep has one log cycle in 16
+that issues cannot take, but completions always win the log, so a port that
+alternates 256 issues with 256 NDRs stretches a pass to 8,192 cycles (about
+ten ticks). The 9-bit issue tick covers the largest timeout plus such a pass. A retired write counts as complete for its flush, whose answer
 then has status 1. The retirement is logged with port, tag, line address,
 stream, epoch and whether the epoch was closed, and counted in ``TIMEOUTS``.
 The tag stays out of use until its NDR arrives (which is dropped) or reset.
-A timeout of 0 disables retirement.
+A timeout of 0 disables retirement. A write whose NDR never comes then
+stays outstanding, and ``pwr_fail_done`` will not rise.
 
 When the sweep and the write's own NDR meet, only one of them counts: an NDR
 that claims the tag first completes the write, and a sweep that claims it
@@ -213,23 +225,23 @@ Configuration registers
 Registers are 64 bits wide at word addresses (``addr[11:0]``). Writes use
 ``wdata`` in bits 31:0. Unlisted addresses read 0 and ignore writes.
 
-============= ======= ====== =================================================
-address       name    access contents
-============= ======= ====== =================================================
-0x000         ID      RO     0x574F_5400 plus NUM_STREAMS in bits 7:0
-0x001         CONTROL RW     bits 7:0 timeout in ticks (reset 64, 0 disables)
-0x002-0x005   THRESHOLDk RW  bits 8:0 T(k), stored at most 414 (reset 224, 288, 352, 414)
-0x006         STATUS  RW1C   bit 0 error log valid, bit 1 error overflow, bit 2 pwr_fail_done (RO), bit 3 init done (RO), bit 4 reserved (timeout sticky in A1)
-0x007         ERROR0  RO     bits 2:0 kind, 5:3 port, 13:6 tag, 18:14 stream, 20:19 epoch, 21 epoch closed
-0x008         ERROR1  RO     bits 43:0 line address of the logged error
-0x009         OCCUPANCY RO   bits 9:0 parked packets
-0x010         WRITES  RO     writes accepted (processed or parked), 32 bits
-0x011         FLUSHES RO     flush answers sent, 32 bits
-0x012         DROPPED RO     writes and flushes dropped after ``pwr_fail``, 32 bits
-0x013         NDR_DROPPED RO NDRs dropped, 32 bits
-0x014         TIMEOUTS RO    writes retired, 32 bits
-0x800-0xFFF   LOG     RO     write-log word of port ``addr[10:8]``, tag ``addr[7:0]``
-============= ======= ====== =================================================
+============= ============ ====== ==================================================================================================================================
+address       name         access contents
+============= ============ ====== ==================================================================================================================================
+0x000         ID           RO     0x574F_5400 plus NUM_STREAMS in bits 7:0
+0x001         CONTROL      RW     bits 7:0 timeout in ticks (reset 64, 0 disables)
+0x002-0x005   THRESHOLDk   RW     bits 8:0 T(k), stored at most 414 (reset 224, 288, 352, 414)
+0x006         STATUS       RW1C   bit 0 error log valid, bit 1 error overflow, bit 2 pwr_fail_done (RO), bit 3 init done (RO), bit 4 reserved (timeout sticky in A1)
+0x007         ERROR0       RO     bits 2:0 kind, 5:3 port, 13:6 tag, 18:14 stream, 20:19 epoch, 21 epoch closed
+0x008         ERROR1       RO     bits 43:0 line address of the logged error
+0x009         OCCUPANCY    RO     bits 9:0 parked packets
+0x010         WRITES       RO     writes accepted (processed or parked), 32 bits
+0x011         FLUSHES      RO     flush answers sent, 32 bits
+0x012         DROPPED      RO     writes and flushes dropped after ``pwr_fail`` or for a stream out of range, 32 bits
+0x013         NDR_DROPPED  RO     NDRs dropped, 32 bits
+0x014         TIMEOUTS     RO     writes retired, 32 bits
+0x800-0xFFF   LOG          RO     write-log word of port ``addr[10:8]``, tag ``addr[7:0]``
+============= ============ ====== ==================================================================================================================================
 
 Error kinds: 1 NDR for a free tag, 2 NDR for a retired tag, 3 decrement of a
 zero count, 4 timeout retirement, 5 NDR opcode other than Cmp. The error log
@@ -274,4 +286,9 @@ flush on a full epoch window                the flush and every later packet of 
 timeout against a late NDR                  the first claim counts; a late NDR is dropped and frees the tag
 power failure mid-traffic                   packets taken after the synchronized ``pwr_fail`` are dropped; earlier ones complete or are retired
 configuration reads against flush answers   flush answers leave first; reads wait in their queue
+configuration read and write in one cycle   the read returns the value after every write of its own cycle; when both lanes write one register, lane 1 is written last
+STATUS clear and a new error in one cycle   the clear takes effect first, so the new error is logged
+errors of several ports in one cycle        the lowest port is logged and the others set the overflow bit
+answer leaving and a park on its stream     the park sees the stream state from before the answer; the release engine is marked by the answer and offers the parked packet afterwards
+NDR in the cycle of its sweep visit         exactly one count update; either the NDR completes the write, or the write is retired and the NDR is dropped as late
 =========================================== ==================================================

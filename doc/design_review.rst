@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it step by step: area and pins against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row gives a failing case, its fix now in the specification, and
+the testbench run (``+test=NAME``) or flow run that covers it. Later review
+rows are added as they are found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covering test or run
+   * - R1
+     - Lane 0 holds relaxed write W for an issue slot while lane 1 parks flush
+       F of the same stream. W then parks behind F, takes the next epoch, and
+       F is answered with W outstanding.
+     - critical
+     - Both lanes share one ready and are held together.
+     - ``ordering``
+   * - R2
+     - A flush parks behind the last entry while the release engine reads it,
+       and its pointer is lost in a busy link bank, so it is never answered.
+       An ordered write can also park on stale state after the releasing
+       answer has been consumed.
+     - critical
+     - A list stays non-empty until its last release is processed, the append
+       goes into the engine's next-pointer register, and a per-stream mark is
+       cleared only after the head is checked.
+     - ``window``: arrivals at -3 to +3 cycles around a release and an
+       answer, with a watchdog on parked entries
+   * - R3
+     - NDRs at one a cycle on one port meet the sweep's guaranteed log slot.
+       The NDR in the input register is overwritten and its flush hangs.
+     - critical
+     - A completion always wins the log. The sweep slot is taken from issues
+       and retried.
+     - ``completions``: 256 back-to-back NDRs in each of the 16 sweep phases
+   * - R4
+     - A duplicate NDR for a reused tag decrements the new write's row to zero,
+       so its flush is answered early. The same follows ``rst_n`` alone with
+       old NDRs.
+     - critical
+     - Tags are checked against the tag flags, a free tag is dropped and
+       logged, zero never wraps, and NDRs and credits are ignored during reset
+       and init.
+     - ``errors``, ``resets``: duplicate NDR after reuse, unknown tag,
+       ``rst_n`` alone mid-traffic
+   * - R5
+     - South band, write log and count bank stack to 105.6 um, so hold banks
+       at the north edge of a 146 um core overlap the count banks.
+     - critical
+     - Slots mirrored in pairs, count banks back to back, hold banks in the two
+       outer gaps of 41 um.
+     - macro placement with ``check_placement``, CI floorplan check
+       (``scripts/check_floorplan.py``)
+   * - R6
+     - A lost NDR keeps its write counted, so the stream stops, occupancy
+       passes every threshold and all credits stop.
+     - major
+     - A timed-out write is retired with an error answer, and its tag stays
+       out of use until the late NDR or reset.
+     - ``errors``: lost NDR retired, error answer
+   * - R7
+     - ``pwr_fail_done`` rises with credits still at the fabric, and a later
+       write leaves after done and is missing from the dump.
+     - major
+     - After the synchronized ``pwr_fail`` writes and flushes are dropped and
+       counted, and done waits for every accepted write.
+     - ``power``
+   * - R8
+     - A parked packet costs two header and three link accesses, so the hold
+       buffer passes at most 0.67 packets a cycle.
+     - major
+     - Reserved tails make a park one write per macro. The limit of half the
+       writes parked is stated.
+     - ``parking``
+   * - R9
+     - Configuration reads on both lanes need two responses a cycle against
+       one, and a slot freed at answer time can be answered twice.
+     - major
+     - One response queue with flush answers first, reads taken only with room
+       for two, slot freed when its answer leaves.
+     - ``config``
+   * - R10
+     - With a full-width headroom tap the A1 admission change needs 55 to 60
+       gates, five to seven levels deep.
+     - major
+     - A0 registers the headroom flags for 1, 2 and 3 and the pipe valid bits.
+     - A1 trial on the A0 database (spares only, gate count and slack at SS),
+       not done yet
+   * - R11
+     - A retiming stage for the wire from an outer port uses the only spare
+       cycle of the completion path.
+     - minor
+     - The budget is stated in pin cycles, NDR in cycle 0, response in cycle 7.
+     - ``latency``: figure ``flush_latency_cycles``
+   * - S1
+     - A's NDR arrives while the sweep retires A. Both see A in use and
+       decrement, 2 to 0 with B outstanding. The flush is answered early and
+       B's NDR decrements the next epoch.
+     - critical
+     - Retirements and NDRs claim the tag at one stage with the previous claim
+       forwarded. Only the first claim counts.
+     - ``errors``
+   * - S2
+     - ``T(3)`` = 446 ignored 32 reserved tails. With 445 parked and 64 credits
+       spent on blocked streams, the 481st park finds no entry.
+     - critical
+     - ``T(3)`` <= 512 - 32 - 4C - 2 = 414, and occupancy excludes the
+       reserved tails.
+     - ``credits``
+   * - S3
+     - With counters starting at zero and the controller granting after
+       reset, the initial M2S credits are lost during the count-bank init.
+     - major
+     - Each port counter resets to 16, matching the controller's buffer, and
+       controllers return credits only for headers received.
+     - ``resets``
+   * - S4
+     - Reserved tails pin a list's parks to one bank, so parks and releases
+       collide and run every second cycle (54 GB/s).
+     - major
+     - A list's entries alternate between banks, parks queue briefly per bank,
+       and releases prefer the bank not being written.
+     - ``parking``: writes a cycle at 0, 25 and 50% parked
