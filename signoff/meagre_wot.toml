@@ -1,0 +1,57 @@
+include = "signoff/meagre_wot.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/results/asap7/meagre_wot/base/1_synth.v"
+odb = "build/flow/results/asap7/meagre_wot/base/6_final.odb"
+gds = "build/flow/results/asap7/meagre_wot/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/meagre_wot.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/meagre_wot_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ref_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pwr_fail"]
+reason = "power-failure pin from the platform, asynchronous level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tick.tick_toggle_q"]
+reason = "microsecond tick toggled in the ref_clk domain and counted by edge in clk"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[power]
+workload = "test=workload +seed=1"

@@ -1,0 +1,1335 @@
+  // TEST SEQUENCES
+  // The sequences live in a class so that the simulator compiles each one once instead of inlining it.
+  class sequences;
+
+    task automatic cycles(int count);
+      repeat (count) @(cycle_done);
+    endtask
+
+    // Applies rst_n for the given number of cycles and waits for the count-bank init to end.
+    task automatic apply_reset(int length = 4, bit wait_ready = 1);
+      rst_n = 1'b0;
+      reset_start = cycle;
+      in_init = 1;
+      model.reset();
+      lane0_queue.delete();
+      lane1_queue.delete();
+      for (int k = 0; k < 4; k++)
+        fabric_credits[k] = FABRIC_CREDITS;
+      clear_controllers();
+      pwr_fail_edge = -1;
+      pwr_fail = 1'b0;
+      done_high = 0;
+      cycles(length);
+      rst_n = 1'b1;
+      if (wait_ready)
+        wait_init();
+    endtask
+
+    task automatic wait_init();
+      while (in_init)
+        cycles(1);
+    endtask
+
+    task automatic wait_sent();
+      while (lane0_queue.size() > 0)
+        cycles(1);
+    endtask
+
+    task automatic wait_issued(int uid, int limit = 2000);
+      int waited;
+      waited = 0;
+      while (!(model.writes.exists(uid) && model.writes[uid].issued)) begin
+        cycles(1);
+        if (++waited > limit) begin
+          fail($sformatf("write %0d not issued within %0d cycles", uid, limit));
+          return;
+        end
+      end
+    endtask
+
+    task automatic wait_answered(int uid, int limit = 3000);
+      int waited;
+      waited = 0;
+      while (!(model.flushes.exists(uid) && model.flushes[uid].answered)) begin
+        cycles(1);
+        if (++waited > limit) begin
+          fail($sformatf("flush %0d not answered within %0d cycles", uid, limit));
+          return;
+        end
+      end
+    endtask
+
+    // Waits until every write has completed, every flush is answered and every read is back.
+    task automatic wait_quiet(int limit = 3000, string where = "");
+      int waited;
+      waited = 0;
+      while (lane0_queue.size() > 0 || model.outstanding() > 0) begin
+        cycles(1);
+        if (++waited > limit) begin
+          fail($sformatf("%s: not quiet after %0d cycles: %0d writes open, %0d reads open, %0d packets unsent",
+                         where, limit, model.open_write_count(), model.reads.size(), lane0_queue.size()));
+          for (int s = 0; s < 32; s++)
+            if (model.open_writes[s].size() > 0 || model.pending_flushes[s].size() > 0)
+              $display("  stream %0d: %0d writes open (first %0d), %0d flushes pending, %0d answered", s,
+                       model.open_writes[s].size(), model.open_writes[s].size() > 0 ? model.open_writes[s][0] : -1,
+                       model.pending_flushes[s].size(), model.answered[s]);
+          return;
+        end
+      end
+    endtask
+
+    task automatic config_write(logic [11:0] addr, logic [31:0] wdata);
+      send(make_config_write(addr, wdata));
+    endtask
+
+    // Sends a read and returns its data once the response is back.
+    task automatic config_read(logic [11:0] addr, output logic [63:0] data, output logic [1:0] status,
+                               input logic [63:0] expect_data = '0, input logic [63:0] mask = '0);
+      fabric_packet p;
+      int waited;
+      p = make_read(addr, expect_data, mask);
+      send(p);
+      waited = 0;
+      while (!(ticket_of.exists(p.uid) && model.read_data.exists(ticket_of[p.uid]))) begin
+        cycles(1);
+        if (++waited > 2000) begin
+          fail($sformatf("read of %03h not answered (%s, ready %b)", addr,
+                           ticket_of.exists(p.uid) ? "taken" : "never taken", fab_req0_ready));
+          data = '0;
+          status = '0;
+          return;
+        end
+      end
+      data = model.read_data[ticket_of[p.uid]];
+      status = model.read_status[ticket_of[p.uid]];
+    endtask
+
+    task automatic check_read(logic [11:0] addr, logic [63:0] expect_data, logic [63:0] mask, string what);
+      logic [63:0] data;
+      logic [1:0] status;
+      config_read(addr, data, status);
+      if (((data ^ expect_data) & mask) != 0)
+        fail($sformatf("%s: register %03h reads %0h, expected %0h (mask %0h)", what, addr, data, expect_data, mask));
+    endtask
+
+    task automatic check_count(logic [11:0] addr, int low, int high, string what);
+      logic [63:0] data;
+      logic [1:0] status;
+      config_read(addr, data, status);
+      if (longint'(data[31:0]) < low || longint'(data[31:0]) > high)
+        fail($sformatf("%s reads %0d, expected %0d to %0d", what, data[31:0], low, high));
+    endtask
+
+    task automatic check_counters(string where);
+      int low;
+      int high;
+      check_count(REG_WRITES, model.writes_min, model.writes_max, {where, ": WRITES"});
+      check_count(REG_FLUSHES, model.flush_answers, model.flush_answers, {where, ": FLUSHES"});
+      check_count(REG_DROPPED, model.dropped_min, model.dropped_max, {where, ": DROPPED"});
+      check_count(REG_NDR_DROPPED, model.ndr_dropped_min, model.ndr_dropped_max, {where, ": NDR_DROPPED"});
+      model.timeout_range(low, high);
+      check_count(REG_TIMEOUTS, low, high, {where, ": TIMEOUTS"});
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // SHARED SEQUENCES
+
+    // Closes every stream with a flush and waits until all is answered.
+    task automatic close_all_streams(int limit, string where);
+      gen_mode = GEN_NONE;
+      wait_sent();
+      for (int s = 0; s < 32; s += 2)
+        send_pair(make_flush(s, s % 4), make_flush(s + 1, (s + 1) % 4));
+      wait_quiet(limit, where);
+    endtask
+
+    // Measures the answer latency of one uncontended flush on the given port.
+    task automatic flush_latency(int port, int stream, output int latency);
+      fabric_packet w;
+      fabric_packet f;
+      w = make_write(stream, 1, port % 4, addr_for_port(port), NDR_HOLD);
+      f = make_flush(stream, (port + 1) % 4);
+      send(w);
+      send(f);
+      wait_issued(w.uid);
+      cycles(40);
+      if (model.flushes[f.uid].answered)
+        fail($sformatf("flush of stream %0d answered before its write completed", stream));
+      release_ndr(w.uid, 1);
+      wait_answered(f.uid, 200);
+      latency = int'(model.flushes[f.uid].answer_cycle - ndr_cycle_of[w.uid]);
+    endtask
+
+    function automatic logic [63:0] log_word(write_record w);
+      logic [63:0] word;
+      word = '0;
+      word[43:0] = w.addr;
+      word[48:44] = w.stream;
+      word[50:49] = 2'(w.epoch % 4);
+      word[54:51] = w.attr;
+      return word;
+    endfunction
+
+    function automatic logic [11:0] log_addr(int port, int tag);
+      return REG_LOG_BASE + 12'(port * 256 + tag);
+    endfunction
+
+    // Pulses ref_rst_n for three ref_clk cycles and records the release time.
+    task automatic pulse_ref_reset();
+      @(posedge ref_clk);
+      #1.3 ref_rst_n = 1'b0;
+      repeat (3) @(posedge ref_clk);
+      #1.3 ref_rst_n = 1'b1;
+      ref_release_ns = $realtime;
+      model.early_ticks = 1;
+      @(cycle_done);
+    endtask
+
+    // Raises pwr_fail at a point inside the next cycle, away from both clock edges. The edge that
+    // first samples it is recorded a cycle ahead, because the fabric driver classifies each take
+    // before the pin changes.
+    task automatic raise_pwr_fail();
+      real fraction;
+      fraction = 0.05 + 0.4 * real'($urandom_range(0, 1000)) / 1000.0;
+      if ($urandom_range(0, 1) == 1)
+        fraction += 0.5;
+      pwr_fail_edge = fraction < 0.5 ? cycle + 2 : cycle + 3;
+      @(cycle_done);
+      #(fraction * period_ns);
+      pwr_fail = 1'b1;
+      $display("pwr_fail raised before edge %0d", pwr_fail_edge);
+      @(cycle_done);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // WORKLOAD
+    task automatic test_workload();
+      real gbps;
+      lat_min = 30;
+      lat_max = 150;
+      gen_mode = GEN_MIX;
+      mix_ordered = 8;
+      mix_flush = 6;
+      cycles(1500);
+
+      close_all_streams(4000, "workload warm-up");
+      gen_mode = GEN_STREAMING;
+      mix_ordered = 10;
+      cycles(300);
+      window_start = cycle;
+      window_writes = 0;
+      window_headers = 0;
+      window_ready_low = 0;
+      window_short_offer = 0;
+      $display("FIGURE workload_start_ns %0.1f", $realtime);
+      cycles(4000);
+      window_end = cycle;
+      $display("FIGURE workload_end_ns %0.1f", $realtime);
+
+      close_all_streams(5000, "workload drain");
+      check_fabric_credits("workload");
+      check_counters("workload");
+      gbps = real'(window_writes) / real'(window_end - window_start) * 64.0 * 0.85;
+      $display("window %0d cycles: %0d writes taken, %0d headers, %0d cycles with ready low, %0d cycles offered short",
+               window_end - window_start, window_writes, window_headers, window_ready_low, window_short_offer);
+      $display("FIGURE write_gbps %0.2f", gbps);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // FLUSH LATENCY
+    // The answer is due in cycle 7 at the latest when the NDR is on the pins in cycle 0.
+    task automatic test_latency();
+      int latency;
+      int worst;
+      worst = 0;
+      for (int p = 0; p < 8; p++) begin
+        flush_latency(p, 3 * p + 1, latency);
+        $display("port %0d: flush answer %0d cycles after the NDR", p, latency);
+        if (latency > worst)
+          worst = latency;
+      end
+      $display("FIGURE flush_latency_cycles %0d", worst);
+      if (worst > 7)
+        fail($sformatf("flush answer %0d cycles after its NDR, limit 7", worst));
+      check_counters("latency");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // ORDERING
+    task automatic test_ordering();
+      fabric_packet w0;
+      fabric_packet w1;
+      fabric_packet r1;
+      fabric_packet o1;
+      fabric_packet r2;
+      fabric_packet r3;
+      fabric_packet f;
+      fabric_packet f2;
+      int latency;
+      lat_min = 10;
+      lat_max = 60;
+
+      // Both lanes on one blocked stream
+      w0 = make_write(2, 1, 0, random_addr(), NDR_HOLD);
+      send_pair(w0, make_flush(2, 1));
+      r1 = make_write(2, 1, 2, random_addr());
+      o1 = make_write(2, 0, 3, random_addr());
+      send_pair(r1, o1);
+      r2 = make_write(2, 1, 0, random_addr());
+      r3 = make_write(2, 1, 1, random_addr());
+      send_pair(r2, r3);
+      wait_issued(r1.uid, 300);
+      cycles(60);
+      if (model.writes[o1.uid].issued || model.writes[r2.uid].issued)
+        fail("ordered write or a write behind it left before the older flush was answered");
+      release_ndr(w0.uid);
+      wait_quiet(600, "lanes on one stream");
+
+      // Write and flush of one stream in one cycle, write on lane 0
+      w0 = make_write(4, 1, 1, random_addr(), NDR_HOLD);
+      f = make_flush(4, 2);
+      send_pair(w0, f);
+      wait_issued(w0.uid);
+      cycles(80);
+      release_ndr(w0.uid);
+      wait_answered(f.uid, 300);
+
+      // Flush on lane 0 and write on lane 1: the write opens the next epoch
+      f = make_flush(5, 0);
+      w1 = make_write(5, 1, 3, random_addr(), NDR_HOLD);
+      send_pair(f, w1);
+      wait_answered(f.uid, 300);
+      if (model.writes[w1.uid].delivered)
+        fail("lane 1 write completed before the lane 0 flush answer was checked");
+      f2 = make_flush(5, 1);
+      o1 = make_write(5, 0, 2, random_addr());
+      send_pair(f2, o1);
+      cycles(80);
+      if (model.writes[o1.uid].issued)
+        fail("ordered write on lane 1 left before the lane 0 flush was answered");
+      release_ndr(w1.uid);
+      wait_quiet(600, "write and flush in one cycle");
+
+      // Answer latency for placing lane packets against releases
+      flush_latency(1, 9, latency);
+
+      // Lane packets of a stream that must park while two releases take both issue slots
+      for (int trial = 0; trial < 22; trial++)
+        release_collision(trial % 2, trial / 2 - 2, latency, trial);
+
+      // Random mix on few streams
+      lat_min = 5;
+      lat_max = 200;
+      gen_mode = GEN_MIX;
+      stream_limit = 6;
+      mix_ordered = 35;
+      mix_flush = 15;
+      cycles(2500);
+      stream_limit = 32;
+      close_all_streams(4000, "ordering mix");
+      check_fabric_credits("ordering");
+      check_counters("ordering");
+    endtask
+
+    // Stream A has ordered writes parked behind a held write. Its NDR is released so that the
+    // parked writes are released around the cycle in which stream S offers a relaxed write and a
+    // flush that must park because S already has three flushes open.
+    task automatic release_collision(int variant, int offset, int latency, int trial);
+      int stream_a;
+      int stream_s;
+      int held_s[3];
+      fabric_packet wa;
+      fabric_packet ws;
+      fabric_packet fs;
+      fabric_packet other;
+      stream_a = 8 + trial % 8;
+      stream_s = 16 + trial % 16;
+      for (int j = 0; j < 3; j++)
+        held_s[j] = block_stream(stream_s, j);
+      wa = make_write(stream_a, 1, 3, random_addr(), NDR_HOLD);
+      send_pair(wa, make_flush(stream_a, 2));
+      for (int j = 0; j < 4; j++)
+        send_pair(make_write(stream_a, 0, j, random_addr()), make_write(stream_a, 0, 3 - j, random_addr()));
+      wait_sent();
+      wait_issued(wa.uid);
+      cycles(30);
+
+      release_ndr(wa.uid, 1);
+      cycles(latency + offset);
+      ws = make_write(stream_s, 1, 1, random_addr(), NDR_HOLD);
+      fs = make_flush(stream_s, 3);
+      if (variant == 0)
+        send_pair(ws, fs);
+      else begin
+        other = make_write(stream_a ^ 1, 1, 0, random_addr());
+        send_pair(other, ws);
+        send(fs);
+      end
+      cycles(20);
+      for (int j = 0; j < 3; j++) begin
+        release_ndr(held_s[j], 1 + 4 * j);
+      end
+      cycles(120);
+      if (model.flushes[fs.uid].answered)
+        fail($sformatf("trial %0d: flush answered while an older write of its stream is held", trial));
+      release_ndr(ws.uid);
+      wait_quiet(800, $sformatf("release collision trial %0d", trial));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // EPOCH WINDOW AND HOLD BUFFER HAND-OFF
+    task automatic test_window();
+      int held_w[3];
+      fabric_packet r;
+      fabric_packet f3;
+      fabric_packet w4;
+      fabric_packet f4;
+      int latency;
+      lat_min = 8;
+      lat_max = 40;
+
+      // Three flushes open, so the fourth flush and everything behind it parks
+      for (int j = 0; j < 3; j++)
+        held_w[j] = block_stream(3, j);
+      r = make_write(3, 1, 3, random_addr());
+      send(r);
+      wait_issued(r.uid, 300);
+      f3 = make_flush(3, 0);
+      w4 = make_write(3, 1, 1, random_addr());
+      f4 = make_flush(3, 2);
+      send_pair(f3, w4);
+      send(f4);
+      cycles(150);
+      if (model.writes[w4.uid].issued)
+        fail("write behind a flush on a full epoch window left before an answer freed a slot");
+      release_ndr(held_w[0]);
+      wait_issued(w4.uid, 300);
+      release_ndr(held_w[1]);
+      release_ndr(held_w[2], 5);
+      wait_quiet(600, "full window");
+
+      flush_latency(2, 11, latency);
+      $display("answer latency %0d cycles", latency);
+
+      // Arrivals around the answer and the release of a stream with one parked write
+      for (int offset = -3; offset <= 10; offset++)
+        for (int kind = 0; kind < 3; kind++)
+          arrival_trial(offset, kind, latency, (offset + 3) * 3 + kind);
+
+      // Random traffic on three streams with frequent flushes
+      lat_min = 20;
+      lat_max = 120;
+      gen_mode = GEN_MIX;
+      stream_limit = 3;
+      mix_ordered = 40;
+      mix_flush = 30;
+      cycles(2000);
+      stream_limit = 32;
+      close_all_streams(4000, "window mix");
+      check_fabric_credits("window");
+      check_counters("window");
+    endtask
+
+    task automatic arrival_trial(int offset, int kind, int latency, int trial);
+      int stream;
+      int held_uid;
+      fabric_packet x;
+      fabric_packet y;
+      fabric_packet z;
+      stream = trial % 32;
+      held_uid = block_stream(stream, trial % 4);
+      x = make_write(stream, 0, (trial + 1) % 4, random_addr());
+      send(x);
+      if (trial % 4 == 3)
+        send(make_write(stream, 1, 2, random_addr()));
+      wait_sent();
+      wait_issued(held_uid);
+      cycles(10);
+      release_ndr(held_uid, 1);
+      cycles(latency + offset > 0 ? latency + offset : 1);
+      case (kind)
+        0: y = make_flush(stream, 1);
+        1: y = make_write(stream, 0, 2, random_addr());
+        default: y = make_write(stream, 1, 3, random_addr());
+      endcase
+      z = make_write(stream, 0, 0, random_addr());
+      send_pair(y, z);
+      wait_quiet(400, $sformatf("arrival trial %0d (offset %0d, kind %0d)", trial, offset, kind));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // PARKING THROUGHPUT
+    task automatic test_parking();
+      int fractions[3] = '{0, 25, 50};
+      real writes_per_cycle;
+      real parked_fraction;
+      logic [63:0] data;
+      logic [1:0] status;
+      lat_min = 60;
+      lat_max = 80;
+      park_streams = 4;
+      gen_mode = GEN_PARKING;
+      foreach (fractions[i]) begin
+        park_percent = fractions[i];
+        cycles(700);
+        window_start = cycle;
+        window_end = -1;
+        window_writes = 0;
+        window_parked = 0;
+        window_headers = 0;
+        window_ready_low = 0;
+        window_short_offer = 0;
+        cycles(2000);
+        window_end = cycle;
+        writes_per_cycle = real'(window_writes) / real'(window_end - window_start);
+        parked_fraction = window_writes > 0 ? real'(window_parked) / real'(window_writes) : 0.0;
+        $display("park target %0d%%: %0d writes in %0d cycles, %0.3f parked, %0.3f headers a cycle, ready low %0d, short %0d",
+                 fractions[i], window_writes, window_end - window_start, parked_fraction,
+                 real'(window_headers) / real'(window_end - window_start), window_ready_low, window_short_offer);
+        $display("FIGURE park%0d_writes_per_cycle %0.3f", fractions[i], writes_per_cycle);
+        config_read(REG_OCCUPANCY, data, status);
+        $display("park target %0d%%: OCCUPANCY %0d after the window", fractions[i], data[9:0]);
+        if (parked_fraction <= 0.52 && writes_per_cycle < 1.9)
+          fail($sformatf("%0.3f writes a cycle with %0.3f of them parked, below 1.9", writes_per_cycle, parked_fraction));
+      end
+      window_start = -1;
+      close_all_streams(5000, "parking drain");
+      check_fabric_credits("parking");
+      check_counters("parking");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // ADMISSION THRESHOLDS AND CREDITS
+    task automatic test_credits();
+      logic [63:0] data;
+      logic [1:0] status;
+      lat_min = 10;
+      lat_max = 40;
+
+      // Nested thresholds: classes stop in order as the hold buffer fills
+      config_write(REG_THRESHOLD0, 20);
+      config_write(REG_THRESHOLD0 + 1, 40);
+      config_write(REG_THRESHOLD0 + 2, 60);
+      config_write(REG_THRESHOLD0 + 3, 80);
+      fill_hold_buffer(12, "nested thresholds");
+
+      // Equal thresholds at the limit, with every fabric credit spent on blocked streams
+      config_write(REG_THRESHOLD0, 414);
+      config_write(REG_THRESHOLD0 + 1, 414);
+      config_write(REG_THRESHOLD0 + 2, 414);
+      config_write(REG_THRESHOLD0 + 3, 500);
+      check_read(REG_THRESHOLD0 + 3, 414, 64'h1FF, "threshold write above 414");
+      fill_hold_buffer(28, "full hold buffer");
+
+      // Defaults again, then random traffic through the thresholds
+      config_write(REG_THRESHOLD0, 224);
+      config_write(REG_THRESHOLD0 + 1, 288);
+      config_write(REG_THRESHOLD0 + 2, 352);
+      config_write(REG_THRESHOLD0 + 3, 414);
+      gen_mode = GEN_MIX;
+      mix_ordered = 30;
+      mix_flush = 10;
+      cycles(1200);
+      close_all_streams(4000, "credits mix");
+      check_read(REG_OCCUPANCY, 0, 64'h3FF, "occupancy when idle");
+      check_fabric_credits("credits");
+      check_counters("credits");
+    endtask
+
+    // Blocks the given number of streams, parks packets behind them until the fabric has no credit
+    // left, checks the occupancy, then releases everything.
+    task automatic fill_hold_buffer(int streams, string where);
+      int held_uids[$];
+      int waited;
+      int top;
+      logic [63:0] data;
+      logic [1:0] status;
+      for (int s = 0; s < streams; s++)
+        held_uids.push_back(block_stream(s, s % 4));
+      wait_sent();
+      foreach (held_uids[i])
+        wait_issued(held_uids[i]);
+      cycles(30);
+
+      parked_by_edge.delete();
+      parked_taken = 0;
+      threshold_check = 1;
+      for (int s = 0; s < streams; s += 2)
+        send_pair(make_write(s, 0, s % 4, random_addr()), make_write(s + 1, 0, (s + 1) % 4, random_addr()));
+      blocked_streams = streams;
+      gen_mode = GEN_BLOCKED;
+      waited = 0;
+      while (!(fabric_credits[0] == 0 && fabric_credits[1] == 0 && fabric_credits[2] == 0 && fabric_credits[3] == 0
+               && cycle - last_credit_cycle > 60)) begin
+        cycles(1);
+        if (++waited > 3000) begin
+          fail($sformatf("%s: fabric credits %0d %0d %0d %0d never ran out", where, fabric_credits[0],
+                         fabric_credits[1], fabric_credits[2], fabric_credits[3]));
+          break;
+        end
+      end
+      gen_mode = GEN_NONE;
+      wait_sent();
+      cycles(20);
+
+      top = model.threshold[3];
+      config_read(REG_OCCUPANCY, data, status);
+      $display("%s: %0d packets parked, OCCUPANCY %0d, credits returned %0d %0d %0d %0d", where, parked_taken,
+               data[9:0], credits_returned[0], credits_returned[1], credits_returned[2], credits_returned[3]);
+      if (int'(data[9:0]) != parked_taken)
+        fail($sformatf("%s: OCCUPANCY %0d with %0d packets parked", where, data[9:0], parked_taken));
+      if (parked_taken < top || parked_taken > top + 66 || parked_taken > 480)
+        fail($sformatf("%s: %0d packets parked with T(3) = %0d", where, parked_taken, top));
+
+      threshold_check = 0;
+      foreach (held_uids[i])
+        release_ndr(held_uids[i], 1 + i);
+      wait_quiet(5000, where);
+      check_read(REG_OCCUPANCY, 0, 64'h3FF, {where, ": occupancy after release"});
+      check_fabric_credits(where);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // COMPLETION BURSTS
+    task automatic test_completions();
+      progress_limit = 4000;
+      for (int phase = 0; phase < 16; phase++)
+        completion_burst(phase, 1);
+      for (int phase = 0; phase < 16; phase += 5)
+        completion_burst(phase, 8);
+      check_counters("completions");
+      check_read(REG_STATUS, 64'h8, 64'hF, "no error after completion bursts");
+    endtask
+
+    // Fills 256 tags on each port used with writes whose NDRs are held, then returns them one a port a
+    // cycle, starting at the given phase of a 16-cycle count from the end of init.
+    task automatic completion_burst(int phase, int ports);
+      int uids[$];
+      fabric_packet a;
+      fabric_packet b;
+      fabric_packet flushes[$];
+      int port;
+      int stream;
+      for (int i = 0; i < 256 * ports; i += 2) begin
+        port = ports == 1 ? phase % 8 : (i / 2) % 8;
+        stream = ports == 1 ? (2 * phase + (i % 64 == 0 ? 1 : 0)) % 32 : (port + 8 * (phase % 4)) % 32;
+        a = make_write(stream, 1, i % 4, addr_for_port(port), NDR_HOLD);
+        if (ports == 8)
+          port = (port + 4) % 8;
+        b = make_write(ports == 1 ? stream : (port + 8 * (phase % 4)) % 32, 1, (i + 1) % 4, addr_for_port(port), NDR_HOLD);
+        uids.push_back(a.uid);
+        uids.push_back(b.uid);
+        send_pair(a, b);
+      end
+      if (ports == 1) begin
+        flushes.push_back(make_flush((2 * phase) % 32, 0));
+        flushes.push_back(make_flush((2 * phase + 1) % 32, 1));
+      end else
+        for (int p = 0; p < 8; p++)
+          flushes.push_back(make_flush((p + 8 * (phase % 4)) % 32, p % 4));
+      foreach (flushes[i])
+        send(flushes[i]);
+      wait_sent();
+      foreach (uids[i])
+        wait_issued(uids[i], 3000);
+      cycles(10);
+      while ((cycle - init_end) % 16 != phase)
+        cycles(1);
+      for (int p = 0; p < 8; p++)
+        foreach (held[p][i]) begin
+          ndr_entry e;
+          e.due = cycle + 1;
+          e.tag = model.writes[held[p][i]].tag;
+          e.uid = held[p][i];
+          e.opcode = S2M_CMP;
+          ndr_queue[p].push_back(e);
+        end
+      for (int p = 0; p < 8; p++)
+        held[p].delete();
+      foreach (flushes[i])
+        wait_answered(flushes[i].uid, 1500);
+      wait_quiet(1000, $sformatf("completion burst phase %0d on %0d ports", phase, ports));
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // ERRORS AND TIMEOUTS
+    task automatic test_errors();
+      fabric_packet w1;
+      fabric_packet w2;
+      fabric_packet w3;
+      fabric_packet f;
+      fabric_packet lost_closed;
+      fabric_packet lost_open;
+      fabric_packet flush_closed;
+      logic [63:0] data;
+      logic [1:0] status;
+      int tag;
+      int waited;
+      longint answers_before;
+      write_record w;
+      logic [63:0] error0;
+      progress_limit = 12000;
+      lat_min = 10;
+      lat_max = 60;
+      config_write(REG_CONTROL, 2);
+      config_write(REG_STATUS, 3);
+      cycles(30);
+
+      // NDR for a tag never issued
+      inject_ndr(5, 200);
+      cycles(20);
+      check_read(REG_STATUS, 64'h9, 64'hF, "error log after an NDR for a free tag");
+      check_read(REG_ERROR0, {50'h0, 8'd200, 3'd5, ERR_TAG_FREE}, 64'h3FFF, "ERROR0 for a free tag");
+      check_count(REG_NDR_DROPPED, 1, 1, "NDR_DROPPED");
+
+      // Two ports in one cycle log the lower one, and a later error sets the overflow bit
+      config_write(REG_STATUS, 3);
+      cycles(10);
+      inject_ndr(6, 17);
+      inject_ndr(3, 99);
+      cycles(20);
+      check_read(REG_ERROR0, {50'h0, 8'd99, 3'd3, ERR_TAG_FREE}, 64'h3FFF, "ERROR0 with two ports in one cycle");
+      inject_ndr(1, 5);
+      cycles(20);
+      check_read(REG_STATUS, 64'hB, 64'hF, "overflow after a second error");
+      config_write(REG_STATUS, 3);
+      cycles(5);
+      check_read(REG_STATUS, 64'h8, 64'hF, "error log cleared");
+
+      // Duplicate NDR, before and after the tag is reused
+      w1 = make_write(6, 1, 0, addr_for_port(2));
+      send(w1);
+      wait_issued(w1.uid);
+      while (!model.writes[w1.uid].delivered)
+        cycles(1);
+      cycles(20);
+      tag = model.writes[w1.uid].tag;
+      inject_ndr(2, tag);
+      cycles(20);
+      w2 = make_write(6, 1, 1, addr_for_port(2), NDR_HOLD);
+      f = make_flush(6, 2);
+      send_pair(w2, f);
+      wait_issued(w2.uid);
+      cycles(100);
+      if (model.flushes[f.uid].answered)
+        fail("flush answered while its write is held after a duplicate NDR");
+      $display("duplicate NDR: tag %0d, reused by the next write: %0b", tag, model.writes[w2.uid].tag == tag);
+      inject_ndr(2, model.writes[w2.uid].tag);
+      wait_answered(f.uid, 200);
+      release_ndr(w2.uid);
+      cycles(20);
+      check_count(REG_NDR_DROPPED, model.ndr_dropped_min, model.ndr_dropped_max, "NDR_DROPPED after duplicates");
+
+      // NDR opcode other than Cmp completes the write and is logged
+      config_write(REG_STATUS, 3);
+      w3 = make_write(7, 1, 3, addr_for_port(4), NDR_BAD_OPCODE);
+      f = make_flush(7, 0);
+      send_pair(w3, f);
+      wait_answered(f.uid, 400);
+      check_read(REG_ERROR0, {50'h0, 8'(model.writes[w3.uid].tag), 3'd4, ERR_OPCODE}, 64'h3FFF, "ERROR0 for a bad opcode");
+
+      // Lost NDRs, one in a closed epoch and one in the open epoch, under background traffic
+      config_write(REG_STATUS, 3);
+      cycles(5);
+      lost_closed = make_write(1, 1, 0, addr_for_port(5), NDR_LOST);
+      flush_closed = make_flush(1, 1);
+      lost_open = make_write(2, 0, 2, addr_for_port(6), NDR_LOST);
+      send_pair(lost_closed, flush_closed);
+      send(lost_open);
+      wait_issued(lost_closed.uid);
+      wait_issued(lost_open.uid);
+      stream_base = 8;
+      stream_limit = 24;
+      idle_percent = 60;
+      gen_mode = GEN_MIX;
+      answers_before = answers_seen;
+      wait_answered(flush_closed.uid, 12000);
+      if (answers_seen - answers_before < 20)
+        fail("other streams stopped while a write waited for its timeout");
+      waited = 0;
+      do begin
+        cycles(200);
+        config_read(REG_TIMEOUTS, data, status);
+        waited += 200;
+      end while (data[31:0] < 2 && waited < 9000);
+      gen_mode = GEN_NONE;
+      idle_percent = 0;
+      stream_base = 0;
+      stream_limit = 32;
+      wait_quiet_except(2, 3000, "timeout background");
+
+      config_read(REG_ERROR0, error0, status);
+      config_read(REG_ERROR1, data, status);
+      if (error0[2:0] != ERR_TIMEOUT)
+        fail($sformatf("timeout logged with kind %0d", error0[2:0]));
+      w = error0[5:3] == 3'd5 ? model.writes[lost_closed.uid] : model.writes[lost_open.uid];
+      if (error0[5:3] != 3'(w.port) || error0[13:6] != 8'(w.tag) || error0[18:14] != w.stream
+          || error0[20:19] != 2'(w.epoch % 4) || error0[21] != (w.uid == lost_closed.uid))
+        fail($sformatf("timeout entry %h does not match write %0d (port %0d tag %0d stream %0d epoch %0d)",
+                       error0, w.uid, w.port, w.tag, w.stream, w.epoch));
+      if (data[43:0] != w.addr)
+        fail($sformatf("ERROR1 %h, expected %h", data[43:0], w.addr));
+      check_read(REG_STATUS, 64'hB, 64'hF, "two timeouts logged");
+      for (int i = 0; i < 2; i++) begin
+        w = model.writes[i == 0 ? lost_closed.uid : lost_open.uid];
+        send(make_read(log_addr(w.port, w.tag), log_word(w), 64'h007F_FFFF_FFFF_FFFF, 2'b11, 2'b11));
+      end
+      f = make_flush(2, 3);
+      send(f);
+      wait_answered(f.uid, 300);
+
+      // Late NDRs after retirement are dropped, logged and free the tag
+      config_write(REG_STATUS, 3);
+      cycles(5);
+      w = model.writes[lost_closed.uid];
+      inject_ndr(w.port, w.tag);
+      cycles(20);
+      check_read(REG_ERROR0, {50'h0, 8'(w.tag), 3'(w.port), ERR_TAG_LATE}, 64'h3FFF, "ERROR0 for a late NDR");
+      send(make_read(log_addr(w.port, w.tag), '0, '0, 2'b00, 2'b01));
+      w = model.writes[lost_open.uid];
+      inject_ndr(w.port, w.tag);
+      cycles(20);
+      wait_quiet(500, "late NDRs");
+      check_counters("timeouts");
+
+      ndr_during_timeout();
+      check_counters("errors");
+      check_fabric_credits("errors");
+    endtask
+
+    task automatic wait_quiet_except(int allowed, int limit, string where);
+      int waited;
+      waited = 0;
+      while (lane0_queue.size() > 0 || model.outstanding() > allowed) begin
+        cycles(1);
+        if (++waited > limit) begin
+          fail($sformatf("%s: not quiet after %0d cycles", where, limit));
+          return;
+        end
+      end
+    endtask
+
+    // Writes A meet the timeout sweep with their own NDRs. Each stream also holds a younger write B
+    // in the same closed epoch on the same port, so a double count would answer the flush early.
+    // Port 0 returns the NDRs of A in falling tag order and port 1 in rising order, so that one of
+    // them meets the sweep head-on whichever way it runs.
+    task automatic ndr_during_timeout();
+      real release_ns;
+      int a_tags[2][$];
+      int b_uids[$];
+      int a_count;
+      fabric_packet flushes[$];
+      fabric_packet w;
+      fabric_packet w2;
+      int timeouts_before;
+      int dropped_before;
+      logic [63:0] data;
+      logic [1:0] status;
+      int remaining;
+      config_write(REG_CONTROL, 3);
+      cycles(5);
+      config_read(REG_TIMEOUTS, data, status);
+      timeouts_before = int'(data[31:0]);
+      config_read(REG_NDR_DROPPED, data, status);
+      dropped_before = int'(data[31:0]);
+
+      // The tick phase is known after a reset of the ref_clk domain.
+      pulse_ref_reset();
+      release_ns = ref_release_ns;
+      a_count = 0;
+      for (int i = 0; i < 224; i++) begin
+        w = make_write(8 + i % 12, 1, i % 4, addr_for_port(0), NDR_LOST);
+        w2 = make_write(20 + i % 12, 1, (i + 1) % 4, addr_for_port(1), NDR_LOST);
+        send_pair(w, w2);
+      end
+      wait_sent();
+      cycles(40);
+      for (int p = 0; p < 2; p++)
+        for (int t = 0; t < 256; t++)
+          if (model.tag_owner[p][t] >= 0)
+            a_tags[p].push_back(t);
+      a_count = a_tags[0].size() + a_tags[1].size();
+      if (a_count != 448 || $realtime > release_ns + 950.0)
+        fail($sformatf("%0d writes A issued by %0.1f ns after ref_rst_n", a_count, $realtime - release_ns));
+
+      // Writes B and the flushes, young enough to stay clear of their own timeout
+      while ($realtime < release_ns + 3500.0)
+        cycles(1);
+      for (int s = 8; s < 32; s++) begin
+        w = make_write(s, 1, s % 4, addr_for_port(s < 20 ? 0 : 1), NDR_LOST);
+        b_uids.push_back(w.uid);
+        flushes.push_back(make_flush(s, (s + 1) % 4));
+        send_pair(w, flushes[$]);
+      end
+
+      // NDRs of A from just after they become eligible
+      while ($realtime < release_ns + 4100.0)
+        cycles(1);
+      a_tags[0].reverse();
+      remaining = a_tags[0].size() > a_tags[1].size() ? a_tags[0].size() : a_tags[1].size();
+      for (int i = 0; i < remaining; i++) begin
+        for (int p = 0; p < 2; p++)
+          if (i < a_tags[p].size())
+            inject_ndr_tail(p, a_tags[p][i]);
+        cycles($urandom_range(1, 3));
+      end
+      cycles(30);
+      foreach (b_uids[i])
+        if (model.writes[b_uids[i]].issued)
+          inject_ndr_tail(model.writes[b_uids[i]].port, model.writes[b_uids[i]].tag);
+        else
+          fail("write B not issued");
+      foreach (flushes[i])
+        wait_answered(flushes[i].uid, 600);
+      wait_quiet(600, "NDR during its own timeout");
+
+      config_read(REG_TIMEOUTS, data, status);
+      timeouts_before = int'(data[31:0]) - timeouts_before;
+      config_read(REG_NDR_DROPPED, data, status);
+      dropped_before = int'(data[31:0]) - dropped_before;
+      $display("NDR during timeout: %0d of %0d writes retired by the sweep, %0d NDRs dropped", timeouts_before,
+               a_count, dropped_before);
+      if (timeouts_before != dropped_before)
+        fail($sformatf("%0d retirements against %0d dropped NDRs: a write was counted twice or not at all",
+                       timeouts_before, dropped_before));
+      model.early_ticks = 0;
+    endtask
+
+    function automatic void inject_ndr_tail(int port, int tag);
+      ndr_queue[port].push_back('{due: 0, tag: tag, opcode: S2M_CMP, uid: -1});
+    endfunction
+
+    // ---------------------------------------------------------------------------
+    // POWER FAILURE
+    task automatic test_power();
+      fabric_packet lost_write;
+      int lost_uids[$];
+      write_record w;
+      progress_limit = 12000;
+      lat_min = 10;
+      lat_max = 60;
+
+      // Idle, with the fabric spending its held credits afterwards
+      cycles(40);
+      raise_pwr_fail();
+      for (int i = 0; i < 40; i++) begin
+        cycles($urandom_range(0, 12));
+        if ($urandom_range(0, 4) == 0)
+          send(make_flush($urandom_range(0, 31), i % 4));
+        else
+          send_pair(make_write($urandom_range(0, 31), 1, i % 4, random_addr()), idle_packet());
+      end
+      power_scenario_end(0, "idle");
+
+      // Mid-traffic at several offsets
+      for (int scenario = 1; scenario <= 10; scenario++) begin
+        apply_reset(4 + scenario % 4);
+        gen_mode = GEN_MIX;
+        mix_ordered = 40;
+        mix_flush = 15;
+        cycles($urandom_range(60, 400));
+        raise_pwr_fail();
+        idle_percent = 50;
+        cycles($urandom_range(20, 80));
+        gen_mode = GEN_NONE;
+        idle_percent = 0;
+        power_scenario_end(0, $sformatf("mid-traffic %0d", scenario));
+      end
+
+      // Writes that never complete: done waits for their retirement, then the log gives them
+      apply_reset(4);
+      config_write(REG_CONTROL, 1);
+      gen_mode = GEN_MIX;
+      cycles(150);
+      for (int p = 1; p < 8; p += 3) begin
+        lost_write = make_write(20 + p, 1, p % 4, addr_for_port(p), NDR_LOST);
+        lost_uids.push_back(lost_write.uid);
+        send_pair(lost_write, make_flush(20 + p, 0));
+      end
+      cycles(100);
+      raise_pwr_fail();
+      idle_percent = 50;
+      cycles(40);
+      gen_mode = GEN_NONE;
+      idle_percent = 0;
+      power_scenario_end(3, "lost writes");
+      foreach (lost_uids[i]) begin
+        w = model.writes[lost_uids[i]];
+        send(make_read(log_addr(w.port, w.tag), log_word(w), 64'h007F_FFFF_FFFF_FFFF, 2'b11, 2'b11));
+      end
+      while (model.reads.size() > 0 || lane0_queue.size() > 0)
+        cycles(1);
+    endtask
+
+    // Waits for pwr_fail_done, checks that nothing leaves after it, and dumps the write log of the
+    // writes that never completed.
+    task automatic power_scenario_end(int lost_writes, string where);
+      int waited;
+      write_record w;
+      int dumped;
+      wait_sent();
+      waited = 0;
+      while (!done_high) begin
+        cycles(1);
+        if (++waited > 11000) begin
+          fail($sformatf("%s: pwr_fail_done did not rise", where));
+          return;
+        end
+      end
+      $display("%s: pwr_fail_done %0d cycles after the last packet", where, waited);
+      cycles(150);
+      check_read(REG_STATUS, 64'hC, 64'hC, {where, ": STATUS after pwr_fail_done"});
+      check_counters(where);
+      for (int s = 0; s < 32; s++)
+        foreach (model.pending_flushes[s][i])
+          if (model.pending_flushes[s][i].pf_state == PF_ACCEPTED)
+            fail($sformatf("%s: flush of stream %0d taken before pwr_fail never answered", where, s));
+      dumped = 0;
+      for (int s = 0; s < 32; s++)
+        foreach (model.open_writes[s][i]) begin
+          w = model.writes[model.open_writes[s][i]];
+          if (!w.issued)
+            continue;
+          send(make_read(log_addr(w.port, w.tag), log_word(w), 64'h007F_FFFF_FFFF_FFFF, 2'b11, 2'b11));
+          dumped++;
+        end
+      wait_sent();
+      cycles(40);
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // CONFIGURATION
+    task automatic test_config();
+      logic [11:0] unlisted[5] = '{12'h00A, 12'h00F, 12'h015, 12'h100, 12'h7FF};
+      int held_uids[$];
+      int flush_uids[$];
+      fabric_packet r0;
+      fabric_packet r1;
+      int released;
+      int pairs;
+      int latency;
+      int worst;
+      logic [11:0] addr0;
+      logic [11:0] addr1;
+
+      // Reset values
+      check_read(REG_ID, 64'h574F_5420, '1, "ID");
+      check_read(REG_CONTROL, 64, 64'hFF, "CONTROL");
+      for (int k = 0; k < 4; k++)
+        check_read(REG_THRESHOLD0 + 12'(k), model.threshold[k], 64'h1FF, "THRESHOLD");
+      check_read(REG_STATUS, 64'h8, 64'h1F, "STATUS");
+      check_read(REG_ERROR0, 0, '1, "ERROR0");
+      check_read(REG_ERROR1, 0, '1, "ERROR1");
+      check_read(REG_OCCUPANCY, 0, '1, "OCCUPANCY");
+      for (int a = REG_WRITES; a <= REG_TIMEOUTS; a++)
+        check_read(12'(a), 0, '1, "counter");
+      foreach (unlisted[i])
+        check_read(unlisted[i], 0, '1, "unlisted address");
+      send(make_read(log_addr(3, 77), '0, '0, 2'b00, 2'b11));
+
+      // Writes, limits and read-only registers
+      config_write(REG_CONTROL, 32'h5A);
+      check_read(REG_CONTROL, 32'h5A, 64'hFF, "CONTROL");
+      config_write(REG_CONTROL, 32'hFFFF_FF17);
+      check_read(REG_CONTROL, 32'h17, 64'hFF, "CONTROL");
+      for (int k = 0; k < 4; k++)
+        config_write(REG_THRESHOLD0 + 12'(k), 100 * (k + 1));
+      for (int k = 0; k < 4; k++)
+        check_read(REG_THRESHOLD0 + 12'(k), 100 * (k + 1), 64'h1FF, "THRESHOLD");
+      config_write(REG_THRESHOLD0 + 3, 511);
+      config_write(REG_THRESHOLD0 + 2, 415);
+      check_read(REG_THRESHOLD0 + 3, 414, 64'h1FF, "THRESHOLD3 above the limit");
+      check_read(REG_THRESHOLD0 + 2, 414, 64'h1FF, "THRESHOLD2 above the limit");
+      config_write(REG_ID, 0);
+      config_write(REG_OCCUPANCY, 5);
+      config_write(REG_WRITES, 7);
+      config_write(12'h00A, 32'h1234);
+      check_read(REG_ID, 64'h574F_5420, '1, "ID after a write");
+      check_read(REG_OCCUPANCY, 0, '1, "OCCUPANCY after a write");
+      check_read(REG_WRITES, 0, '1, "WRITES after a write");
+      check_read(12'h00A, 0, '1, "unlisted address after a write");
+      config_write(REG_STATUS, 32'hFFFF_FFFF);
+      check_read(REG_STATUS, 64'h8, 64'h1F, "STATUS after writing ones");
+
+      // A write on lane 0 and a read of the same register on lane 1 in one cycle
+      send_pair(make_config_write(REG_CONTROL, 32'h33), make_read(REG_CONTROL));
+      wait_quiet(100, "write and read in one cycle");
+      send_pair(make_read(REG_CONTROL), make_config_write(REG_CONTROL, 32'h40));
+      wait_quiet(100, "read and write in one cycle");
+      send(make_read(REG_CONTROL));
+      send(make_config_write(REG_CONTROL, 32'h41));
+      wait_quiet(100, "read and write in consecutive cycles");
+      check_read(REG_CONTROL, 32'h41, 64'hFF, "CONTROL");
+      for (int k = 0; k < 4; k++)
+        config_write(REG_THRESHOLD0 + 12'(k), 224 + 64 * k - (k == 3 ? 2 : 0));
+      wait_quiet(200, "register access");
+
+      // Reads on both lanes for 64 cycles while flushes are answered
+      lat_min = 4;
+      lat_max = 12;
+      for (int s = 0; s < 16; s++) begin
+        held_uids.push_back(block_stream(s, s % 4));
+        flush_uids.push_back(lane1_queue[$].uid);
+      end
+      wait_sent();
+      foreach (held_uids[i])
+        wait_issued(held_uids[i]);
+      cycles(20);
+      released = 0;
+      pairs = 0;
+      while (pairs < 64 || lane0_queue.size() > 0) begin
+        if (pairs < 64 && lane0_queue.size() < 2) begin
+          addr0 = 12'($urandom_range(0, 5));
+          addr1 = $urandom_range(0, 3) == 0 ? REG_WRITES : 12'($urandom_range(0, 5));
+          r0 = make_read(addr0);
+          r1 = make_read(addr1);
+          send_pair(r0, r1);
+          pairs++;
+        end
+        if (pairs > 4 && released < 16 && cycle % 6 == 0) begin
+          release_ndr(held_uids[released], 1);
+          released++;
+        end
+        cycles(1);
+      end
+      while (released < 16) begin
+        release_ndr(held_uids[released], 1);
+        released++;
+        cycles(6);
+      end
+      wait_quiet(600, "reads against flush answers");
+      worst = 0;
+      foreach (held_uids[i]) begin
+        latency = int'(model.flushes[flush_uids[i]].answer_cycle - ndr_cycle_of[held_uids[i]]);
+        if (latency > worst)
+          worst = latency;
+      end
+      $display("flush answers during the read flood: worst %0d cycles after the NDR", worst);
+      if (worst > 7)
+        fail($sformatf("flush answer %0d cycles after its NDR while reads were queued", worst));
+
+      // Counters after some traffic
+      gen_mode = GEN_MIX;
+      mix_read = 10;
+      cycles(600);
+      mix_read = 0;
+      close_all_streams(3000, "config traffic");
+      check_counters("config");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // RESETS
+    task automatic test_resets();
+      fabric_packet first_read;
+      fabric_packet first_write;
+      fabric_packet f;
+      fabric_packet w;
+      longint taken_before;
+      int injected;
+      lat_min = 20;
+      lat_max = 100;
+
+      // rst_n alone in mid-traffic, at its minimum length, with stale NDRs and credits during init
+      for (int trial = 0; trial < 2; trial++) begin
+        gen_mode = GEN_MIX;
+        mix_ordered = 15;
+        mix_flush = 8;
+        cycles($urandom_range(150, 400));
+        for (int p = 0; p < 8; p++) begin
+          stale_tags[p].delete();
+          for (int t = 0; t < 256; t++)
+            if (model.tag_owner[p][t] >= 0)
+              stale_tags[p].push_back(t);
+        end
+        gen_mode = GEN_NONE;
+        stale_inject = 1;
+        apply_reset(4, 0);
+        first_read = make_read(REG_ID);
+        first_write = make_write(3, trial == 0, 1, addr_for_port(3));
+        if (trial == 0)
+          send_pair(first_read, first_write);
+        else
+          send_pair(first_write, first_read);
+        wait_init();
+        stale_inject = 0;
+        cycles(1);
+        if (model.writes[first_write.uid].taken_cycle != init_end)
+          fail("packet offered when ready rose was not taken in that cycle");
+
+        // Old NDRs after init, before any tag is reused on those ports, are dropped and counted
+        injected = 0;
+        for (int p = 0; p < 8; p++)
+          if (p != 3 && stale_tags[p].size() > 0 && injected < 4) begin
+            inject_ndr(p, stale_tags[p][0]);
+            injected++;
+          end
+        cycles(20);
+        check_count(REG_NDR_DROPPED, injected, injected, "NDR_DROPPED after old NDRs");
+
+        // A slow controller after reset: the block has exactly 16 header credits a port
+        credit_delay_min = 60;
+        credit_delay_max = 70;
+        for (int i = 0; i < 20; i++)
+          send_pair(make_write(9, 1, i % 4, addr_for_port(4)), make_write(10, 1, (i + 2) % 4, addr_for_port(4)));
+        cycles(50);
+        if (m2s_credits[4] != 0)
+          fail($sformatf("port 4 stopped with %0d header credits unused", m2s_credits[4]));
+        credit_delay_min = 1;
+        credit_delay_max = 2;
+        close_all_streams(2000, "after rst_n");
+      end
+
+      // ref_rst_n alone in mid-traffic: the clk domain keeps working
+      gen_mode = GEN_MIX;
+      cycles(100);
+      taken_before = packets_taken;
+      pulse_ref_reset();
+      cycles(20);
+      if (packets_taken - taken_before < 20)
+        fail("traffic stopped during ref_rst_n");
+      cycles(100);
+
+      // Both resets together from a busy state
+      rst_n = 1'b0;
+      fork
+        pulse_ref_reset();
+      join_none
+      apply_reset(4, 0);
+      gen_mode = GEN_NONE;
+      w = make_write(5, 1, 2, random_addr());
+      send_pair(w, make_flush(5, 3));
+      wait_init();
+      cycles(5);
+      if (model.writes[w.uid].taken_cycle != init_end)
+        fail("write offered when ready rose after both resets was not taken in that cycle");
+      wait_quiet(600, "after both resets");
+
+      // rst_n in each cycle of a tick crossing, then a timeout that shows the tick still runs
+      tick_phase_sweep(ref_release_ns);
+    endtask
+
+    // Finds the cycle in which the tick count steps, from the issue stamps in the write log, then
+    // applies rst_n at offsets of -6 to +2 cycles around later steps.
+    task automatic tick_phase_sweep(real ref_release_ns);
+      int uids[$];
+      fabric_packet reads[$];
+      logic [63:0] data;
+      logic [1:0] status;
+      int first_stamp;
+      longint step_cycle;
+      longint target;
+      real cycles_per_tick;
+      fabric_packet w;
+      fabric_packet f;
+      write_record rec;
+      int stamp;
+      int offset;
+
+      cycles_per_tick = 1000.0 / period_ns;
+      while ($realtime < ref_release_ns + 920.0)
+        cycles(1);
+      for (int i = 0; i < 128; i++) begin
+        w = make_write(12 + i % 8, 1, i % 4, addr_for_port(i % 8));
+        uids.push_back(w.uid);
+        send(w);
+      end
+      wait_sent();
+      foreach (uids[i])
+        wait_issued(uids[i]);
+      cycles(20);
+      foreach (uids[i]) begin
+        rec = model.writes[uids[i]];
+        reads.push_back(make_read(log_addr(rec.port, rec.tag)));
+        send(reads[$]);
+      end
+      wait_quiet(1000, "tick calibration reads");
+      step_cycle = -1;
+      first_stamp = -1;
+      foreach (uids[i]) begin
+        rec = model.writes[uids[i]];
+        stamp = int'(model.read_data[ticket_of[reads[i].uid]][63:55]);
+        if (first_stamp < 0)
+          first_stamp = stamp;
+        else if (stamp != first_stamp && step_cycle < 0)
+          step_cycle = rec.issue_cycle;
+      end
+      close_all_streams(1000, "tick calibration");
+      if (step_cycle < 0) begin
+        fail("issue stamps show no tick step within 1.1 us of ref_rst_n");
+        return;
+      end
+      $display("tick step seen at cycle %0d", step_cycle);
+
+      for (int k = 2; k <= 10; k++) begin
+        offset = k - 8;
+        target = step_cycle + longint'(real'(k) * cycles_per_tick + 0.5) + offset;
+        if (target <= cycle) begin
+          fail("tick phase sweep fell behind");
+          break;
+        end
+        while (cycle < target - 1)
+          cycles(1);
+        apply_reset(4);
+        w = make_write(k, 1, k % 4, random_addr());
+        f = make_flush(k, (k + 1) % 4);
+        send_pair(w, f);
+        wait_answered(f.uid, 400);
+        rec = model.writes[w.uid];
+        config_read(log_addr(rec.port, rec.tag), data, status);
+        if (data[63:55] > 2)
+          fail($sformatf("issue stamp %0d shortly after rst_n at offset %0d", data[63:55], offset));
+      end
+
+      config_write(REG_CONTROL, 1);
+      w = make_write(30, 1, 0, addr_for_port(6), NDR_LOST);
+      f = make_flush(30, 1);
+      send_pair(w, f);
+      wait_answered(f.uid, 9000);
+      if (model.flushes[f.uid].status != STATUS_TIMEOUT)
+        fail("lost write after the reset sweep was not retired");
+    endtask
+
+    // ---------------------------------------------------------------------------
+    // RANDOM
+    task automatic test_random();
+      int held_uids[$];
+      int t;
+      int base;
+      lat_min = 3;
+      lat_max = 200;
+      dup_percent = 2;
+      gen_mode = GEN_RANDOM;
+      mix_read = 5;
+      mix_flush = 8;
+      mix_ordered = 20;
+      for (int round = 0; round < 8; round++) begin
+        if (round == 4) begin
+          cycles($urandom_range(0, 20));
+          apply_reset(4 + $urandom_range(0, 3));
+          held_uids.delete();
+        end
+        t = $urandom_range(0, 3);
+        if (t == 0) begin
+          base = $urandom_range(60, 224);
+          for (int k = 0; k < 3; k++)
+            config_write(REG_THRESHOLD0 + 12'(k), base + 40 * k);
+        end
+        else if (t == 1)
+          config_write(REG_CONTROL, $urandom_range(0, 1) == 0 ? 0 : 64);
+        held_uids.push_back(block_stream($urandom_range(0, 31), $urandom_range(0, 3), $urandom_range(0, 7)));
+        idle_percent = $urandom_range(0, 40);
+        cycles($urandom_range(250, 450));
+        if (held_uids.size() > 1)
+          release_ndr(held_uids.pop_front());
+      end
+      idle_percent = 0;
+      foreach (held_uids[i])
+        release_ndr(held_uids[i]);
+      dup_percent = 0;
+      close_all_streams(4000, "random drain");
+      check_fabric_credits("random");
+      check_counters("random");
+    endtask
+
+  endclass
