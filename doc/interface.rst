@@ -259,7 +259,7 @@ Resets
 ========== ======================== ==========================================
 reset      minimum length           effect
 ========== ======================== ==========================================
-rst_n      4 ``clk`` cycles          clears the ``clk`` domain: stream state, hold buffer, queues, tags, pending map, registers. The count banks are then cleared over 128 cycles, and ``fab_req*_ready``, credit returns and RwD headers stay low until that ends. The tick divider keeps running.
+rst_n      4 ``clk`` cycles          clears the ``clk`` domain: stream state, hold buffer, queues, tags, pending map, registers. The count banks are then cleared over 4 x NUM_STREAMS cycles (96 at 24 streams), and ``fab_req*_ready``, credit returns and RwD headers stay low until that ends. The tick divider keeps running.
 ref_rst_n  3 ``ref_clk`` cycles      clears the tick divider. The ``clk`` domain keeps working; the tick count may gain one tick, so a timeout may fire up to one tick early.
 ========== ======================== ==========================================
 
@@ -286,7 +286,7 @@ flush on a full epoch window                the flush and every later packet of 
 timeout against a late NDR                  the first claim counts; a late NDR is dropped and frees the tag
 power failure mid-traffic                   packets taken after the synchronized ``pwr_fail`` are dropped; earlier ones complete or are retired
 configuration reads against flush answers   flush answers leave first; reads wait in their queue
-configuration read and write in one cycle   the read returns the value after every write of its own cycle; when both lanes write one register, lane 1 is written last
+configuration read and write in one cycle   a read on lane 0 returns the value before a write on lane 1 of its cycle, and a read on lane 1 the value after a write on lane 0; this covers CONTROL, THRESHOLDk, the STATUS bits cleared by a write of 1 and the entry such a clear lets the error log capture; when both lanes write one register, lane 1 is written last
 STATUS clear and a new error in one cycle   the clear takes effect first, so the new error is logged
 errors of several ports in one cycle        the lowest port is logged and the others set the overflow bit
 answer leaving and a park on its stream     the park sees the stream state from before the answer; the release engine is marked by the answer and offers the parked packet afterwards

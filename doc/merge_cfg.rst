@@ -67,12 +67,30 @@ cycle after the access. When both lanes write one register, lane 1 lands
 last. A threshold above 414 is stored as 414, including values with any of
 bits 31:9 set. CONTROL keeps bits 7:0 only.
 
-Reads pass through a read-data stage one cycle after the access. There the
-selected register is read and the word is pushed into the read queue.
+Register addresses are decoded from ``cfg_access`` alone, and ``cfg_valid``
+is ANDed in at the last gate of each write enable and read flag, because it
+comes from the admission decision and is one of the latest signals in the
+block. The read select flops load the decoded address on every cycle and are
+qualified by the registered read flag.
 
-* A read returns the value after every write of its own cycle, on either
-  lane, and before any write of a later cycle. Counters, OCCUPANCY and the
-  STATUS mirrors are sampled in the read-data stage.
+Reads follow lane order:
+
+* Every read returns the value after the writes of earlier cycles and before
+  the writes of later cycles.
+* A read on lane 0 returns the value before a write on lane 1 of its cycle.
+  Its word is selected in the access cycle and held in a 44-bit register.
+* A read on lane 1 returns the value after a write on lane 0 of its cycle.
+  Its word is selected one cycle later, in the read-data stage.
+* Both words enter the read queue at the same edge. Counters, OCCUPANCY and
+  the STATUS mirrors are therefore sampled one cycle earlier for lane 0.
+
+We register the lane 0 word rather than hold back the lane 1 write. A held
+write would move a STATUS clear behind an error of the same cycle and delay
+thresholds by a cycle, whereas the register costs 19 flops net, because lane
+0 no longer needs its select and log-address flops. It covers CONTROL,
+THRESHOLDk, the STATUS bits cleared by a write of 1 and the ERROR0 and ERROR1
+contents that such a clear lets the log capture.
+
 * A LOG read (``addr[11]`` set) is pushed with its port and tag in place of
   data and is served when it reaches the head of the queue. Reads behind it
   wait, so read data leaves in read order.
@@ -155,14 +173,21 @@ register              meaning
 
 The A1 change adds one flop,
 ``sticky <= (sticky & ~status_clear_q) | (timeout_event_q & timeout_open_q)``,
-and an AND of ``status_sel_q`` and the flop into bit 4 of each lane's read
-word. The RTL change is kept as a patch in ``eco/``. Because bit 4 of the
-read word is constant in A0, synthesis removes its path into the four queue
-entries, and the netlist change must restore it. In a generic trial
-synthesis the change costs one flop and 12 gates.
+and drives bit 4 of each lane's read word in the read-data stage:
 
-The clear takes effect one cycle after the STATUS write, so a STATUS read in
-the same cycle as the clear still shows the flag.
+* lane 0 takes ``status_sel_q[0] & sticky``,
+* lane 1 takes ``status_sel_q[1] & sticky & ~status_clear_q``.
+
+The RTL change is kept as a patch in ``eco/``. Because bit 4 of a STATUS
+read is constant in A0, synthesis removes its path into the four queue
+entries, and the netlist change must restore it.
+
+The clear reaches the flag one cycle after the STATUS write. A lane 0 read
+in the cycle of a clear on lane 1 still shows the flag, as lane order
+requires. A lane 1 read in the cycle of a clear on lane 0 would also show
+it, so lane 1 masks the flag with ``status_clear_q``, which in that cycle
+can only come from lane 0. A retirement in the cycle that the clear lands
+sets the flag again.
 
 Results
 -------
@@ -174,10 +199,17 @@ before technology mapping:
 unit        cells  flops clock gates  notes
 =========== ====== ===== ============ ===========================
 wot_merge   11,581 1,297 33           25 levels, delay-driven map
-wot_cfg     5,650  724   17           16 levels, delay-driven map
+wot_cfg     5,578  743   18           lane 0 read word registered
 wot_tick    27     8     0
-wot_cfg A1  5,663  725   17           one flop and 12 gates added
+wot_cfg A1  5,660  744   18           one flop added
 =========== ====== ===== ============ ===========================
+
+Before lane order, ``wot_cfg`` had 5,650 cells, 724 flops and 17 clock gates
+(16 levels with a delay-driven map), and A1 added one flop and 12 gates. The
+A1 difference is now 82 cells. Most of it is the generic mapping of the
+queue entry inputs, where 49 multiplexers became AND-OR gates once bit 4
+carries data, so the netlist change should still be a handful of gates. The
+level count was not measured again.
 
 Unit testbenches were run with Verilator and the PDK clock-gate model, at
 NUM_STREAMS of 32 and 24.
@@ -192,6 +224,19 @@ NUM_STREAMS of 32 and 24.
   flush answers against a model (answers first, read order, no lost read),
   counters, error log and overflow, tick count, ``pwr_fail_done``, and the
   A1 flag with the patch applied.
+* ``wot_cfg`` after the lane-order change, at NUM_STREAMS = 32 only: a read
+  and a write of CONTROL and of THRESHOLD1 on either lane, STATUS clears on
+  either lane against a new error with reads of STATUS, ERROR0 and ERROR1,
+  and with the A1 patch the flag set, kept by a write without bit 4, cleared
+  on either lane against a read on the other, and set again in the cycle
+  that the clear lands. The same testbench fails on the earlier RTL and
+  patch.
 
-Not run: the top-level testbench, a four-state simulation, ASAP7 synthesis
-and timing. The level counts above are estimates from generic gates.
+The top-level testbench passes config, workload, latency, ordering, window,
+completions, errors, resets and random with this change.
+
+Not run: ASAP7 synthesis and timing. The four-state simulation does not yet
+elaborate, because of ``$bwmux`` cells in the port unit, and with those
+cells mapped it fails in the port and credit outputs in exactly the same way
+with the earlier ``wot_cfg``. The level counts above are estimates from
+generic gates.

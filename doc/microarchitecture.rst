@@ -145,7 +145,9 @@ One for each port, ``PORT_INDEX`` 0 to 7.
 * Log dump: ``dump_valid`` with ``dump_tag`` requests a log read at the first
   cycle the log is free; ``dump_done`` pulses with ``dump_data``,
   ``dump_in_use`` and ``dump_retired``.
-* ``init_done`` rises after the 128 rows are cleared. ``quiet`` is high
+* ``init_done`` rises after the rows of the ``NUM_STREAMS`` streams are
+  cleared, one a cycle. An issue reads its count row one edge after its log
+  write. ``quiet`` is high
   when the queue is empty and no tag is in use without being retired.
 
 ``wot_merge``

@@ -1,6 +1,6 @@
 --- a/rtl/wot_cfg.sv
 +++ b/rtl/wot_cfg.sv
-@@ -258,11 +258,9 @@
+@@ -262,11 +262,9 @@
    logic [1:0] dropped_q;
    logic [3:0] ndr_dropped_q;                 // NDRs dropped this cycle, all ports
    logic [3:0] retired_q;                     // writes retired this cycle, all ports
@@ -12,7 +12,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -285,6 +283,17 @@
+@@ -289,6 +287,17 @@
      end
    end
  
@@ -30,11 +30,23 @@
    // COUNTERS
    logic [31:0] writes_count;
    logic [31:0] flushes_count;
-@@ -428,6 +437,7 @@
-       read_word[i][STATUS_ERROR_OVERFLOW] |= status_sel_q[i] & log_overflow_q;
-       read_word[i][STATUS_PWR_FAIL_DONE] |= status_sel_q[i] & pwr_fail_done_q;
-       read_word[i][STATUS_INIT_DONE] |= status_sel_q[i] & init_done;
-+      read_word[i][STATUS_TIMEOUT_STICKY] |= status_sel_q[i] & timeout_sticky_q;
-       read_word[i][21:0] |= {22{select[SEL_ERROR0]}} & {log_q.closed, log_q.epoch, log_q.stream, log_q.tag, log_q.port, log_q.kind};
-       read_word[i][ADDR_BITS-1:0] |= {ADDR_BITS{select[SEL_ERROR1]}} & log_q.addr;
-       read_word[i][OCCUPANCY_BITS-1:0] |= {OCCUPANCY_BITS{select[SEL_OCCUPANCY]}} & occupancy;
+@@ -398,9 +407,7 @@
+   logic [1:0] log_read_q;
+   logic [SELECTS-1:0] select_q;              // lane 1
+   logic [PORT_BITS+TAG_BITS-1:0] log_address_q;  // lane 1
+-  /* verilator lint_off UNUSEDSIGNAL */
+   (* keep *) logic [1:0] status_sel_q;
+-  /* verilator lint_on UNUSEDSIGNAL */
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -482,6 +489,9 @@
+   always_comb begin
+     read_word[0] = RSP_DATA_BITS'(early_word_q);
+     read_word[1] = RSP_DATA_BITS'(register_word[1]);
++    read_word[0][STATUS_TIMEOUT_STICKY] |= status_sel_q[0] & timeout_sticky_q;
++    // A clear from lane 0 of the same cycle reaches the flag a cycle late, so lane 1 masks it here.
++    read_word[1][STATUS_TIMEOUT_STICKY] |= status_sel_q[1] & timeout_sticky_q & ~status_clear_q;
+   end
+ 
+   // RESPONSES

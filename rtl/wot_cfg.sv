@@ -81,54 +81,58 @@ module wot_cfg
   localparam int SEL_TIMEOUTS = 13;
   localparam int SEL_LOG = 14;
   localparam int SELECTS = 15;
+  localparam int WORD_BITS = ADDR_BITS;      // widest register, ERROR1
 
   // ACCESS DECODE
-  logic [1:0] access_write;
+  // cfg_valid is one of the latest signals from admission, so every address match is taken
+  // from cfg_access alone and cfg_valid is ANDed in last.
+  logic [1:0][SELECTS-1:0] address_select;
+  logic [1:0] address_status;
   logic [1:0] access_read;
   logic [1:0] control_write;
   logic [1:0] status_write;
   logic [1:0][NUM_CLASSES-1:0] threshold_write;
   logic [1:0][THRESHOLD_BITS-1:0] threshold_value;
-  logic [1:0][SELECTS-1:0] read_select;
-  logic [1:0] status_read;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       logic [CFG_ADDR_BITS-1:0] address;
       logic [CFG_WDATA_BITS-1:0] wdata;
+      logic write;
 
       address = cfg_access[i].addr;
       wdata = cfg_access[i].wdata;
-      access_write[i] = cfg_valid[i] && cfg_access[i].write;
-      access_read[i] = cfg_valid[i] && !cfg_access[i].write;
+      write = cfg_access[i].write;
 
-      control_write[i] = access_write[i] && address == REG_CONTROL;
-      status_write[i] = access_write[i] && address == REG_STATUS;
+      address_select[i] = '0;
+      address_select[i][SEL_ID] = address == REG_ID;
+      address_select[i][SEL_CONTROL] = address == REG_CONTROL;
       for (int k = 0; k < NUM_CLASSES; k++) begin
-        threshold_write[i][k] = access_write[i] && address == REG_THRESHOLD0 + CFG_ADDR_BITS'(k);
+        address_select[i][SEL_THRESHOLD + k] = address == REG_THRESHOLD0 + CFG_ADDR_BITS'(k);
       end
+      address_select[i][SEL_ERROR0] = address == REG_ERROR0;
+      address_select[i][SEL_ERROR1] = address == REG_ERROR1;
+      address_select[i][SEL_OCCUPANCY] = address == REG_OCCUPANCY;
+      address_select[i][SEL_WRITES] = address == REG_WRITES;
+      address_select[i][SEL_FLUSHES] = address == REG_FLUSHES;
+      address_select[i][SEL_DROPPED] = address == REG_DROPPED;
+      address_select[i][SEL_NDR_DROPPED] = address == REG_NDR_DROPPED;
+      address_select[i][SEL_TIMEOUTS] = address == REG_TIMEOUTS;
+      address_select[i][SEL_LOG] = address[CFG_ADDR_BITS-1];
+      address_status[i] = address == REG_STATUS;
+
       if (wdata > 32'(THRESHOLD_MAX)) begin
         threshold_value[i] = THRESHOLD_BITS'(THRESHOLD_MAX);
       end else begin
         threshold_value[i] = wdata[THRESHOLD_BITS-1:0];
       end
 
-      read_select[i] = '0;
-      read_select[i][SEL_ID] = access_read[i] && address == REG_ID;
-      read_select[i][SEL_CONTROL] = access_read[i] && address == REG_CONTROL;
+      access_read[i] = cfg_valid[i] && !write;
+      control_write[i] = cfg_valid[i] && (write && address_select[i][SEL_CONTROL]);
+      status_write[i] = cfg_valid[i] && (write && address_status[i]);
       for (int k = 0; k < NUM_CLASSES; k++) begin
-        read_select[i][SEL_THRESHOLD + k] = access_read[i] && address == REG_THRESHOLD0 + CFG_ADDR_BITS'(k);
+        threshold_write[i][k] = cfg_valid[i] && (write && address_select[i][SEL_THRESHOLD + k]);
       end
-      read_select[i][SEL_ERROR0] = access_read[i] && address == REG_ERROR0;
-      read_select[i][SEL_ERROR1] = access_read[i] && address == REG_ERROR1;
-      read_select[i][SEL_OCCUPANCY] = access_read[i] && address == REG_OCCUPANCY;
-      read_select[i][SEL_WRITES] = access_read[i] && address == REG_WRITES;
-      read_select[i][SEL_FLUSHES] = access_read[i] && address == REG_FLUSHES;
-      read_select[i][SEL_DROPPED] = access_read[i] && address == REG_DROPPED;
-      read_select[i][SEL_NDR_DROPPED] = access_read[i] && address == REG_NDR_DROPPED;
-      read_select[i][SEL_TIMEOUTS] = access_read[i] && address == REG_TIMEOUTS;
-      read_select[i][SEL_LOG] = access_read[i] && address[CFG_ADDR_BITS-1];
-      status_read[i] = access_read[i] && address == REG_STATUS;
     end
   end
 
@@ -390,61 +394,97 @@ module wot_cfg
   assign pwr_fail_done = pwr_fail_done_q;
 
   // READ-DATA STAGE
-  // Reads take their data a cycle after the access, so they see every write of the same cycle.
   logic [1:0] read_q;
-  logic [1:0][SELECTS-1:0] read_select_q;
+  logic [1:0] log_read_q;
+  logic [SELECTS-1:0] select_q;              // lane 1
+  logic [PORT_BITS+TAG_BITS-1:0] log_address_q;  // lane 1
+  /* verilator lint_off UNUSEDSIGNAL */
   (* keep *) logic [1:0] status_sel_q;
-  logic [1:0][PORT_BITS+TAG_BITS-1:0] log_address_q;
-  logic [1:0][RSP_DATA_BITS-1:0] read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_q <= '0;
-      read_select_q <= '0;
-      status_sel_q <= '0;
+      log_read_q <= '0;
+      select_q <= '0;
       log_address_q <= '0;
+      status_sel_q <= '0;
     end else begin
       read_q <= access_read;
-      read_select_q <= read_select;
-      status_sel_q <= status_read;
-      for (int i = 0; i < 2; i++) begin
-        log_address_q[i] <= cfg_access[i].addr[PORT_BITS+TAG_BITS-1:0];
-      end
+      log_read_q <= {address_select[1][SEL_LOG], address_select[0][SEL_LOG]};
+      select_q <= address_select[1];
+      log_address_q <= cfg_access[1].addr[PORT_BITS+TAG_BITS-1:0];
+      status_sel_q <= access_read & address_status;
     end
   end
+
+  // READ MUX
+  // A lane 0 read is older than a write on lane 1 of its cycle, so its word is taken from the
+  // registers in the access cycle. A lane 1 read is younger than a write on lane 0, so its word
+  // is taken in the read-data stage, after that write has landed.
+  logic [1:0][SELECTS-1:0] word_select;
+  logic [1:0] word_status;
+  logic [1:0][PORT_BITS+TAG_BITS-1:0] word_log_address;
+  logic [1:0][WORD_BITS-1:0] register_word;
+
+  assign word_select = {select_q, address_select[0]};
+  assign word_status = {status_sel_q[1], address_status[0]};
+  assign word_log_address = {log_address_q, cfg_access[0].addr[PORT_BITS+TAG_BITS-1:0]};
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       logic [SELECTS-1:0] select;
 
-      select = read_select_q[i];
-      read_word[i] = '0;
-      read_word[i][31:0] = {32{select[SEL_ID]}} & ID_VALUE;
-      read_word[i][LIMIT_BITS-1:0] |= {LIMIT_BITS{select[SEL_CONTROL]}} & control_q;
+      select = word_select[i];
+      register_word[i] = '0;
+      register_word[i][31:0] = {32{select[SEL_ID]}} & ID_VALUE;
+      register_word[i][LIMIT_BITS-1:0] |= {LIMIT_BITS{select[SEL_CONTROL]}} & control_q;
       for (int k = 0; k < NUM_CLASSES; k++) begin
-        read_word[i][THRESHOLD_BITS-1:0] |= {THRESHOLD_BITS{select[SEL_THRESHOLD + k]}} & threshold_q[k];
+        register_word[i][THRESHOLD_BITS-1:0] |= {THRESHOLD_BITS{select[SEL_THRESHOLD + k]}} & threshold_q[k];
       end
-      read_word[i][STATUS_ERROR_VALID] |= status_sel_q[i] & log_valid_q;
-      read_word[i][STATUS_ERROR_OVERFLOW] |= status_sel_q[i] & log_overflow_q;
-      read_word[i][STATUS_PWR_FAIL_DONE] |= status_sel_q[i] & pwr_fail_done_q;
-      read_word[i][STATUS_INIT_DONE] |= status_sel_q[i] & init_done;
-      read_word[i][21:0] |= {22{select[SEL_ERROR0]}} & {log_q.closed, log_q.epoch, log_q.stream, log_q.tag, log_q.port, log_q.kind};
-      read_word[i][ADDR_BITS-1:0] |= {ADDR_BITS{select[SEL_ERROR1]}} & log_q.addr;
-      read_word[i][OCCUPANCY_BITS-1:0] |= {OCCUPANCY_BITS{select[SEL_OCCUPANCY]}} & occupancy;
-      read_word[i][31:0] |= {32{select[SEL_WRITES]}} & writes_count;
-      read_word[i][31:0] |= {32{select[SEL_FLUSHES]}} & flushes_count;
-      read_word[i][31:0] |= {32{select[SEL_DROPPED]}} & dropped_count;
-      read_word[i][31:0] |= {32{select[SEL_NDR_DROPPED]}} & ndr_dropped_count;
-      read_word[i][31:0] |= {32{select[SEL_TIMEOUTS]}} & timeouts_count;
-      read_word[i][PORT_BITS+TAG_BITS-1:0] |= {(PORT_BITS+TAG_BITS){select[SEL_LOG]}} & log_address_q[i];
+      register_word[i][STATUS_ERROR_VALID] |= word_status[i] & log_valid_q;
+      register_word[i][STATUS_ERROR_OVERFLOW] |= word_status[i] & log_overflow_q;
+      register_word[i][STATUS_PWR_FAIL_DONE] |= word_status[i] & pwr_fail_done_q;
+      register_word[i][STATUS_INIT_DONE] |= word_status[i] & init_done;
+      register_word[i][21:0] |= {22{select[SEL_ERROR0]}} & {log_q.closed, log_q.epoch, log_q.stream, log_q.tag, log_q.port, log_q.kind};
+      register_word[i][ADDR_BITS-1:0] |= {ADDR_BITS{select[SEL_ERROR1]}} & log_q.addr;
+      register_word[i][OCCUPANCY_BITS-1:0] |= {OCCUPANCY_BITS{select[SEL_OCCUPANCY]}} & occupancy;
+      register_word[i][31:0] |= {32{select[SEL_WRITES]}} & writes_count;
+      register_word[i][31:0] |= {32{select[SEL_FLUSHES]}} & flushes_count;
+      register_word[i][31:0] |= {32{select[SEL_DROPPED]}} & dropped_count;
+      register_word[i][31:0] |= {32{select[SEL_NDR_DROPPED]}} & ndr_dropped_count;
+      register_word[i][31:0] |= {32{select[SEL_TIMEOUTS]}} & timeouts_count;
+      register_word[i][PORT_BITS+TAG_BITS-1:0] |= {(PORT_BITS+TAG_BITS){select[SEL_LOG]}} & word_log_address[i];
     end
   end
 
+  // LANE 0 WORD
+  logic [WORD_BITS-1:0] early_word_q;
+  logic early_clk;
+
+  wot_clock_gate u_early_gate (
+    .clk         (clk),
+    .enable      (access_read[0] || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (early_clk)
+  );
+
+  always_ff @(posedge early_clk) begin
+    if (!rst_n) begin
+      early_word_q <= '0;
+    end else begin
+      early_word_q <= register_word[0];
+    end
+  end
+
+  logic [1:0][RSP_DATA_BITS-1:0] read_word;
+
+  always_comb begin
+    read_word[0] = RSP_DATA_BITS'(early_word_q);
+    read_word[1] = RSP_DATA_BITS'(register_word[1]);
+  end
+
   // RESPONSES
-  logic [1:0] push_log;
-
-  assign push_log = {read_select_q[1][SEL_LOG], read_select_q[0][SEL_LOG]};
-
   wot_cfg_response u_response (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -453,7 +493,7 @@ module wot_cfg
     .read_room          (cfg_read_room),
     .push_valid         (read_q),
     .push_data          (read_word),
-    .push_log           (push_log),
+    .push_log           (log_read_q),
     .answer_valid       (answer_valid),
     .answer_ready       (answer_ready),
     .answer_stream      (answer_stream),

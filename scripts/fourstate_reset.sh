@@ -44,6 +44,7 @@ read_verilog -lib $out/icg_stub.v
 read_slang ${sources[*]} --top meagre_wot
 hierarchy -top meagre_wot
 proc
+bwmuxmap
 opt_clean
 write_verilog -noattr $out/meagre_wot_elaborated.v
 YOSYS
