@@ -17,13 +17,30 @@ The ready register is the complement of the next skid state, so
 until ``init_done``. Because a row moves as a whole, a packet taken later on
 lane 0 is never shown next to an older packet still waiting on lane 1.
 
+Each lane and skid register also holds a late flag, which is the
+synchronized ``pwr_fail`` (held until reset) in the cycle the packet was
+taken from the fabric. Admission drops a write or flush by this flag and not
+by the level of ``pwr_fail`` when the packet reaches it, because a row can
+wait in the lane registers for several cycles.
+
 Stage-2 decision
 ----------------
 
 Admission keeps, per stream, the current epoch slot, the open epoch count
 (held as open minus one) and the number of parked packets. The list counts
 as non-empty while that number is not zero, so it stays non-empty until its
-last released packet has been processed.
+last released packet has been processed. Next to the counts we register five
+flags a stream, updated in the same cycle as the counts:
+
+=================== ==================================================
+flag                meaning
+=================== ==================================================
+``listed``          at least one parked packet not yet processed
+``several``         at least two of them
+``ordered_ready``   one epoch open, so an ordered write may go
+``flush_ready``     at most three epochs open, so a flush may go
+``flush_ready_next`` at most two epochs open, so a flush may go behind one more
+=================== ==================================================
 
 Each cycle we decide in this order, each step seeing the effect of the older
 ones:
@@ -35,18 +52,29 @@ ones:
 * lane 1, which sees the release and lane 0 (a lane-0 park of the same
   stream parks it too, and a lane-0 flush moves it to the new epoch).
 
-The stream state is read once for each of the three streams with a one-hot
-decode and an AND-OR tree. The corrections for older packets of the same
-stream are applied after the lookup with 5-bit stream compares, so the
-lookups and the compares run in parallel. The epoch, open count and parked
-count updates are prepared from the registers and picked by the late event
-bits.
+The flags of the three streams are read with a one-hot decode and one AND-OR
+tree a flag, in parallel with the 5-bit same-stream compares. The lane
+decisions are prepared for both outcomes of the release: lane 0 with and
+without an accepted release of its stream, and lane 1 for each combination
+of a release and a lane-0 flush of its stream. The advance is computed for
+both outcomes too, and ``release_accept`` picks one set at the end. The next
+counts and flags of every stream are prepared from the registers for both
+values of ``lanes_advance``, which picks one as the last step. The same is
+done for the occupancy and the owed credits.
 
-A lane packet is processed, parked or dropped (after ``pwr_fail``). Both
-lanes advance only when every lane packet can be taken: processed packets
-need issue slots after the release, parks need ``park_room``, and a
-configuration read needs ``cfg_read_room``. The release is committed
-whether the lanes advance or not.
+A lane packet is processed, parked or dropped. A write or flush is dropped
+when its late flag is set or its stream is ``NUM_STREAMS`` or higher (no
+stream decode hits). Both lanes advance only when every lane packet can be
+taken: processed packets need issue slots after the release, parks need
+``park_room``, and a configuration read needs ``cfg_read_room``. The release
+is committed whether the lanes advance or not.
+
+A release defers when both lane packets would be processed without it,
+because the release would take one of their two issue slots and hold both
+lanes. This is always safe, since a lane packet of the release's stream sees
+a non-empty list and is not processed. A release defers at most 63 cycles in
+a row, so the parked lists keep moving under a steady flow of processed
+packets.
 
 Unit interfaces
 ---------------
@@ -58,6 +86,7 @@ rules.
 =================== ============ ==================================================
 signal              timing       rule
 =================== ============ ==================================================
+``lane_late[i]``    registered   lane i's packet was taken after the synchronized ``pwr_fail``
 ``park_valid[i]``   stage 2      lane i parks, ``park_packet[i]`` is lane i's packet
 ``park_room``       registered   permits two parks in the cycle it is high
 ``release_valid``   registered   candidate held in the fetch buffer
@@ -68,7 +97,10 @@ signal              timing       rule
 =================== ============ ==================================================
 
 Note that ``cfg_valid`` and ``cfg_access`` come straight from the decision,
-so ``wot_cfg`` should register them before any decoding.
+so ``wot_cfg`` should register them before any decoding. ``cfg_valid`` is the
+lane valid and kind ANDed with ``lanes_advance``. The advance cannot be
+dropped from it, because a configuration packet moves with the packet on the
+other lane.
 
 Hold buffer
 -----------
@@ -79,16 +111,20 @@ The buffer has two banks of 256 entries. A bank is one header macro
 always see the same access, so we treat a bank as one single-port memory.
 
 Each list keeps a reserved tail. A park writes the packet into the tail
-entry together with a link to a new tail, which is always taken from the
-other bank. The entries of a list therefore alternate between banks, two
-parks of one stream in one cycle go to different banks, and a release walk
-reads the banks in turn. The link of the last packet already points at the
-reserved tail, so a packet appended behind the entry under release lands
-exactly where the engine's next pointer points.
+entry together with a link to a new tail. The new tail is taken from the
+other bank when that bank's pool has an offset, and from the same bank
+otherwise. The entries of a list therefore alternate between banks while
+both banks have free entries, and a release walk reads the banks in turn.
+The fallback lets a park use every free entry, so all 480 parkable entries
+(488 with 24 streams) can be filled. The link of the last packet already
+points at the reserved tail, so a packet appended behind the entry under
+release lands exactly where the engine's next pointer points.
 
 Parks pass through a stage register, where the tail is looked up and the new
-tail taken, and then wait in a queue of four entries per bank until their
-bank is not read. Reads win the bank because a release walk must read every
+tail taken, and then wait in a queue of eight entries per bank until their
+bank is not read. Eight entries are needed at one park and one release a
+cycle, where each bank is free only every other cycle and the queues hold
+two to four parks on average. Reads win the bank because a release walk must read every
 cycle. A bank-access assertion in ``wot_hold`` checks that a bank never sees
 more than one of a continuation read, a selection read and a park write in
 one cycle.
@@ -104,13 +140,13 @@ tail at offset s/2 of bank s mod 2.
 high. These reach the pools one cycle later and the queues two cycles later,
 so the room counts this cycle's parks against both:
 
-* every pool holds at least two more offsets than this cycle's parks;
+* the two pools together hold at least two more offsets than this cycle's
+  parks, because a park may take its new tail from either pool;
 * every queue has room for this cycle's parks plus two.
 
-One park a cycle keeps ``park_room`` high. Two parks in a cycle drop it for
-a cycle. Because of the alternation the two banks differ by at most one
-entry per stream, so a bank can run out of free entries only with more than
-448 packets parked. ``park_room`` then waits for releases in that bank.
+``park_room`` stays high under two parks a cycle while the pools are
+refilled. Near a full buffer it drops only until the pools have caught up
+with the free map.
 
 Release engine
 --------------
@@ -123,9 +159,10 @@ order, preferring a head in a bank whose park queue is empty, and clears its
 mark.
 
 A walk reads the head, and in each following cycle reads the next entry at
-the address taken straight from the link output of the previous read. This
-address multiplexer is the only logic after the macro outputs, and the read
-data itself is registered without logic. One cycle after each read we check
+the bank and address taken from the link output of the previous read. The
+multiplexer between the two link outputs and the bank compare are the only
+logic after the macro outputs, and the read data itself is registered
+without logic. One cycle after each read we check
 it from registers: the entry must not be the list's reserved tail and no
 queued park may still target it. Good entries go into a two-entry fetch
 buffer, whose first entry is the release candidate.
@@ -205,8 +242,12 @@ Rules for the testbench
 * A release takes an issue slot before the lanes, so the lanes can be held
   for a cycle while a release is processed.
 * ``WRITES`` counts writes taken from the lanes and not dropped, one cycle
-  after the decision. ``DROPPED`` counts writes and flushes dropped after
-  ``pwr_fail``, also one cycle late.
+  after the decision. ``DROPPED`` counts writes and flushes dropped, also one
+  cycle late.
+* A write or flush is dropped when the synchronized ``pwr_fail`` was high in
+  the cycle it was taken from its lane, or when its stream is ``NUM_STREAMS``
+  or higher. A drop for the stream number owes its class a credit like any
+  packet that leaves admission, and a drop after ``pwr_fail`` does not.
 * Flush markers carry the slot of the epoch they close, writes the slot
   current when they are processed.
 * Credits follow the timing in the credit path above.
@@ -214,19 +255,31 @@ Rules for the testbench
 Verification so far
 -------------------
 
-Each unit passes ``verilator --lint-only -Wall`` apart from the unused A1
-taps and the packet fields that admission ignores on a release. A
-unit-level smoke bench (not committed) drove the four units with a simple
-configuration and port model and checked every write pushed once on its
-port, per-stream order and epochs, markers, ordered writes only after their
-answers, credits back to 16 a class, and the bank-access assertion. The
-stage-2 timing has not been run through STA yet.
+Each unit passes ``verilator --lint-only -Wall`` at 24 and 32 streams apart
+from the unused A1 taps and the packet fields that admission ignores on a
+release. Icarus Verilog 13 reads all four units, and ``wot_hold`` needs
+``-gsupported-assertions`` for its bank-access assertion. The top-level
+testbench gives these figures at 32 streams:
 
 =========================================== ==================================
-workload                                    result
+run                                         result
 =========================================== ==================================
-relaxed writes, no port stall               2.00 writes a cycle
-relaxed writes, port room low 20% a port    1.39 writes a cycle
-ordered writes on two backlogged streams    0.92 to 0.96 releases a cycle
-half of the packets parked on one stream    1.03 writes a cycle, bound by flush answers
+parking, no parks                           2.00 writes a cycle
+parking, 18% parked                         1.84 writes a cycle, ready never low
+parking, 50% parked                         1.99 writes a cycle
+credits, equal thresholds of 414            478 packets parked, every credit spent
+workload                                    108.8 GB/s
+flush latency                               7 cycles after the NDR
 =========================================== ==================================
+
+The run with a quarter of the packets parked stays below 1.9 writes a cycle
+although ready is never low. With ready always high the generator sends its
+parking writes to two of the four parking streams only, and the other two
+get a flush each time their last flush is answered (329 flushes in the
+2,000-cycle window), so fewer writes are offered.
+
+A generic Yosys synthesis of ``wot_admit`` gives a longest path of 30 levels
+(49 before the decision was prepared for both outcomes), and an ``abc -D
+1176`` mapping to the ASAP7 RVT slow-corner cells gives 18 cell levels (23
+before) at 420 um2 (382 before). The stage-2 timing has not been run through
+STA yet.

@@ -111,6 +111,7 @@ module meagre_wot
   // INGRESS TO ADMISSION
   logic [1:0] lane_valid;
   packet_t [1:0] lane_packet;
+  logic [1:0] lane_late;                       // taken after the synchronized pwr_fail
   logic lanes_advance;
   logic init_done;
 
@@ -119,6 +120,7 @@ module meagre_wot
     .rst_n            (sync_rst_n),
     .scan_en          (scan_en),
     .init_done        (init_done),
+    .pwr_fail         (pwr_fail_sync),
     .fab_req0_valid   (fab_req0_valid),
     .fab_req0_ready   (fab_req0_ready),
     .fab_req0_kind    (fab_req0_kind),
@@ -139,6 +141,7 @@ module meagre_wot
     .fab_req1_wdata   (fab_req1_wdata),
     .lane_valid       (lane_valid),
     .lane_packet      (lane_packet),
+    .lane_late        (lane_late),
     .lanes_advance    (lanes_advance)
   );
 
@@ -176,6 +179,7 @@ module meagre_wot
     .pwr_fail           (pwr_fail_sync),
     .lane_valid         (lane_valid),
     .lane_packet        (lane_packet),
+    .lane_late          (lane_late),
     .lanes_advance      (lanes_advance),
     .park_valid         (park_valid),
     .park_packet        (park_packet),

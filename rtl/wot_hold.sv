@@ -25,7 +25,8 @@ module wot_hold
 
   localparam int OFFSET_BITS = HOLD_INDEX_BITS - 1;
   localparam int BANK_ENTRIES = HOLD_ENTRIES / 2;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int POOL_DEPTH = 3;
   localparam int GROUP = 16;                                 // free-map search group
 
@@ -33,7 +34,7 @@ module wot_hold
   typedef logic [OFFSET_BITS-1:0] offset_t;
 
   // Header word: data_id and line address. Link word: attributes, kind and
-  // the next entry, which is always in the other bank.
+  // the next entry.
   typedef struct packed {
     logic [ATTR_BITS-1:0] attr;
     logic flush;
@@ -134,28 +135,55 @@ module wot_hold
   end
 
   // NEW RESERVED TAILS
-  // A park fills its list's reserved tail and takes a new one from the other
-  // bank, so consecutive entries of a list alternate between banks.
+  // A park fills its list's reserved tail and takes a new one, preferably
+  // from the other bank so that a release walk reads the banks in turn. When
+  // the other pool is empty the tail comes from the same bank, so every free
+  // entry can be used.
   logic stage_same;
   logic stage0_bank;
   logic stage1_bank;
+  logic stage0_tail_bank;
+  logic stage1_tail_bank;
+  logic [1:0] stage0_takes;
+  logic [1:0][1:0] pool_left;
+  logic stage1_second_pick;
+  offset_t stage0_pick;
+  offset_t stage1_pick;
   index_t stage0_new_tail;
   index_t stage1_old_tail;
   index_t stage1_new_tail;
-  logic stage1_second_pick;
   logic [1:0][1:0] pool_pop;
 
   assign stage_same = stage_valid_q[0] & (stage_packet[0].stream == stage_packet[1].stream);
   assign stage0_bank = stage0_old_tail[OFFSET_BITS];
-  assign stage0_new_tail = {~stage0_bank, pool_q[~stage0_bank][0]};
+  assign stage0_tail_bank = (stage0_bank ? pool_count_q[0] : pool_count_q[1]) != 2'd0 ? ~stage0_bank : stage0_bank;
+  assign stage0_pick = stage0_tail_bank ? pool_q[1][0] : pool_q[0][0];
+  assign stage0_new_tail = {stage0_tail_bank, stage0_pick};
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_left
+    assign stage0_takes[bank] = stage_valid_q[0] & (stage0_tail_bank == 1'(bank));
+    assign pool_left[bank] = pool_count_q[bank] - {1'b0, stage0_takes[bank]};
+  end
+
   assign stage1_old_tail = stage_same ? stage0_new_tail : stage1_lookup_tail;
   assign stage1_bank = stage1_old_tail[OFFSET_BITS];
-  assign stage1_second_pick = stage_valid_q[0] & (stage0_bank == stage1_bank);
-  assign stage1_new_tail = {~stage1_bank, pool_q[~stage1_bank][stage1_second_pick]};
+  assign stage1_tail_bank = (stage1_bank ? pool_left[0] : pool_left[1]) != 2'd0 ? ~stage1_bank : stage1_bank;
+  assign stage1_second_pick = stage0_takes[stage1_tail_bank];
+
+  always_comb begin
+    case ({stage1_tail_bank, stage1_second_pick})
+      2'b00: stage1_pick = pool_q[0][0];
+      2'b01: stage1_pick = pool_q[0][1];
+      2'b10: stage1_pick = pool_q[1][0];
+      default: stage1_pick = pool_q[1][1];
+    endcase
+  end
+
+  assign stage1_new_tail = {stage1_tail_bank, stage1_pick};
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_pop
-    assign pool_pop[bank] = {1'b0, stage_valid_q[0] & (stage0_bank != 1'(bank))}
-                          + {1'b0, stage_valid_q[1] & (stage1_bank != 1'(bank))};
+    assign pool_pop[bank] = {1'b0, stage0_takes[bank]}
+                          + {1'b0, stage_valid_q[1] & (stage1_tail_bank == 1'(bank))};
   end
 
   park_write_t [1:0] stage_write;
@@ -176,10 +204,11 @@ module wot_hold
   // Parks wait here for a cycle in which their bank is not read.
   logic [1:0][QUEUE_DEPTH-1:0] queue_valid_q;
   park_write_t [1:0][QUEUE_DEPTH-1:0] queue_entry;
-  logic [1:0][1:0] queue_write_q;
-  logic [1:0][1:0] queue_read_q;
-  logic [1:0][2:0] queue_count_q;
-  logic [1:0][2:0] queue_count_d;
+  logic [1:0][QUEUE_BITS-1:0] queue_write_q;
+  logic [1:0][QUEUE_BITS-1:0] queue_read_q;
+  logic [1:0][QUEUE_BITS:0] queue_count_q;
+  logic [1:0][QUEUE_BITS:0] queue_count_d;
+  logic [1:0] queue_empty;
   logic [1:0] bank_write;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_queue
@@ -187,14 +216,15 @@ module wot_hold
     logic lane1_here;
     logic [1:0] arrivals;
     park_write_t first_arrival;
-    logic [1:0] next_slot;
+    logic [QUEUE_BITS-1:0] next_slot;
 
     assign lane0_here = stage_valid_q[0] & (stage0_bank == 1'(bank));
     assign lane1_here = stage_valid_q[1] & (stage1_bank == 1'(bank));
     assign arrivals = {1'b0, lane0_here} + {1'b0, lane1_here};
     assign first_arrival = lane0_here ? stage_write[0] : stage_write[1];
-    assign next_slot = queue_write_q[bank] + 2'd1;
-    assign queue_count_d[bank] = queue_count_q[bank] + {1'b0, arrivals} - {2'b00, bank_write[bank]};
+    assign next_slot = queue_write_q[bank] + 1'b1;
+    assign queue_count_d[bank] = queue_count_q[bank] + (QUEUE_BITS + 1)'(arrivals) - (QUEUE_BITS + 1)'(bank_write[bank]);
+    assign queue_empty[bank] = queue_count_q[bank] == '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -202,8 +232,8 @@ module wot_hold
         queue_read_q[bank] <= '0;
         queue_count_q[bank] <= '0;
       end else begin
-        queue_write_q[bank] <= queue_write_q[bank] + arrivals;
-        queue_read_q[bank] <= queue_read_q[bank] + {1'b0, bank_write[bank]};
+        queue_write_q[bank] <= queue_write_q[bank] + QUEUE_BITS'(arrivals);
+        queue_read_q[bank] <= queue_read_q[bank] + QUEUE_BITS'(bank_write[bank]);
         queue_count_q[bank] <= queue_count_d[bank];
       end
     end
@@ -214,15 +244,15 @@ module wot_hold
       logic entry_clk;
       park_write_t queue_entry_q;
 
-      assign load_first = (arrivals != 2'd0) & (queue_write_q[bank] == 2'(entry));
-      assign load_second = (arrivals == 2'd2) & (next_slot == 2'(entry));
+      assign load_first = (arrivals != 2'd0) & (queue_write_q[bank] == QUEUE_BITS'(entry));
+      assign load_second = (arrivals == 2'd2) & (next_slot == QUEUE_BITS'(entry));
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           queue_valid_q[bank][entry] <= 1'b0;
         end else if (load_first | load_second) begin
           queue_valid_q[bank][entry] <= 1'b1;
-        end else if (bank_write[bank] & (queue_read_q[bank] == 2'(entry))) begin
+        end else if (bank_write[bank] & (queue_read_q[bank] == QUEUE_BITS'(entry))) begin
           queue_valid_q[bank][entry] <= 1'b0;
         end
       end
@@ -248,23 +278,27 @@ module wot_hold
 
   // PARK ROOM
   // Parks granted now reach the pools one cycle later and the queues two
-  // cycles later, so the room counts this cycle's parks against both.
+  // cycles later, so the room counts this cycle's parks against both. A park
+  // may take its new tail from either pool, so the pools are counted together.
   logic [1:0] parks_now;
+  logic [2:0] pool_total;
+  logic pool_room;
+  logic [1:0] queue_room;
   logic park_room_q;
-  logic [1:0] bank_room;
 
   assign parks_now = {1'b0, park_valid[0]} + {1'b0, park_valid[1]};
+  assign pool_total = {1'b0, pool_count_d[0]} + {1'b0, pool_count_d[1]};
+  assign pool_room = pool_total >= ({1'b0, parks_now} + 3'd2);
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_room
-    assign bank_room[bank] = ({1'b0, pool_count_d[bank]} >= ({1'b0, parks_now} + 3'd2))
-                           & ((queue_count_d[bank] + {1'b0, parks_now}) <= 3'd2);
+    assign queue_room[bank] = (queue_count_d[bank] + (QUEUE_BITS + 1)'(parks_now)) <= (QUEUE_BITS + 1)'(QUEUE_DEPTH - 2);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       park_room_q <= 1'b0;
     end else begin
-      park_room_q <= &bank_room;
+      park_room_q <= pool_room & (&queue_room);
     end
   end
 
@@ -289,14 +323,15 @@ module wot_hold
   link_t read_link;
 
   assign read_bank = read_index_q[OFFSET_BITS];
-  assign read_header = header_t'(header_rdata[read_bank][$bits(header_t)-1:0]);
-  assign read_link = link_t'(link_rdata[read_bank][$bits(link_t)-1:0]);
+  assign read_header = header_t'(read_bank ? header_rdata[1][$bits(header_t)-1:0] : header_rdata[0][$bits(header_t)-1:0]);
+  assign read_link = link_t'(read_bank ? link_rdata[1][$bits(link_t)-1:0] : link_rdata[0][$bits(link_t)-1:0]);
 
   // READ CHECK
   // A read is good when it is not the reserved tail and no queued park still
   // targets it. Both checks use registers only.
   logic [NUM_STREAMS-1:0] engine_hit;
   index_t engine_tail;
+  logic [1:0] queued_here;
   logic read_queued;
   logic read_good;
 
@@ -309,18 +344,27 @@ module wot_hold
     for (int s = 0; s < NUM_STREAMS; s++) begin
       engine_tail |= {HOLD_INDEX_BITS{engine_hit[s]}} & tail[s];
     end
-    read_queued = 1'b0;
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      read_queued |= queue_valid_q[read_bank][entry]
-                   & (queue_entry[read_bank][entry].offset == read_index_q[OFFSET_BITS-1:0]);
-    end
   end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_queued
+    logic [QUEUE_DEPTH-1:0] entry_match;
+
+    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_match
+      assign entry_match[entry] = queue_valid_q[bank][entry]
+                                & (queue_entry[bank][entry].offset == read_index_q[OFFSET_BITS-1:0]);
+    end
+
+    assign queued_here[bank] = |entry_match;
+  end
+
+  assign read_queued = queued_here[read_bank];
 
   assign read_good = read_valid_q & (read_index_q != engine_tail) & ~read_queued;
 
   // WALK CONTROL
   // The next entry is read straight from the link word of the entry that
   // arrives, which keeps one release a cycle on a single list.
+  logic continue_bank;
   logic continue_read;
   logic select;
   logic cancel;
@@ -333,6 +377,7 @@ module wot_hold
   assign pop = release_accept;
   assign continue_read = read_good & ~buffer_valid_q[1];
   assign walk_end = walk_q & ~read_valid_q & ~buffer_valid_q[0];
+  assign continue_bank = read_link.next[OFFSET_BITS];
 
   assign arrival.header = read_header;
   assign arrival.link = read_link;
@@ -350,7 +395,7 @@ module wot_hold
 
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_candidate
     assign candidate[s] = mark_q[s] & listed[s];
-    assign preferred[s] = candidate[s] & (queue_count_q[head[s][OFFSET_BITS]] == 3'd0);
+    assign preferred[s] = candidate[s] & queue_empty[head[s][OFFSET_BITS]];
   end
 
   assign upper = {eligible[NUM_STREAMS-1:1] & round_robin_q, 1'b0};
@@ -642,8 +687,8 @@ module wot_hold
   end
 
   // BANK PORTS
-  // Reads win the bank. Continuation reads take their address from the
-  // other bank's link output, which is the only logic on that path.
+  // Reads win the bank. Continuation reads take their bank and address from
+  // the link output of the bank just read, through one multiplexer.
   logic [1:0] continue_here;
   logic [1:0] select_here;
 
@@ -652,15 +697,15 @@ module wot_hold
     offset_t macro_addr;
     park_write_t queue_head;
 
-    assign continue_here[bank] = continue_read & (read_bank != 1'(bank));
+    assign continue_here[bank] = continue_read & (continue_bank == 1'(bank));
     assign select_here[bank] = select & (selected_head[OFFSET_BITS] == 1'(bank));
-    assign bank_write[bank] = (queue_count_q[bank] != 3'd0) & ~continue_here[bank] & ~select_here[bank];
+    assign bank_write[bank] = ~queue_empty[bank] & ~continue_here[bank] & ~select_here[bank];
     assign queue_head = queue_entry[bank][queue_read_q[bank]];
     assign macro_enable = continue_here[bank] | select_here[bank] | bank_write[bank];
 
     always_comb begin
       if (continue_here[bank]) begin
-        macro_addr = link_rdata[1 - bank][OFFSET_BITS-1:0];
+        macro_addr = read_link.next[OFFSET_BITS-1:0];
       end else if (select_here[bank]) begin
         macro_addr = selected_head[OFFSET_BITS-1:0];
       end else begin
@@ -695,6 +740,6 @@ module wot_hold
   end
 
   // IDLE
-  assign hold_idle = ~|listed & ~|stage_valid_q & (queue_count_q[0] == 3'd0) & (queue_count_q[1] == 3'd0);
+  assign hold_idle = ~|listed & ~|stage_valid_q & (&queue_empty);
 
 endmodule

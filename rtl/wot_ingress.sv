@@ -6,6 +6,7 @@ module wot_ingress
   input  logic          rst_n,
   input  logic          scan_en,
   input  logic          init_done,
+  input  logic          pwr_fail,
 
   // FABRIC LANES
   input  logic          fab_req0_valid,
@@ -30,6 +31,7 @@ module wot_ingress
   // ADMISSION
   output logic [1:0]    lane_valid,
   output packet_t [1:0] lane_packet,
+  output logic [1:0]    lane_late,         // taken after the synchronized pwr_fail
   input  logic          lanes_advance
 );
 
@@ -42,6 +44,8 @@ module wot_ingress
   // FABRIC ROW
   packet_t [1:0] fabric_packet;
   logic [1:0] fabric_take;
+  logic pwr_fail_held_q;
+  logic fabric_late;
 
   assign fabric_packet[0].kind = fab_req0_kind;
   assign fabric_packet[0].class_id = fab_req0_class;
@@ -58,6 +62,10 @@ module wot_ingress
   assign fabric_packet[1].addr = fab_req1_addr;
   assign fabric_packet[1].data_id = fab_req1_data_id;
   assign fabric_packet[1].wdata = fab_req1_wdata;
+
+  // The drop after pwr_fail is decided by the cycle a packet is taken, so
+  // the flag travels with the packet through the lane and skid registers.
+  assign fabric_late = pwr_fail | pwr_fail_held_q;
 
   assign fabric_take[0] = fab_req0_valid & ready_q;
   assign fabric_take[1] = fab_req1_valid & ready_q;
@@ -91,10 +99,12 @@ module wot_ingress
       main_valid_q <= 2'b00;
       skid_valid_q <= 2'b00;
       ready_q <= 1'b0;
+      pwr_fail_held_q <= 1'b0;
     end else begin
       main_valid_q <= main_valid_d;
       skid_valid_q <= skid_valid_d;
       ready_q <= init_done & ~|skid_valid_d;
+      pwr_fail_held_q <= fabric_late;
     end
   end
 
@@ -106,6 +116,8 @@ module wot_ingress
     logic skid_clk;
     packet_t main_packet_q;
     packet_t skid_packet_q;
+    logic main_late_q;
+    logic skid_late_q;
 
     assign main_enable = ~rst_n | (main_load & main_source_valid[lane]);
     assign skid_enable = ~rst_n | (~main_load & ~skid_full & fabric_take[lane]);
@@ -127,21 +139,26 @@ module wot_ingress
     always_ff @(posedge main_clk) begin
       if (!rst_n) begin
         main_packet_q <= '0;
+        main_late_q <= 1'b0;
       end else begin
         main_packet_q <= skid_full ? skid_packet[lane] : fabric_packet[lane];
+        main_late_q <= skid_full ? skid_late_q : fabric_late;
       end
     end
 
     always_ff @(posedge skid_clk) begin
       if (!rst_n) begin
         skid_packet_q <= '0;
+        skid_late_q <= 1'b0;
       end else begin
         skid_packet_q <= fabric_packet[lane];
+        skid_late_q <= fabric_late;
       end
     end
 
     assign main_packet[lane] = main_packet_q;
     assign skid_packet[lane] = skid_packet_q;
+    assign lane_late[lane] = main_late_q;
   end
 
   assign fab_req0_ready = ready_q;
