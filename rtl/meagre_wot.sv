@@ -2,7 +2,7 @@
 module meagre_wot
   import wot_pkg::*;
 #(
-  parameter int NUM_STREAMS = 32
+  parameter int NUM_STREAMS = 24
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,

@@ -191,7 +191,7 @@ module meagre_wot_tb;
   int       lat_max = 80;
   int       credit_delay_min = 1;
   int       credit_delay_max = 2;
-  int       dup_percent = 0;
+  int       dup_percent /*verilator public_flat_rw*/ = 0;  // public, so that the sequences' stores are kept
   bit       stale_inject = 0;
   int       stale_tags[8][$];
 
@@ -199,6 +199,7 @@ module meagre_wot_tb;
   bit     checks_armed = 0;
   bit     in_init = 1;
   longint reset_start = 0;
+  longint reset_release = 0;
   longint init_end = 0;
   longint pwr_fail_edge = -1;
   bit     done_high = 0;
@@ -311,12 +312,16 @@ module meagre_wot_tb;
   // GENERATORS
   int park_percent = 0;
   int park_streams = 4;
+  int park_rotation = 0;
   int lane1_count = 0;
   int mix_ordered = 10;
   int mix_flush = 8;
   int mix_read = 0;
+  int num_streams = 32;                      // from the ID register after each reset
   int stream_limit = 32;
   int stream_base = 0;
+  int stray_percent /*verilator public_flat_rw*/ = 0;  // public, so that the sequences' stores are kept
+  int strays_sent = 0;
   int idle_percent = 0;
   int avoid_port = -1;
   int blocked_streams = 0;
@@ -360,6 +365,10 @@ module meagre_wot_tb;
     case (gen_mode)
       GEN_MIX, GEN_RANDOM: begin
         s = stream_base + $urandom_range(0, stream_limit - 1);
+        if (stray_percent > 0 && num_streams < 32 && $urandom_range(0, 99) < stray_percent) begin
+          s = $urandom_range(num_streams, 31);
+          strays_sent++;
+        end
         if (roll < mix_read)
           p = make_read(12'($urandom_range(0, 20)));
         else if (roll < mix_read + mix_flush)
@@ -392,13 +401,16 @@ module meagre_wot_tb;
           if (s >= 0)
             p = make_flush(s, k);
           else begin
-            s = (int'(cycle) + lane) % park_streams;
+            // Rotate over the parking streams on their own count: the cycle number has the parity of
+            // the quarter rate and would send every parking write to half of the streams.
+            s = park_rotation % park_streams;
+            park_rotation++;
             p = make_write(s, 0, k, generator_addr());
             if (window_start >= 0 && window_end < 0)
               window_parked++;
           end
         end else
-          p = make_write(park_streams + $urandom_range(0, 31 - park_streams), 1, k, generator_addr());
+          p = make_write(park_streams + $urandom_range(0, num_streams - 1 - park_streams), 1, k, generator_addr());
       end
       GEN_BLOCKED: begin
         s = $urandom_range(0, blocked_streams - 1);

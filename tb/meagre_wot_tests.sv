@@ -22,8 +22,35 @@
       done_high = 0;
       cycles(length);
       rst_n = 1'b1;
-      if (wait_ready)
+      reset_release = cycle;
+      if (wait_ready) begin
         wait_init();
+        read_streams();
+      end
+    endtask
+
+    // Reads NUM_STREAMS from the ID register and checks the count-bank init against it.
+    task automatic read_streams();
+      logic [63:0] data;
+      logic [1:0] status;
+      int init_length;
+      init_length = int'(init_end - reset_release);
+      config_read(REG_ID, data, status);
+      if (data[7:0] < 24 || data[7:0] > 32) begin
+        fail($sformatf("ID gives %0d streams, outside 24 to 32", data[7:0]));
+        return;
+      end
+      if (!model.streams_known) begin
+        num_streams = int'(data[7:0]);
+        model.num_streams = num_streams;
+        model.streams_known = 1;
+        stream_limit = num_streams;
+        $display("NUM_STREAMS %0d, count-bank init %0d cycles", num_streams, init_length);
+      end
+      // The upper bound allows for the reset synchronizer and the ready register.
+      if (init_length < 4 * num_streams || init_length > 4 * num_streams + 16)
+        fail($sformatf("fab_req ready rose %0d cycles after rst_n, count-bank init is %0d cycles", init_length,
+                       4 * num_streams));
     endtask
 
     task automatic wait_init();
@@ -139,8 +166,8 @@
     task automatic close_all_streams(int limit, string where);
       gen_mode = GEN_NONE;
       wait_sent();
-      for (int s = 0; s < 32; s += 2)
-        send_pair(make_flush(s, s % 4), make_flush(s + 1, (s + 1) % 4));
+      for (int s = 0; s < num_streams; s += 2)
+        send_pair(make_flush(s, s % 4), s + 1 < num_streams ? make_flush(s + 1, (s + 1) % 4) : idle_packet());
       wait_quiet(limit, where);
     endtask
 
@@ -318,6 +345,10 @@
       for (int trial = 0; trial < 22; trial++)
         release_collision(trial % 2, trial / 2 - 2, latency, trial);
 
+      // Flush and relaxed write of one stream against releases, in both lane orders
+      for (int trial = 0; trial < 18; trial++)
+        lanes_held_trial(trial % 2, trial / 2 - 2, latency, trial);
+
       // Random mix on few streams
       lat_min = 5;
       lat_max = 200;
@@ -326,7 +357,7 @@
       mix_ordered = 35;
       mix_flush = 15;
       cycles(2500);
-      stream_limit = 32;
+      stream_limit = num_streams;
       close_all_streams(4000, "ordering mix");
       check_fabric_credits("ordering");
       check_counters("ordering");
@@ -344,7 +375,7 @@
       fabric_packet fs;
       fabric_packet other;
       stream_a = 8 + trial % 8;
-      stream_s = 16 + trial % 16;
+      stream_s = 16 + trial % (num_streams - 16);
       for (int j = 0; j < 3; j++)
         held_s[j] = block_stream(stream_s, j);
       wa = make_write(stream_a, 1, 3, random_addr(), NDR_HOLD);
@@ -375,6 +406,53 @@
         fail($sformatf("trial %0d: flush answered while an older write of its stream is held", trial));
       release_ndr(ws.uid);
       wait_quiet(800, $sformatf("release collision trial %0d", trial));
+    endtask
+
+    // Parked ordered writes of stream A are released while stream S offers a flush and a relaxed
+    // write, and a second flush of S follows in the next offer. A release and lane 0 fill both
+    // issue slots, so lane 1 must be held with lane 0 and not decided after the second flush.
+    task automatic lanes_held_trial(int order, int offset, int latency, int trial);
+      int stream_a;
+      int stream_s;
+      fabric_packet wa;
+      fabric_packet w2;
+      fabric_packet f2;
+      fabric_packet f3;
+      write_record rec;
+      stream_a = 8 + trial % 8;
+      stream_s = 16 + trial % (num_streams - 16);
+      wa = make_write(stream_a, 1, 3, addr_for_port(1), NDR_HOLD);
+      send_pair(wa, make_flush(stream_a, 2));
+      for (int j = 0; j < 4; j++)
+        send_pair(make_write(stream_a, 0, j, random_addr()), make_write(stream_a, 0, 3 - j, random_addr()));
+      wait_sent();
+      wait_issued(wa.uid);
+      cycles(30);
+
+      release_ndr(wa.uid, 1);
+      cycles(latency + offset);
+      w2 = make_write(stream_s, 1, 1, random_addr(), NDR_HOLD);
+      f2 = make_flush(stream_s, 0);
+      f3 = make_flush(stream_s, 2);
+      if (order == 0)
+        send_pair(f2, w2);
+      else
+        send_pair(w2, f2);
+      send_pair(f3, make_write(stream_s, 1, 3, random_addr()));
+      wait_sent();
+      wait_issued(w2.uid, 300);
+      cycles(60);
+
+      // The write log and the answers both give the epoch of W2
+      rec = model.writes[w2.uid];
+      send(make_read(log_addr(rec.port, rec.tag), log_word(rec), 64'h007F_FFFF_FFFF_FFFF, 2'b01, 2'b11));
+      cycles(20);
+      if (order == 0 && model.flushes[f3.uid].answered)
+        fail($sformatf("lanes trial %0d: second flush answered while the lane 1 write behind the first is held", trial));
+      if (order == 1 && model.flushes[f2.uid].answered)
+        fail($sformatf("lanes trial %0d: flush answered while the lane 0 write ahead of it is held", trial));
+      release_ndr(w2.uid);
+      wait_quiet(800, $sformatf("lanes trial %0d (order %0d, offset %0d)", trial, order, offset));
     endtask
 
     // ---------------------------------------------------------------------------
@@ -417,6 +495,16 @@
         for (int kind = 0; kind < 3; kind++)
           arrival_trial(offset, kind, latency, (offset + 3) * 3 + kind);
 
+      // A lone flush around the answer that releases the last parked write
+      for (int offset = -3; offset <= 3; offset++)
+        for (int lane = 0; lane < 2; lane++)
+          append_trial(offset, lane, latency, (offset + 3) * 2 + lane);
+
+      // An ordered and a relaxed write around an answer, with nothing parked
+      for (int offset = -3; offset <= 3; offset++)
+        for (int order = 0; order < 2; order++)
+          answer_arrival_trial(offset, order, latency, (offset + 3) * 2 + order);
+
       // Random traffic on three streams with frequent flushes
       lat_min = 20;
       lat_max = 120;
@@ -425,7 +513,7 @@
       mix_ordered = 40;
       mix_flush = 30;
       cycles(2000);
-      stream_limit = 32;
+      stream_limit = num_streams;
       close_all_streams(4000, "window mix");
       check_fabric_credits("window");
       check_counters("window");
@@ -437,7 +525,7 @@
       fabric_packet x;
       fabric_packet y;
       fabric_packet z;
-      stream = trial % 32;
+      stream = trial % num_streams;
       held_uid = block_stream(stream, trial % 4);
       x = make_write(stream, 0, (trial + 1) % 4, random_addr());
       send(x);
@@ -456,6 +544,65 @@
       z = make_write(stream, 0, 0, random_addr());
       send_pair(y, z);
       wait_quiet(400, $sformatf("arrival trial %0d (offset %0d, kind %0d)", trial, offset, kind));
+    endtask
+
+    // Waits until the packets queued now are driven at the given offset from the answer due after
+    // an NDR released in this cycle.
+    task automatic wait_answer_offset(int offset, int latency);
+      cycles(latency + offset > 0 ? latency + offset : 1);
+    endtask
+
+    // One ordered write parks behind a closed epoch, and a flush of its stream arrives on one lane
+    // around the answer that releases the write.
+    task automatic append_trial(int offset, int lane, int latency, int trial);
+      int stream;
+      int held_uid;
+      fabric_packet x;
+      fabric_packet f;
+      stream = (trial + 5) % num_streams;
+      held_uid = block_stream(stream, trial % 4, 2);
+      x = make_write(stream, 0, (trial + 1) % 4, random_addr());
+      send(x);
+      wait_sent();
+      wait_issued(held_uid);
+      cycles(10);
+
+      release_ndr(held_uid, 1);
+      wait_answer_offset(offset, latency);
+      f = make_flush(stream, (trial + 2) % 4);
+      if (lane == 0)
+        send(f);
+      else
+        send_pair(idle_packet(), f);
+      wait_issued(x.uid, 300);
+      wait_answered(f.uid, 400);
+      wait_quiet(400, $sformatf("append trial %0d (offset %0d, lane %0d)", trial, offset, lane));
+    endtask
+
+    // The stream has one closed epoch and nothing parked when its answer leaves. An ordered and a
+    // relaxed write arrive together around that cycle, and both must issue.
+    task automatic answer_arrival_trial(int offset, int order, int latency, int trial);
+      int stream;
+      int held_uid;
+      fabric_packet o;
+      fabric_packet r;
+      stream = (trial + 7) % num_streams;
+      held_uid = block_stream(stream, trial % 4, 2);
+      wait_sent();
+      wait_issued(held_uid);
+      cycles(10);
+
+      release_ndr(held_uid, 1);
+      wait_answer_offset(offset, latency);
+      o = make_write(stream, 0, (trial + 1) % 4, random_addr());
+      r = make_write(stream, 1, (trial + 3) % 4, random_addr());
+      if (order == 0)
+        send_pair(o, r);
+      else
+        send_pair(r, o);
+      wait_issued(o.uid, 300);
+      wait_issued(r.uid, 300);
+      wait_quiet(400, $sformatf("answer arrival trial %0d (offset %0d, order %0d)", trial, offset, order));
     endtask
 
     // ---------------------------------------------------------------------------
@@ -520,7 +667,7 @@
       config_write(REG_THRESHOLD0 + 2, 414);
       config_write(REG_THRESHOLD0 + 3, 500);
       check_read(REG_THRESHOLD0 + 3, 414, 64'h1FF, "threshold write above 414");
-      fill_hold_buffer(28, "full hold buffer");
+      fill_hold_buffer(num_streams < 28 ? num_streams : 28, "full hold buffer");
 
       // Defaults again, then random traffic through the thresholds
       config_write(REG_THRESHOLD0, 224);
@@ -598,6 +745,7 @@
         completion_burst(phase, 1);
       for (int phase = 0; phase < 16; phase += 5)
         completion_burst(phase, 8);
+      marker_behind_write();
       check_counters("completions");
       check_read(REG_STATUS, 64'h8, 64'hF, "no error after completion bursts");
     endtask
@@ -613,21 +761,22 @@
       int stream;
       for (int i = 0; i < 256 * ports; i += 2) begin
         port = ports == 1 ? phase % 8 : (i / 2) % 8;
-        stream = ports == 1 ? (2 * phase + (i % 64 == 0 ? 1 : 0)) % 32 : (port + 8 * (phase % 4)) % 32;
+        stream = ports == 1 ? (2 * phase + (i % 64 == 0 ? 1 : 0)) % num_streams : (port + 8 * (phase % 4)) % num_streams;
         a = make_write(stream, 1, i % 4, addr_for_port(port), NDR_HOLD);
         if (ports == 8)
           port = (port + 4) % 8;
-        b = make_write(ports == 1 ? stream : (port + 8 * (phase % 4)) % 32, 1, (i + 1) % 4, addr_for_port(port), NDR_HOLD);
+        b = make_write(ports == 1 ? stream : (port + 8 * (phase % 4)) % num_streams, 1, (i + 1) % 4, addr_for_port(port),
+                       NDR_HOLD);
         uids.push_back(a.uid);
         uids.push_back(b.uid);
         send_pair(a, b);
       end
       if (ports == 1) begin
-        flushes.push_back(make_flush((2 * phase) % 32, 0));
-        flushes.push_back(make_flush((2 * phase + 1) % 32, 1));
+        flushes.push_back(make_flush((2 * phase) % num_streams, 0));
+        flushes.push_back(make_flush((2 * phase + 1) % num_streams, 1));
       end else
         for (int p = 0; p < 8; p++)
-          flushes.push_back(make_flush((p + 8 * (phase % 4)) % 32, p % 4));
+          flushes.push_back(make_flush((p + 8 * (phase % 4)) % num_streams, p % 4));
       foreach (flushes[i])
         send(flushes[i]);
       wait_sent();
@@ -650,6 +799,48 @@
       foreach (flushes[i])
         wait_answered(flushes[i].uid, 1500);
       wait_quiet(1000, $sformatf("completion burst phase %0d on %0d ports", phase, ports));
+    endtask
+
+    // A relaxed write and its flush in consecutive cycles, or on the two lanes of one cycle, so
+    // that the flush marker reads the count row right behind the write's increment.
+    task automatic marker_behind_write();
+      int delays[13] = '{5, 6, 7, 8, 9, 10, 11, 12, 16, 24, 32, 40, 50};
+      fabric_packet w;
+      fabric_packet f;
+      int latency;
+      int port;
+      int stream;
+      int saved_min;
+      int saved_max;
+      saved_min = lat_min;
+      saved_max = lat_max;
+      foreach (delays[i])
+        for (int layout = 0; layout < 2; layout++) begin
+          port = (3 * i + layout) % 8;
+          stream = (2 * i + layout) % num_streams;
+          lat_min = delays[i];
+          lat_max = delays[i];
+          w = make_write(stream, 1, i % 4, addr_for_port(port));
+          f = make_flush(stream, (i + 1) % 4);
+          if (layout == 0) begin
+            send(w);
+            send(f);
+          end else
+            send_pair(w, f);
+          wait_answered(f.uid, 300);
+          if (!ndr_cycle_of.exists(w.uid)) begin
+            fail($sformatf("marker behind write: flush answered before the NDR of its write (delay %0d, layout %0d)",
+                           delays[i], layout));
+            continue;
+          end
+          latency = int'(model.flushes[f.uid].answer_cycle - ndr_cycle_of[w.uid]);
+          if (latency <= 0 || latency > 7)
+            fail($sformatf("marker behind write: answer %0d cycles after the NDR (delay %0d, layout %0d), expected 1 to 7",
+                           latency, delays[i], layout));
+          wait_quiet(200, "marker behind write");
+        end
+      lat_min = saved_min;
+      lat_max = saved_max;
     endtask
 
     // ---------------------------------------------------------------------------
@@ -740,7 +931,7 @@
       wait_issued(lost_closed.uid);
       wait_issued(lost_open.uid);
       stream_base = 8;
-      stream_limit = 24;
+      stream_limit = num_streams - 8;
       idle_percent = 60;
       gen_mode = GEN_MIX;
       answers_before = answers_seen;
@@ -756,7 +947,7 @@
       gen_mode = GEN_NONE;
       idle_percent = 0;
       stream_base = 0;
-      stream_limit = 32;
+      stream_limit = num_streams;
       wait_quiet_except(2, 3000, "timeout background");
 
       config_read(REG_ERROR0, error0, status);
@@ -794,6 +985,7 @@
       check_counters("timeouts");
 
       ndr_during_timeout();
+      sweep_meets_ndr();
       check_counters("errors");
       check_fabric_credits("errors");
     endtask
@@ -827,6 +1019,7 @@
       logic [63:0] data;
       logic [1:0] status;
       int remaining;
+      int half;
       config_write(REG_CONTROL, 3);
       cycles(5);
       config_read(REG_TIMEOUTS, data, status);
@@ -838,9 +1031,10 @@
       pulse_ref_reset();
       release_ns = ref_release_ns;
       a_count = 0;
+      half = (num_streams - 8) / 2;
       for (int i = 0; i < 224; i++) begin
-        w = make_write(8 + i % 12, 1, i % 4, addr_for_port(0), NDR_LOST);
-        w2 = make_write(20 + i % 12, 1, (i + 1) % 4, addr_for_port(1), NDR_LOST);
+        w = make_write(8 + i % half, 1, i % 4, addr_for_port(0), NDR_LOST);
+        w2 = make_write(8 + half + i % half, 1, (i + 1) % 4, addr_for_port(1), NDR_LOST);
         send_pair(w, w2);
       end
       wait_sent();
@@ -856,8 +1050,8 @@
       // Writes B and the flushes, young enough to stay clear of their own timeout
       while ($realtime < release_ns + 3500.0)
         cycles(1);
-      for (int s = 8; s < 32; s++) begin
-        w = make_write(s, 1, s % 4, addr_for_port(s < 20 ? 0 : 1), NDR_LOST);
+      for (int s = 8; s < 8 + 2 * half; s++) begin
+        w = make_write(s, 1, s % 4, addr_for_port(s < 8 + half ? 0 : 1), NDR_LOST);
         b_uids.push_back(w.uid);
         flushes.push_back(make_flush(s, (s + 1) % 4));
         send_pair(w, flushes[$]);
@@ -896,6 +1090,173 @@
       model.early_ticks = 0;
     endtask
 
+    // SWEEP AGAINST ONE NDR
+    // Every tag of the port but one is held by a retired write, so each write of the case takes the
+    // free tag. Each round issues one write there and lets it age with the timeout off, then turns
+    // the timeout on, so the next sweep read of the tag retires it. Rounds that repeat one schedule
+    // from the previous retirement retire a pass length apart, and a meeting round puts the NDR at
+    // -3 to +3 cycles from that read.
+    task automatic sweep_meets_ndr();
+      int port;
+      int stream;
+      int latency;
+      int free_tag;
+      int used;
+      int outcome;
+      int flips;
+      int last_outcome;
+      longint visit;
+      longint next_visit;
+      longint pass;
+      string outcomes;
+      fabric_packet f;
+      int fill_uids[$];
+      write_record rec;
+      port = 3;
+      stream = 5;
+      flush_latency(port, stream, latency);
+      config_write(REG_CONTROL, 1);
+
+      // Retired writes on all tags but one
+      for (int i = 0; i < 255; i += 2) begin
+        fill_uids.push_back(next_uid);
+        if (i + 1 < 255) begin
+          fill_uids.push_back(next_uid + 1);
+          send_pair(make_write(4, 1, i % 4, addr_for_port(port), NDR_LOST),
+                    make_write(4, 1, (i + 1) % 4, addr_for_port(port), NDR_LOST));
+        end else
+          send(make_write(4, 1, i % 4, addr_for_port(port), NDR_LOST));
+      end
+      f = make_flush(4, 0);
+      send(f);
+      wait_answered(f.uid, 15000);
+      used = 0;
+      free_tag = -1;
+      for (int t = 0; t < 256; t++)
+        if (model.tag_owner[port][t] >= 0)
+          used++;
+        else
+          free_tag = t;
+      if (used != 255) begin
+        fail($sformatf("sweep case: %0d tags of port %0d in use after the fill, expected 255", used, port));
+        return;
+      end
+
+      // Pass length of the round schedule, measured twice
+      sweep_round(port, stream, latency, free_tag, 0, 0, 0, 0, visit, outcome);
+      next_visit = visit;
+      sweep_round(port, stream, latency, free_tag, 1, 0, 0, 0, next_visit, outcome);
+      pass = next_visit - visit;
+      visit = next_visit;
+      sweep_round(port, stream, latency, free_tag, 1, 0, 0, 0, next_visit, outcome);
+      $display("sweep case: tag %0d of port %0d, retirements %0d and %0d cycles apart", free_tag, port, pass,
+               next_visit - visit);
+      if (next_visit - visit != pass)
+        $display("sweep case: the round schedule does not repeat, so the offsets are approximate");
+      pass = next_visit - visit;
+
+      outcomes = "";
+      flips = 0;
+      last_outcome = -1;
+      for (int offset = 3; offset >= -3; offset--) begin
+        sweep_round(port, stream, latency, free_tag, 1, 1, offset, pass, next_visit, outcome);
+        outcomes = {outcomes, $sformatf(" %0d:%s", offset, outcome == 1 ? "retired" : "completed")};
+        if (last_outcome >= 0 && outcome != last_outcome)
+          flips++;
+        last_outcome = outcome;
+        sweep_round(port, stream, latency, free_tag, 0, 0, 0, 0, next_visit, outcome);
+      end
+      $display("sweep case outcomes by offset:%s", outcomes);
+      if (flips == 0)
+        $display("sweep case: one outcome at every offset, so the NDR never met the sweep read");
+
+      // Late NDRs free the filled tags
+      foreach (fill_uids[i]) begin
+        rec = model.writes[fill_uids[i]];
+        inject_ndr_tail(rec.port, rec.tag);
+      end
+      wait_quiet(2000, "sweep case");
+      config_write(REG_CONTROL, 64);
+    endtask
+
+    task automatic send_in_cycle(longint target, fabric_packet lane0, fabric_packet lane1);
+      while (cycle < target - 1)
+        cycles(1);
+      send_pair(lane0, lane1);
+    endtask
+
+    // One write on the free tag. A free round leaves the timeout on and finds the read cycle from
+    // the answer. A scheduled round starts from the retirement of the previous round, frees the tag
+    // with a late NDR, and turns the timeout on once the write is two ticks old. A meeting round
+    // also places the NDR at the given offset from the expected read and checks that exactly one
+    // of the two counted.
+    task automatic sweep_round(int port, int stream, int latency, int free_tag, bit scheduled, bit meet, int offset,
+                               longint pass, inout longint visit, output int outcome);
+      fabric_packet w;
+      fabric_packet f;
+      longint start;
+      longint expected;
+      logic [63:0] data;
+      logic [1:0] status;
+      int timeouts_before;
+      int dropped_before;
+      int retired;
+      int dropped;
+      w = make_write(stream, 1, 0, addr_for_port(port), NDR_LOST);
+      f = make_flush(stream, 1);
+      expected = visit + pass;
+      if (scheduled) begin
+        start = visit;
+        if (cycle >= start + 20)
+          fail("sweep case: round started late");
+        send_in_cycle(start + 20, make_config_write(REG_CONTROL, 0), idle_packet());
+        ndr_queue[port].push_back('{due: start + 40, tag: free_tag, opcode: S2M_CMP, uid: -1});
+        send_in_cycle(start + 64, w, f);
+      end else
+        send_pair(w, f);
+      wait_issued(w.uid);
+      if (model.writes[w.uid].tag != free_tag)
+        fail($sformatf("sweep case: write took tag %0d with only tag %0d free", model.writes[w.uid].tag, free_tag));
+      if (meet) begin
+        config_read(REG_TIMEOUTS, data, status);
+        timeouts_before = int'(data[31:0]);
+        config_read(REG_NDR_DROPPED, data, status);
+        dropped_before = int'(data[31:0]);
+        config_write(REG_STATUS, 3);
+        ndr_queue[port].push_back('{due: expected + offset, tag: free_tag, opcode: S2M_CMP, uid: w.uid});
+      end
+      if (scheduled) begin
+        if (cycle >= start + 64 + longint'(2000.0 / period_ns) + 150)
+          fail("sweep case: timeout turned on late");
+        send_in_cycle(start + 64 + longint'(2000.0 / period_ns) + 150, make_config_write(REG_CONTROL, 1), idle_packet());
+      end
+      wait_answered(f.uid, 12000);
+      outcome = model.flushes[f.uid].status;
+      if (outcome == 1)
+        visit = model.flushes[f.uid].answer_cycle - latency + 1;
+      if (!meet) begin
+        if (outcome != 1)
+          fail("sweep case: write with no NDR answered with status 0");
+        return;
+      end
+
+      cycles(20);
+      config_read(REG_TIMEOUTS, data, status);
+      retired = int'(data[31:0]) - timeouts_before;
+      config_read(REG_NDR_DROPPED, data, status);
+      dropped = int'(data[31:0]) - dropped_before;
+      if (!(outcome == 1 && retired == 1 && dropped == 1) && !(outcome == 0 && retired == 0 && dropped == 0))
+        fail($sformatf("sweep case offset %0d: status %0d with %0d retirements and %0d NDRs dropped", offset, outcome,
+                       retired, dropped));
+      if (outcome == 1) begin
+        if (visit != expected)
+          $display("sweep case offset %0d: read in cycle %0d, expected %0d", offset, visit, expected);
+        check_read(REG_ERROR0, {50'h0, 8'(free_tag), 3'(port), ERR_TIMEOUT}, 64'h3FFF,
+                   $sformatf("sweep case offset %0d: first error", offset));
+      end else
+        check_read(REG_STATUS, 64'h0, 64'h1, $sformatf("sweep case offset %0d: error log after a completion", offset));
+    endtask
+
     function automatic void inject_ndr_tail(int port, int tag);
       ndr_queue[port].push_back('{due: 0, tag: tag, opcode: S2M_CMP, uid: -1});
     endfunction
@@ -916,9 +1277,9 @@
       for (int i = 0; i < 40; i++) begin
         cycles($urandom_range(0, 12));
         if ($urandom_range(0, 4) == 0)
-          send(make_flush($urandom_range(0, 31), i % 4));
+          send(make_flush($urandom_range(0, num_streams - 1), i % 4));
         else
-          send_pair(make_write($urandom_range(0, 31), 1, i % 4, random_addr()), idle_packet());
+          send_pair(make_write($urandom_range(0, num_streams - 1), 1, i % 4, random_addr()), idle_packet());
       end
       power_scenario_end(0, "idle");
 
@@ -943,9 +1304,9 @@
       gen_mode = GEN_MIX;
       cycles(150);
       for (int p = 1; p < 8; p += 3) begin
-        lost_write = make_write(20 + p, 1, p % 4, addr_for_port(p), NDR_LOST);
+        lost_write = make_write(num_streams - 12 + p, 1, p % 4, addr_for_port(p), NDR_LOST);
         lost_uids.push_back(lost_write.uid);
-        send_pair(lost_write, make_flush(20 + p, 0));
+        send_pair(lost_write, make_flush(num_streams - 12 + p, 0));
       end
       cycles(100);
       raise_pwr_fail();
@@ -1014,7 +1375,7 @@
       logic [11:0] addr1;
 
       // Reset values
-      check_read(REG_ID, 64'h574F_5420, '1, "ID");
+      check_read(REG_ID, 64'h574F_5400 | 64'(num_streams), '1, "ID");
       check_read(REG_CONTROL, 64, 64'hFF, "CONTROL");
       for (int k = 0; k < 4; k++)
         check_read(REG_THRESHOLD0 + 12'(k), model.threshold[k], 64'h1FF, "THRESHOLD");
@@ -1045,7 +1406,7 @@
       config_write(REG_OCCUPANCY, 5);
       config_write(REG_WRITES, 7);
       config_write(12'h00A, 32'h1234);
-      check_read(REG_ID, 64'h574F_5420, '1, "ID after a write");
+      check_read(REG_ID, 64'h574F_5400 | 64'(num_streams), '1, "ID after a write");
       check_read(REG_OCCUPANCY, 0, '1, "OCCUPANCY after a write");
       check_read(REG_WRITES, 0, '1, "WRITES after a write");
       check_read(12'h00A, 0, '1, "unlisted address after a write");
@@ -1109,6 +1470,8 @@
       if (worst > 7)
         fail($sformatf("flush answer %0d cycles after its NDR while reads were queued", worst));
 
+      stray_streams();
+
       // Counters after some traffic
       gen_mode = GEN_MIX;
       mix_read = 10;
@@ -1116,6 +1479,56 @@
       mix_read = 0;
       close_all_streams(3000, "config traffic");
       check_counters("config");
+    endtask
+
+    // Writes and flushes on streams at or above NUM_STREAMS are dropped, counted and return their
+    // credit. Class 0 carries three times its credits in them, so the lanes stop if one is kept.
+    // In-range streams with the same low bits are kept busy to show up any aliasing.
+    task automatic stray_streams();
+      int held_uids[$];
+      int stray;
+      int partner;
+      int waited;
+      int dropped_before;
+      fabric_packet p;
+      if (num_streams >= 32) begin
+        $display("stream out of range: not reachable with %0d streams", num_streams);
+        return;
+      end
+      wait_quiet(400, "before stray streams");
+      dropped_before = model.dropped_min;
+      for (int s = num_streams; s < 32; s++) begin
+        partner = s % num_streams;
+        held_uids.push_back(block_stream(partner, 1 + s % 3));
+        send_pair(make_write(partner, 0, 2, random_addr()), make_write(s - 16, 0, 3, random_addr()));
+      end
+      for (int i = 0; i < 48; i++) begin
+        stray = num_streams + i % (32 - num_streams);
+        p = i % 3 == 2 ? make_flush(stray, 0) : make_write(stray, i % 2, 0, random_addr());
+        if (i % 4 == 1)
+          send_pair(make_write(stray % num_streams, 1, 1, random_addr()), p);
+        else
+          send(p);
+      end
+      waited = 0;
+      while (lane0_queue.size() > 0) begin
+        cycles(1);
+        if (++waited > 600) begin
+          fail($sformatf("stray streams: lanes stopped with %0d class 0 credits and %0d packets unsent",
+                         fabric_credits[0], lane0_queue.size()));
+          break;
+        end
+      end
+      cycles(30);
+      check_count(REG_DROPPED, model.dropped_min, model.dropped_max, "stray streams: DROPPED");
+      $display("stray streams: %0d packets on streams %0d to 31 dropped", model.dropped_min - dropped_before,
+               num_streams);
+      foreach (held_uids[i])
+        release_ndr(held_uids[i], 1 + i);
+      wait_quiet(800, "stray streams");
+      close_all_streams(1000, "stray streams");
+      check_fabric_credits("stray streams");
+      check_counters("stray streams");
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1156,6 +1569,7 @@
         cycles(1);
         if (model.writes[first_write.uid].taken_cycle != init_end)
           fail("packet offered when ready rose was not taken in that cycle");
+        read_streams();
 
         // Old NDRs after init, before any tag is reused on those ports, are dropped and counted
         injected = 0;
@@ -1203,6 +1617,7 @@
       cycles(5);
       if (model.writes[w.uid].taken_cycle != init_end)
         fail("write offered when ready rose after both resets was not taken in that cycle");
+      read_streams();
       wait_quiet(600, "after both resets");
 
       // rst_n in each cycle of a tick crossing, then a timeout that shows the tick still runs
@@ -1282,8 +1697,8 @@
       end
 
       config_write(REG_CONTROL, 1);
-      w = make_write(30, 1, 0, addr_for_port(6), NDR_LOST);
-      f = make_flush(30, 1);
+      w = make_write(num_streams - 2, 1, 0, addr_for_port(6), NDR_LOST);
+      f = make_flush(num_streams - 2, 1);
       send_pair(w, f);
       wait_answered(f.uid, 9000);
       if (model.flushes[f.uid].status != STATUS_TIMEOUT)
@@ -1299,6 +1714,10 @@
       lat_min = 3;
       lat_max = 200;
       dup_percent = 2;
+      stray_percent = 2;
+      $display("random: %0d%% duplicate NDRs, %0d%% packets on streams out of range", dup_percent, stray_percent);
+      if (num_streams >= 32)
+        $display("stream out of range: not reachable with %0d streams", num_streams);
       gen_mode = GEN_RANDOM;
       mix_read = 5;
       mix_flush = 8;
@@ -1317,7 +1736,7 @@
         end
         else if (t == 1)
           config_write(REG_CONTROL, $urandom_range(0, 1) == 0 ? 0 : 64);
-        held_uids.push_back(block_stream($urandom_range(0, 31), $urandom_range(0, 3), $urandom_range(0, 7)));
+        held_uids.push_back(block_stream($urandom_range(0, num_streams - 1), $urandom_range(0, 3), $urandom_range(0, 7)));
         idle_percent = $urandom_range(0, 40);
         cycles($urandom_range(250, 450));
         if (held_uids.size() > 1)
@@ -1327,6 +1746,10 @@
       foreach (held_uids[i])
         release_ndr(held_uids[i]);
       dup_percent = 0;
+      stray_percent = 0;
+      if (num_streams < 32)
+        $display("random: %0d packets generated on streams %0d to 31, %0d taken since the last reset", strays_sent,
+                 num_streams, model.strays);
       close_all_streams(4000, "random drain");
       check_fabric_credits("random");
       check_counters("random");

@@ -31,6 +31,7 @@ package wot_ref_model_pkg;
     real         delivered_ns;
     bit          retired;
     bit          race;                       // NDR arrived while a timeout could claim it
+    bit          stray;                      // stream at or above NUM_STREAMS, dropped
   endclass
 
   class flush_record;
@@ -39,6 +40,7 @@ package wot_ref_model_pkg;
     int          index;
     longint      taken_cycle;
     pf_state_e   pf_state;
+    bit          stray;
     bit          answered;
     longint      answer_cycle;
     int          status;
@@ -86,6 +88,8 @@ package wot_ref_model_pkg;
     int          timeout_ticks;
     int          threshold[4];
     int          early_ticks;                // a reset of ref_clk may gain one tick
+    int          num_streams = 32;
+    bit          streams_known;              // set once the ID register has been read
 
     // EXPECTED COUNTS
     int          writes_min;
@@ -93,6 +97,7 @@ package wot_ref_model_pkg;
     int          flush_answers;
     int          dropped_min;
     int          dropped_max;
+    int          strays;
     int          ndr_dropped_min;
     int          ndr_dropped_max;
     int          timeouts_certain;
@@ -150,6 +155,7 @@ package wot_ref_model_pkg;
       flush_answers = 0;
       dropped_min = 0;
       dropped_max = 0;
+      strays = 0;
       ndr_dropped_min = 0;
       ndr_dropped_max = 0;
       timeouts_certain = 0;
@@ -215,6 +221,13 @@ package wot_ref_model_pkg;
       w.pf_state = pf_state;
       w.epoch = flushes_taken[s];
       writes[uid] = w;
+      if (s >= num_streams) begin
+        w.stray = 1;
+        strays++;
+        dropped_min++;
+        dropped_max++;
+        return;
+      end
       if (pf_state == PF_DROPPED) begin
         dropped_min++;
         dropped_max++;
@@ -248,6 +261,13 @@ package wot_ref_model_pkg;
       f.taken_cycle = cycle;
       f.pf_state = pf_state;
       flushes[uid] = f;
+      if (s >= num_streams) begin
+        f.stray = 1;
+        strays++;
+        dropped_min++;
+        dropped_max++;
+        return;
+      end
       if (pf_state == PF_DROPPED) begin
         dropped_min++;
         dropped_max++;
@@ -272,7 +292,10 @@ package wot_ref_model_pkg;
       r.expect_status = expect_status;
       r.status_mask = status_mask;
       case (addr)
-        REG_ID:        begin r.expect_data = 64'h574F_5400 | 64'd32; r.mask = 64'hFFFF_FFFF_FFFF_FFFF; end
+        REG_ID:        begin
+                         r.expect_data = 64'h574F_5400 | 64'(num_streams);
+                         r.mask = streams_known ? 64'hFFFF_FFFF_FFFF_FFFF : 64'hFFFF_FFFF_FFFF_FF00;
+                       end
         REG_CONTROL:   begin r.expect_data = 64'(timeout_ticks); r.mask = 64'hFF; end
         12'h002, 12'h003, 12'h004, 12'h005:
                        begin r.expect_data = 64'(threshold[addr - 12'h002]); r.mask = 64'h1FF; end
@@ -311,8 +334,8 @@ package wot_ref_model_pkg;
       end
       w = writes[uid];
       s = w.stream;
-      if (w.issued || w.pf_state == PF_DROPPED)
-        fail($sformatf("port %0d: write %0d issued twice or after pwr_fail", port, uid));
+      if (w.issued || w.pf_state == PF_DROPPED || w.stray)
+        fail($sformatf("port %0d: write %0d issued twice, after pwr_fail or on a stream out of range", port, uid));
       if (steer(w.addr) != port)
         fail($sformatf("write %0d addr %0h left on port %0d, expected %0d", uid, w.addr, port, steer(w.addr)));
       if (addr !== w.addr)
@@ -378,6 +401,10 @@ package wot_ref_model_pkg;
       int retired_here;
       int uid;
       s = stream;
+      if (s >= num_streams) begin
+        fail($sformatf("flush answer for stream %0d, out of range with %0d streams", s, num_streams));
+        return;
+      end
       if (pending_flushes[s].size() == 0) begin
         fail($sformatf("flush answer for stream %0d slot %0d with no flush pending", s, slot));
         return;
