@@ -130,3 +130,61 @@ rows are added as they are found.
      - A list's entries alternate between banks, parks queue briefly per bank,
        and releases prefer the bank not being written.
      - ``parking``: writes a cycle at 0, 25 and 50% parked
+   * - L1
+     - Strict bank alternation finds no entry in the other bank once about
+       448 packets are parked, so ``park_room`` falls with free entries left
+       and a configuration read behind the lanes is never taken.
+     - major
+     - The other bank is preferred, with the same bank as fallback, so all 480
+       parkable entries are used.
+     - ``credits``: every threshold at 414, 478 packets parked
+   * - L2
+     - Writes taken before the synchronized ``pwr_fail`` but still held in
+       the lane registers were dropped as if they had arrived after it.
+     - major
+     - Each lane packet carries the synchronized ``pwr_fail`` of the cycle it
+       was taken, and admission drops by that flag.
+     - ``power``: ``pwr_fail`` at several offsets mid-traffic
+   * - L3
+     - A configuration read on lane 0 returned the value written on lane 1
+       in the same cycle, although lane 0 is older.
+     - minor
+     - A lane 0 read takes its word in the access cycle, before a lane 1
+       write lands.
+     - ``config``
+   * - L4
+     - With fewer than 32 streams the specification did not say what happens
+       to a packet on a higher stream number.
+     - minor
+     - Such a write or flush is dropped, counted in ``DROPPED``, and its
+       credit is returned.
+     - ``config`` and ``random``: packets on streams 24 to 31
+   * - L5
+     - A port that alternates 256 issues with 256 NDRs gives the sweep only
+       its guaranteed slots, so a pass takes up to 8,192 cycles, not 4,096.
+     - minor
+     - The specification states 8,192 cycles, which the 9-bit issue tick
+       covers with the largest timeout.
+     - ``errors``: sweep against an NDR at offsets -3 to +3
+   * - L6
+     - With ``CONTROL.timeout`` at 0 a lost NDR keeps ``pwr_fail_done`` low
+       for ever.
+     - minor
+     - Stated in the interface specification and the integration notes.
+       The platform keeps the timeout enabled or bounds its wait.
+     - none, a rule for the platform
+   * - L7
+     - The plan's spare mix names MUX2, which the ASAP7 library lacks, and the
+       platform's do-not-use list bars the scan flop and the clock gate.
+     - minor
+     - Spares use AO22 with an inverter in place of MUX2. The flow's
+       do-not-use list drops ``SDF*`` and ``ICG*``.
+     - spare insertion after global placement, CI floorplan check
+   * - L8
+     - The first synthesis gave 128,012 cells and about 15,700 um2 of logic
+       against the plan's 48,000 cells and 8,000 um2, so the planned core of
+       233 by 146 um cannot hold the design at 53%.
+     - major
+     - ``NUM_STREAMS`` is set to 24, the smallest accepted, and the core is
+       sized from the synthesized netlist (282 by 176 um).
+     - first synthesis and floorplan, CI floorplan check
