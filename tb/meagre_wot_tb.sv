@@ -198,6 +198,7 @@ module meagre_wot_tb;
   // RESET AND POWER STATE
   bit     checks_armed = 0;
   bit     in_init = 1;
+  bit     offer_in_init = 0;                 // drive valid while ready is still low after a reset
   longint reset_start = 0;
   longint reset_release = 0;
   longint init_end = 0;
@@ -708,7 +709,7 @@ module meagre_wot_tb;
     bit enough;
     fab_req0_valid = 1'b0;
     fab_req1_valid = 1'b0;
-    if (!rst_n || in_init)
+    if (!rst_n || (in_init && !offer_in_init))
       return;
 
     if (lane0_queue.size() == 0 && gen_mode != GEN_NONE)

@@ -487,6 +487,10 @@
       release_ndr(held_w[2], 5);
       wait_quiet(600, "full window");
 
+      // Two flushes of one stream in one cycle with two and with three epochs open
+      flush_pair_trial(6, 1);
+      flush_pair_trial(7, 2);
+
       flush_latency(2, 11, latency);
       $display("answer latency %0d cycles", latency);
 
@@ -517,6 +521,53 @@
       close_all_streams(4000, "window mix");
       check_fabric_credits("window");
       check_counters("window");
+    endtask
+
+    // The stream has the given number of flushes unanswered when flushes arrive on both lanes of
+    // one cycle. The lane 0 flush is processed. The lane 1 flush is processed only while closing
+    // its epoch leaves at most four open, and parks otherwise, with a relaxed write behind it.
+    task automatic flush_pair_trial(int stream, int open_flushes);
+      int held_uids[$];
+      fabric_packet fa;
+      fabric_packet fb;
+      fabric_packet r;
+      write_record rec;
+      bit fits;
+      int answers_before;
+      fits = open_flushes + 2 <= 3;
+      answers_before = model.answered[stream];
+      for (int j = 0; j < open_flushes; j++)
+        held_uids.push_back(block_stream(stream, j, j + 3));
+      wait_sent();
+      foreach (held_uids[i])
+        wait_issued(held_uids[i]);
+      cycles(10);
+      fa = make_flush(stream, 1);
+      fb = make_flush(stream, 2);
+      r = make_write(stream, 1, 3, random_addr(), NDR_HOLD);
+      send_pair(fa, fb);
+      send(r);
+      wait_sent();
+      cycles(100);
+      if (model.answered[stream] != answers_before)
+        fail($sformatf("stream %0d answered while its first write is held", stream));
+      if (fits && !model.writes[r.uid].issued)
+        fail($sformatf("stream %0d: write behind two flushes that fit the window with %0d open did not leave", stream,
+                       open_flushes));
+      if (!fits && model.writes[r.uid].issued)
+        fail($sformatf("stream %0d: write behind a lane 1 flush on a full window left before an answer", stream));
+      release_ndr(held_uids[0]);
+      wait_issued(r.uid, 300);
+      if (!fits && model.answered[stream] == answers_before)
+        fail($sformatf("stream %0d: write behind a parked flush left before the first answer", stream));
+      rec = model.writes[r.uid];
+      send(make_read(log_addr(rec.port, rec.tag), log_word(rec), 64'h007F_FFFF_FFFF_FFFF, 2'b01, 2'b11));
+      cycles(20);
+      for (int j = 1; j < open_flushes; j++)
+        release_ndr(held_uids[j], 4 * j);
+      wait_answered(fb.uid, 400);
+      release_ndr(r.uid);
+      close_all_streams(800, $sformatf("flush pair with %0d open", open_flushes));
     endtask
 
     task automatic arrival_trial(int offset, int kind, int latency, int trial);
@@ -642,8 +693,47 @@
       end
       window_start = -1;
       close_all_streams(5000, "parking drain");
+
+      // Over a hundred packets parked on one stream, two a cycle
+      deep_park(5, 50);
+      deep_park(num_streams - 1, 56);
       check_fabric_credits("parking");
       check_counters("parking");
+    endtask
+
+    // Parks pairs of packets of one stream on both lanes behind a held write, then releases them.
+    // A few flushes among them keep the ordered writes behind each one waiting for its answer.
+    task automatic deep_park(int stream, int pairs);
+      int held_uid;
+      fabric_packet a;
+      fabric_packet b;
+      held_uid = block_stream(stream, 0, 2);
+      wait_sent();
+      wait_issued(held_uid);
+      cycles(20);
+      for (int i = 0; i < pairs; i++) begin
+        a = i % 17 == 9 ? make_flush(stream, i % 4) : make_write(stream, 0, i % 4, random_addr());
+        b = make_write(stream, i % 3 == 0, (i + 1) % 4, random_addr());
+        send_pair(a, b);
+      end
+      wait_sent();
+      cycles(30);
+      check_read(REG_OCCUPANCY, 2 * pairs, 64'h3FF, $sformatf("OCCUPANCY with stream %0d parked", stream));
+
+      // Later relaxed writes of the stream park behind the others, before and during the release
+      send(make_write(stream, 1, 2, random_addr()));
+      send_pair(make_write(stream, 1, 3, random_addr()), make_write(stream, 1, 0, random_addr()));
+      wait_sent();
+      cycles(10);
+      check_read(REG_OCCUPANCY, 2 * pairs + 3, 64'h3FF, $sformatf("OCCUPANCY with later writes of stream %0d", stream));
+      release_ndr(held_uid);
+      for (int i = 0; i < 40; i++) begin
+        send(make_write(stream, 1, i % 4, random_addr()));
+        cycles(8);
+      end
+      wait_quiet(3000, $sformatf("deep park on stream %0d", stream));
+      check_read(REG_OCCUPANCY, 0, 64'h3FF, $sformatf("OCCUPANCY after stream %0d drained", stream));
+      close_all_streams(1000, "deep park");
     endtask
 
     // ---------------------------------------------------------------------------
@@ -887,6 +977,8 @@
       config_write(REG_STATUS, 3);
       cycles(5);
       check_read(REG_STATUS, 64'h8, 64'hF, "error log cleared");
+      status_clear_on_lane1();
+      status_kept_by_other_writes();
 
       // Duplicate NDR, before and after the tag is reused
       w1 = make_write(6, 1, 0, addr_for_port(2));
@@ -896,8 +988,11 @@
         cycles(1);
       cycles(20);
       tag = model.writes[w1.uid].tag;
+      config_write(REG_STATUS, 3);
+      cycles(5);
       inject_ndr(2, tag);
       cycles(20);
+      check_read(REG_ERROR0, {50'h0, 8'(tag), 3'd2, ERR_TAG_FREE}, 64'h3FFF, "ERROR0 for a duplicate NDR");
       w2 = make_write(6, 1, 1, addr_for_port(2), NDR_HOLD);
       f = make_flush(6, 2);
       send_pair(w2, f);
@@ -908,9 +1003,14 @@
       $display("duplicate NDR: tag %0d, reused by the next write: %0b", tag, model.writes[w2.uid].tag == tag);
       inject_ndr(2, model.writes[w2.uid].tag);
       wait_answered(f.uid, 200);
+      config_write(REG_STATUS, 3);
+      cycles(5);
       release_ndr(w2.uid);
       cycles(20);
+      check_read(REG_ERROR0, {50'h0, 8'(model.writes[w2.uid].tag), 3'd2, ERR_TAG_FREE}, 64'h3FFF,
+                 "ERROR0 for a duplicate of a completed NDR");
       check_count(REG_NDR_DROPPED, model.ndr_dropped_min, model.ndr_dropped_max, "NDR_DROPPED after duplicates");
+      freed_tag_in_open_epoch();
 
       // NDR opcode other than Cmp completes the write and is logged
       config_write(REG_STATUS, 3);
@@ -988,6 +1088,96 @@
       sweep_meets_ndr();
       check_counters("errors");
       check_fabric_credits("errors");
+    endtask
+
+    // STATUS bit 0 cleared by a write on lane 1, with lane 0 idle and then busy. The error log
+    // must capture the next error each time.
+    task automatic status_clear_on_lane1();
+      inject_ndr(4, 33);
+      cycles(20);
+      check_read(REG_STATUS, 64'h9, 64'hF, "error before a lane 1 clear");
+      send_pair(idle_packet(), make_config_write(REG_STATUS, 1));
+      cycles(5);
+      check_read(REG_STATUS, 64'h8, 64'hF, "STATUS after a lane 1 clear");
+      inject_ndr(0, 44);
+      cycles(20);
+      check_read(REG_STATUS, 64'h9, 64'hF, "error after a lane 1 clear");
+      check_read(REG_ERROR0, {50'h0, 8'd44, 3'd0, ERR_TAG_FREE}, 64'h3FFF, "ERROR0 after a lane 1 clear");
+
+      send_pair(make_read(REG_STATUS, 64'h9, 64'hF), make_config_write(REG_STATUS, 3));
+      cycles(5);
+      check_read(REG_STATUS, 64'h8, 64'hF, "STATUS after a lane 1 clear beside a read");
+      inject_ndr(7, 45);
+      cycles(20);
+      check_read(REG_ERROR0, {50'h0, 8'd45, 3'd7, ERR_TAG_FREE}, 64'h3FFF, "ERROR0 after a lane 1 clear beside a read");
+      config_write(REG_STATUS, 3);
+      cycles(5);
+    endtask
+
+    // Writes of ones to other registers, on both lanes, leave STATUS and the error log alone.
+    task automatic status_kept_by_other_writes();
+      logic [63:0] error0;
+      logic [63:0] error1;
+      logic [1:0] status;
+      inject_ndr(6, 120);
+      cycles(10);
+      inject_ndr(1, 121);
+      cycles(20);
+      check_read(REG_STATUS, 64'hB, 64'hF, "error and overflow before other writes");
+      config_read(REG_ERROR0, error0, status);
+      config_read(REG_ERROR1, error1, status);
+      send_pair(make_config_write(REG_CONTROL, 32'h0000_0303), make_config_write(REG_THRESHOLD0 + 3, 32'h0000_019F));
+      send_pair(make_config_write(REG_THRESHOLD0, 32'h0000_00E3), make_config_write(REG_CONTROL, 32'h0000_0007));
+      send_pair(make_config_write(REG_ERROR0, 32'hFFFF_FFFF), make_config_write(12'h00E, 32'hFFFF_FFFF));
+      send_pair(make_config_write(12'h016, 32'hFFFF_FFFF), make_config_write(REG_LOG_BASE + 12'h006, 32'hFFFF_FFFF));
+      send_pair(make_config_write(REG_ERROR1, 32'hFFFF_FFFF), make_config_write(REG_OCCUPANCY, 32'hFFFF_FFFF));
+      cycles(5);
+      check_read(REG_STATUS, 64'hB, 64'hF, "STATUS after writes to other registers");
+      check_read(REG_ERROR0, error0, '1, "ERROR0 after writes to other registers");
+      check_read(REG_ERROR1, error1, '1, "ERROR1 after writes to other registers");
+      if (error0[13:0] != {8'd120, 3'd6, ERR_TAG_FREE})
+        fail($sformatf("ERROR0 %h does not hold the first of two errors", error0));
+      config_write(REG_CONTROL, 2);
+      config_write(REG_THRESHOLD0, 224);
+      check_read(REG_STATUS, 64'hB, 64'hF, "STATUS after the registers are restored");
+      config_write(REG_STATUS, 3);
+      cycles(5);
+      check_read(REG_STATUS, 64'h8, 64'hF, "error log cleared after other writes");
+    endtask
+
+    // Write W1 completes and frees its tag while W2 of the same stream, epoch and port is still
+    // outstanding. An NDR for the freed tag is dropped and must not count towards the flush.
+    task automatic freed_tag_in_open_epoch();
+      fabric_packet w1;
+      fabric_packet w2;
+      fabric_packet f;
+      int tag;
+      config_write(REG_STATUS, 3);
+      cycles(5);
+      w1 = make_write(9, 1, 0, addr_for_port(5));
+      w2 = make_write(9, 1, 1, addr_for_port(5), NDR_HOLD);
+      send(w1);
+      send(w2);
+      wait_issued(w2.uid);
+      while (!model.writes[w1.uid].delivered)
+        cycles(1);
+      cycles(10);
+      tag = model.writes[w1.uid].tag;
+      f = make_flush(9, 2);
+      send(f);
+      wait_sent();
+      cycles(10);
+      inject_ndr(5, tag);
+      cycles(100);
+      if (model.flushes[f.uid].answered)
+        fail("flush answered after an NDR for a freed tag while a write of its epoch is held");
+      check_read(REG_STATUS, 64'h9, 64'hF, "error log after an NDR for a freed tag");
+      check_read(REG_ERROR0, {50'h0, 8'(tag), 3'd5, ERR_TAG_FREE}, 64'h3FFF, "ERROR0 for a freed tag");
+      check_count(REG_NDR_DROPPED, model.ndr_dropped_min, model.ndr_dropped_max, "NDR_DROPPED after a freed tag");
+      release_ndr(w2.uid);
+      wait_answered(f.uid, 200);
+      config_write(REG_STATUS, 3);
+      cycles(5);
     endtask
 
     task automatic wait_quiet_except(int allowed, int limit, string where);
@@ -1540,6 +1730,7 @@
       fabric_packet w;
       longint taken_before;
       int injected;
+      int first_port;
       lat_min = 20;
       lat_max = 100;
 
@@ -1557,6 +1748,7 @@
         end
         gen_mode = GEN_NONE;
         stale_inject = 1;
+        offer_in_init = trial == 1;
         apply_reset(4, 0);
         first_read = make_read(REG_ID);
         first_write = make_write(3, trial == 0, 1, addr_for_port(3));
@@ -1566,6 +1758,7 @@
           send_pair(first_write, first_read);
         wait_init();
         stale_inject = 0;
+        offer_in_init = 0;
         cycles(1);
         if (model.writes[first_write.uid].taken_cycle != init_end)
           fail("packet offered when ready rose was not taken in that cycle");
@@ -1573,13 +1766,21 @@
 
         // Old NDRs after init, before any tag is reused on those ports, are dropped and counted
         injected = 0;
+        first_port = -1;
         for (int p = 0; p < 8; p++)
           if (p != 3 && stale_tags[p].size() > 0 && injected < 4) begin
             inject_ndr(p, stale_tags[p][0]);
+            if (first_port < 0)
+              first_port = p;
             injected++;
           end
         cycles(20);
         check_count(REG_NDR_DROPPED, injected, injected, "NDR_DROPPED after old NDRs");
+        if (injected > 0) begin
+          check_read(REG_STATUS, injected > 1 ? 64'hB : 64'h9, 64'hF, "error log after old NDRs");
+          check_read(REG_ERROR0, {50'h0, 8'(stale_tags[first_port][0]), 3'(first_port), ERR_TAG_FREE}, 64'h3FFF,
+                     "ERROR0 after old NDRs");
+        end
 
         // A slow controller after reset: the block has exactly 16 header credits a port
         credit_delay_min = 60;
@@ -1622,6 +1823,95 @@
 
       // rst_n in each cycle of a tick crossing, then a timeout that shows the tick still runs
       tick_phase_sweep(ref_release_ns);
+
+      // rst_n while a flush answer is on its way out
+      apply_reset(4);
+      for (int offset = 0; offset <= 9; offset++)
+        reset_near_answer(offset);
+
+      // rst_n with open epochs and parked packets on every stream
+      reset_with_open_epochs();
+    endtask
+
+    // The NDR that completes a flush is on the pins the given number of cycles before rst_n falls.
+    // No answer may leave after the reset, and every stream starts again at slot 0.
+    task automatic reset_near_answer(int offset);
+      int stream;
+      int held_uid;
+      int flush_uid;
+      stream = (3 * offset + 1) % num_streams;
+      held_uid = block_stream(stream, offset % 4, offset % 8);
+      flush_uid = lane1_queue[$].uid;
+      wait_sent();
+      wait_issued(held_uid);
+      cycles(10);
+      release_ndr(held_uid, 1);
+      cycles(1 + offset);
+      $display("rst_n %0d cycles after the NDR, answer %s", offset,
+               model.flushes[flush_uid].answered ? "already out" : "not yet out");
+      apply_reset(4);
+      cycles(20);
+      close_all_streams(1000, $sformatf("reset %0d cycles after the NDR", offset));
+    endtask
+
+    // Every stream holds open epochs, parked packets or an outstanding write, and only a few of
+    // them see traffic before rst_n. After the reset each stream must behave as new.
+    task automatic reset_with_open_epochs();
+      int depth;
+      int parked;
+      fabric_packet ordered[$];
+      parked = 0;
+      for (int s = 0; s < num_streams; s++) begin
+        depth = s % 4;
+        for (int j = 0; j < depth; j++)
+          void'(block_stream(s, (s + j) % 4, (s + j) % 8));
+        if (depth == 3) begin
+          send(make_flush(s, s % 4));
+          parked++;
+        end
+        if (depth > 0) begin
+          send_pair(make_write(s, 0, (s + 1) % 4, random_addr()), make_write(s, 1, (s + 2) % 4, random_addr()));
+          parked += 2;
+        end else
+          send(make_write(s, 1, (s + 3) % 4, random_addr(), NDR_HOLD));
+      end
+      wait_sent();
+      cycles(60);
+      check_read(REG_OCCUPANCY, parked, 64'h3FF, "OCCUPANCY with every stream held");
+
+      // Traffic on the top four streams only, then rst_n
+      stream_base = num_streams - 4;
+      stream_limit = 4;
+      idle_percent = 30;
+      gen_mode = GEN_MIX;
+      cycles($urandom_range(40, 120));
+      gen_mode = GEN_NONE;
+      idle_percent = 0;
+      stream_base = 0;
+      stream_limit = num_streams;
+      offer_in_init = 1;
+      apply_reset(4, 0);
+      send(make_read(REG_OCCUPANCY, 0, 64'h3FF));
+      wait_init();
+      offer_in_init = 0;
+      read_streams();
+
+      // An ordered write and a flush on every stream
+      for (int s = 0; s < num_streams; s++) begin
+        ordered.push_back(make_write(s, 0, s % 4, random_addr()));
+        send_pair(ordered[$], make_flush(s, (s + 1) % 4));
+      end
+      wait_sent();
+      foreach (ordered[i])
+        wait_issued(ordered[i].uid, 200);
+      wait_quiet(1000, "first flushes after rst_n");
+      for (int s = 0; s < num_streams; s++)
+        if (model.answered[s] != 1)
+          fail($sformatf("stream %0d: %0d answers after one flush since rst_n", s, model.answered[s]));
+      close_all_streams(1000, "second flushes after rst_n");
+      check_read(REG_OCCUPANCY, 0, 64'h3FF, "OCCUPANCY after the streams restart");
+      check_fabric_credits("open epochs across rst_n");
+      check_counters("open epochs across rst_n");
     endtask
 
     // Finds the cycle in which the tick count steps, from the issue stamps in the write log, then
