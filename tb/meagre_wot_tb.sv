@@ -133,7 +133,7 @@ module meagre_wot_tb;
   string  test_name = "workload";
   int     seed = 1;
   longint cycle = 0;
-  longint max_cycles = 40000;
+  longint max_cycles = 60000;                 // the errors run needs about 40,000 for its two tick-bound timeouts
   event   cycle_done;
 
   function automatic void fail(string text);

@@ -63,6 +63,18 @@
         cycles(1);
     endtask
 
+    task automatic wait_reads(int limit = 1000);
+      int waited;
+      waited = 0;
+      while (lane0_queue.size() > 0 || model.reads.size() > 0) begin
+        cycles(1);
+        if (++waited > limit) begin
+          fail($sformatf("%0d reads not answered within %0d cycles", model.reads.size(), limit));
+          return;
+        end
+      end
+    endtask
+
     task automatic wait_issued(int uid, int limit = 2000);
       int waited;
       waited = 0;
@@ -487,9 +499,9 @@
       release_ndr(held_w[2], 5);
       wait_quiet(600, "full window");
 
-      // Two flushes of one stream in one cycle with two and with three epochs open
-      flush_pair_trial(6, 1);
-      flush_pair_trial(7, 2);
+      // Two flushes of one stream in one cycle with two and with three epochs open, on every stream
+      flush_pair_trial(1);
+      flush_pair_trial(2);
 
       flush_latency(2, 11, latency);
       $display("answer latency %0d cycles", latency);
@@ -523,51 +535,68 @@
       check_counters("window");
     endtask
 
-    // The stream has the given number of flushes unanswered when flushes arrive on both lanes of
+    // Each stream has the given number of flushes unanswered when flushes arrive on both lanes of
     // one cycle. The lane 0 flush is processed. The lane 1 flush is processed only while closing
     // its epoch leaves at most four open, and parks otherwise, with a relaxed write behind it.
-    task automatic flush_pair_trial(int stream, int open_flushes);
-      int held_uids[$];
-      fabric_packet fa;
-      fabric_packet fb;
-      fabric_packet r;
+    // Every stream runs the case at once.
+    task automatic flush_pair_trial(int open_flushes);
+      int held_uids[32][$];
+      fabric_packet fa[32];
+      fabric_packet fb[32];
+      fabric_packet r[32];
+      int answers_before[32];
       write_record rec;
       bit fits;
-      int answers_before;
       fits = open_flushes + 2 <= 3;
-      answers_before = model.answered[stream];
+      for (int s = 0; s < num_streams; s++)
+        answers_before[s] = model.answered[s];
       for (int j = 0; j < open_flushes; j++)
-        held_uids.push_back(block_stream(stream, j, j + 3));
+        for (int s = 0; s < num_streams; s++)
+          held_uids[s].push_back(block_stream(s, (s + j) % 4, (s + j + 3) % 8));
       wait_sent();
-      foreach (held_uids[i])
-        wait_issued(held_uids[i]);
+      for (int s = 0; s < num_streams; s++)
+        foreach (held_uids[s][i])
+          wait_issued(held_uids[s][i]);
       cycles(10);
-      fa = make_flush(stream, 1);
-      fb = make_flush(stream, 2);
-      r = make_write(stream, 1, 3, random_addr(), NDR_HOLD);
-      send_pair(fa, fb);
-      send(r);
+      for (int s = 0; s < num_streams; s++) begin
+        fa[s] = make_flush(s, (s + 1) % 4);
+        fb[s] = make_flush(s, (s + 2) % 4);
+        r[s] = make_write(s, 1, (s + 3) % 4, random_addr(), NDR_HOLD);
+        send_pair(fa[s], fb[s]);
+        send(r[s]);
+      end
       wait_sent();
       cycles(100);
-      if (model.answered[stream] != answers_before)
-        fail($sformatf("stream %0d answered while its first write is held", stream));
-      if (fits && !model.writes[r.uid].issued)
-        fail($sformatf("stream %0d: write behind two flushes that fit the window with %0d open did not leave", stream,
-                       open_flushes));
-      if (!fits && model.writes[r.uid].issued)
-        fail($sformatf("stream %0d: write behind a lane 1 flush on a full window left before an answer", stream));
-      release_ndr(held_uids[0]);
-      wait_issued(r.uid, 300);
-      if (!fits && model.answered[stream] == answers_before)
-        fail($sformatf("stream %0d: write behind a parked flush left before the first answer", stream));
-      rec = model.writes[r.uid];
-      send(make_read(log_addr(rec.port, rec.tag), log_word(rec), 64'h007F_FFFF_FFFF_FFFF, 2'b01, 2'b11));
-      cycles(20);
+      for (int s = 0; s < num_streams; s++) begin
+        if (model.answered[s] != answers_before[s])
+          fail($sformatf("stream %0d answered while its first write is held", s));
+        if (fits && !model.writes[r[s].uid].issued)
+          fail($sformatf("stream %0d: write behind two flushes that fit the window with %0d open did not leave", s,
+                         open_flushes));
+        if (!fits && model.writes[r[s].uid].issued)
+          fail($sformatf("stream %0d: write behind a lane 1 flush on a full window left before an answer", s));
+      end
+
+      for (int s = 0; s < num_streams; s++)
+        release_ndr(held_uids[s][0], 1 + s / 2);
+      for (int s = 0; s < num_streams; s++) begin
+        wait_issued(r[s].uid, 300);
+        if (!fits && model.answered[s] == answers_before[s])
+          fail($sformatf("stream %0d: write behind a parked flush left before the first answer", s));
+        rec = model.writes[r[s].uid];
+        send(make_read(log_addr(rec.port, rec.tag), log_word(rec), 64'h007F_FFFF_FFFF_FFFF, 2'b01, 2'b11));
+      end
+
+      // Keep the NDRs held until the log reads return, because a queued read can be served after them
+      wait_reads();
       for (int j = 1; j < open_flushes; j++)
-        release_ndr(held_uids[j], 4 * j);
-      wait_answered(fb.uid, 400);
-      release_ndr(r.uid);
-      close_all_streams(800, $sformatf("flush pair with %0d open", open_flushes));
+        for (int s = 0; s < num_streams; s++)
+          release_ndr(held_uids[s][j], 4 * j + s / 2);
+      for (int s = 0; s < num_streams; s++)
+        wait_answered(fb[s].uid, 400);
+      for (int s = 0; s < num_streams; s++)
+        release_ndr(r[s].uid, 1 + s / 2);
+      close_all_streams(1000, $sformatf("flush pairs with %0d open", open_flushes));
     endtask
 
     task automatic arrival_trial(int offset, int kind, int latency, int trial);
@@ -694,9 +723,9 @@
       window_start = -1;
       close_all_streams(5000, "parking drain");
 
-      // Over a hundred packets parked on one stream, two a cycle
-      deep_park(5, 50);
-      deep_park(num_streams - 1, 56);
+      // Over a hundred packets parked on each stream in turn, two a cycle
+      for (int stream = 0; stream < num_streams; stream++)
+        deep_park(stream, stream == num_streams - 1 ? 56 : 50);
       check_fabric_credits("parking");
       check_counters("parking");
     endtask
@@ -1112,6 +1141,47 @@
       check_read(REG_ERROR0, {50'h0, 8'd45, 3'd7, ERR_TAG_FREE}, 64'h3FFF, "ERROR0 after a lane 1 clear beside a read");
       config_write(REG_STATUS, 3);
       cycles(5);
+      status_kept_without_bit0();
+    endtask
+
+    // Writes to STATUS with bit 0 low, on either lane, clear the overflow bit but keep the log valid
+    task automatic status_kept_without_bit0();
+      logic [31:0] values[3] = '{32'h0000_0002, 32'h0000_0000, 32'hFFFF_FFFE};
+      inject_ndr(2, 61);
+      cycles(20);
+      check_read(REG_STATUS, 64'h9, 64'hF, "error before writes without bit 0");
+      for (int lane = 0; lane < 2; lane++)
+        foreach (values[i]) begin
+          inject_ndr(i + 3, 62 + i);
+          cycles(12);
+          check_read(REG_STATUS, 64'hB, 64'hF, $sformatf("overflow before a lane %0d write of %h", lane, values[i]));
+          if (lane == 0)
+            send(make_config_write(REG_STATUS, values[i]));
+          else
+            send_pair(idle_packet(), make_config_write(REG_STATUS, values[i]));
+          cycles(5);
+          check_read(REG_STATUS, values[i][1] ? 64'h9 : 64'hB, 64'hF,
+                     $sformatf("STATUS after a lane %0d write of %h", lane, values[i]));
+          if (!values[i][1])
+            config_write(REG_STATUS, 2);
+        end
+
+      // Both lanes in one cycle, neither with bit 0
+      send_pair(make_config_write(REG_STATUS, 0), make_config_write(REG_STATUS, 2));
+      cycles(5);
+      check_read(REG_STATUS, 64'h9, 64'hF, "STATUS after writes without bit 0 on both lanes");
+      check_read(REG_ERROR0, {50'h0, 8'd61, 3'd2, ERR_TAG_FREE}, 64'h3FFF, "ERROR0 kept by writes without bit 0");
+
+      // Bit 0 set on lane 1, then on lane 0
+      send_pair(idle_packet(), make_config_write(REG_STATUS, 1));
+      cycles(5);
+      check_read(REG_STATUS, 64'h8, 64'hF, "STATUS after a lane 1 write of bit 0");
+      inject_ndr(6, 66);
+      cycles(12);
+      check_read(REG_ERROR0, {50'h0, 8'd66, 3'd6, ERR_TAG_FREE}, 64'h3FFF, "ERROR0 after a lane 1 write of bit 0");
+      send(make_config_write(REG_STATUS, 1));
+      cycles(5);
+      check_read(REG_STATUS, 64'h8, 64'hF, "STATUS after a lane 0 write of bit 0");
     endtask
 
     // Writes of ones to other registers, on both lanes, leave STATUS and the error log alone.
@@ -1148,34 +1218,48 @@
     // Write W1 completes and frees its tag while W2 of the same stream, epoch and port is still
     // outstanding. An NDR for the freed tag is dropped and must not count towards the flush.
     task automatic freed_tag_in_open_epoch();
-      fabric_packet w1;
-      fabric_packet w2;
-      fabric_packet f;
-      int tag;
+      fabric_packet w1[8];
+      fabric_packet w2[8];
+      fabric_packet f[8];
+      int tag[8];
       config_write(REG_STATUS, 3);
       cycles(5);
-      w1 = make_write(9, 1, 0, addr_for_port(5));
-      w2 = make_write(9, 1, 1, addr_for_port(5), NDR_HOLD);
-      send(w1);
-      send(w2);
-      wait_issued(w2.uid);
-      while (!model.writes[w1.uid].delivered)
-        cycles(1);
+      for (int p = 0; p < 8; p++) begin
+        w1[p] = make_write(9 + p, 1, p % 4, addr_for_port(p));
+        w2[p] = make_write(9 + p, 1, (p + 1) % 4, addr_for_port(p), NDR_HOLD);
+        send_pair(w1[p], w2[p]);
+      end
+      for (int p = 0; p < 8; p++) begin
+        wait_issued(w2[p].uid);
+        while (!model.writes[w1[p].uid].delivered)
+          cycles(1);
+      end
       cycles(10);
-      tag = model.writes[w1.uid].tag;
-      f = make_flush(9, 2);
-      send(f);
+      for (int p = 0; p < 8; p++) begin
+        tag[p] = model.writes[w1[p].uid].tag;
+        f[p] = make_flush(9 + p, (p + 2) % 4);
+        send(f[p]);
+      end
       wait_sent();
       cycles(10);
-      inject_ndr(5, tag);
-      cycles(100);
-      if (model.flushes[f.uid].answered)
-        fail("flush answered after an NDR for a freed tag while a write of its epoch is held");
-      check_read(REG_STATUS, 64'h9, 64'hF, "error log after an NDR for a freed tag");
-      check_read(REG_ERROR0, {50'h0, 8'(tag), 3'd5, ERR_TAG_FREE}, 64'h3FFF, "ERROR0 for a freed tag");
-      check_count(REG_NDR_DROPPED, model.ndr_dropped_min, model.ndr_dropped_max, "NDR_DROPPED after a freed tag");
-      release_ndr(w2.uid);
-      wait_answered(f.uid, 200);
+
+      // One port at a time, so that each NDR is the first error after a clear
+      for (int p = 0; p < 8; p++) begin
+        inject_ndr(p, tag[p]);
+        cycles(12);
+        send_pair(make_read(REG_STATUS, 64'h9, 64'hF), make_read(REG_ERROR0, {50'h0, 8'(tag[p]), 3'(p), ERR_TAG_FREE}, 64'h3FFF));
+        wait_reads();
+        config_write(REG_STATUS, 3);
+      end
+      cycles(10);
+      check_count(REG_NDR_DROPPED, model.ndr_dropped_min, model.ndr_dropped_max, "NDR_DROPPED after freed tags");
+      for (int p = 0; p < 8; p++)
+        if (model.flushes[f[p].uid].answered)
+          fail($sformatf("port %0d: flush answered while a write of its epoch is held", p));
+      for (int p = 0; p < 8; p++)
+        release_ndr(w2[p].uid, 1 + p);
+      for (int p = 0; p < 8; p++)
+        wait_answered(f[p].uid, 200);
       config_write(REG_STATUS, 3);
       cycles(5);
     endtask
@@ -1854,26 +1938,20 @@
       close_all_streams(1000, $sformatf("reset %0d cycles after the NDR", offset));
     endtask
 
-    // Every stream holds open epochs, parked packets or an outstanding write, and only a few of
-    // them see traffic before rst_n. After the reset each stream must behave as new.
+    // Every stream holds three closed epochs behind held writes, a parked flush and two parked
+    // writes, so that each bit of its slot, window and parked count differs from the reset value.
+    // Only a few streams see traffic before rst_n. After the reset each stream must behave as new.
     task automatic reset_with_open_epochs();
-      int depth;
       int parked;
       fabric_packet ordered[$];
       parked = 0;
-      for (int s = 0; s < num_streams; s++) begin
-        depth = s % 4;
-        for (int j = 0; j < depth; j++)
+      for (int j = 0; j < 3; j++)
+        for (int s = 0; s < num_streams; s++)
           void'(block_stream(s, (s + j) % 4, (s + j) % 8));
-        if (depth == 3) begin
-          send(make_flush(s, s % 4));
-          parked++;
-        end
-        if (depth > 0) begin
-          send_pair(make_write(s, 0, (s + 1) % 4, random_addr()), make_write(s, 1, (s + 2) % 4, random_addr()));
-          parked += 2;
-        end else
-          send(make_write(s, 1, (s + 3) % 4, random_addr(), NDR_HOLD));
+      for (int s = 0; s < num_streams; s++) begin
+        send_pair(make_flush(s, s % 4), make_write(s, 0, (s + 1) % 4, random_addr()));
+        send(make_write(s, 1, (s + 2) % 4, random_addr()));
+        parked += 3;
       end
       wait_sent();
       cycles(60);
@@ -1896,20 +1974,26 @@
       offer_in_init = 0;
       read_streams();
 
-      // An ordered write and a flush on every stream
-      for (int s = 0; s < num_streams; s++) begin
-        ordered.push_back(make_write(s, 0, s % 4, random_addr()));
-        send_pair(ordered[$], make_flush(s, (s + 1) % 4));
+      // An ordered write and a flush on every stream, twice
+      for (int round = 1; round <= 2; round++) begin
+        ordered.delete();
+        for (int s = 0; s < num_streams; s++) begin
+          ordered.push_back(make_write(s, 0, (s + round) % 4, random_addr()));
+          send_pair(ordered[$], make_flush(s, (s + round + 1) % 4));
+        end
+        wait_sent();
+        foreach (ordered[i]) begin
+          wait_issued(ordered[i].uid, 200);
+          if (model.writes[ordered[i].uid].issue_cycle - model.writes[ordered[i].uid].taken_cycle > 40)
+            fail($sformatf("stream %0d: ordered write %0d after rst_n issued %0d cycles after it was taken", i, round,
+                           model.writes[ordered[i].uid].issue_cycle - model.writes[ordered[i].uid].taken_cycle));
+        end
+        wait_quiet(1000, $sformatf("flushes %0d after rst_n", round));
+        for (int s = 0; s < num_streams; s++)
+          if (model.answered[s] != round)
+            fail($sformatf("stream %0d: %0d answers after %0d flushes since rst_n", s, model.answered[s], round));
+        check_read(REG_OCCUPANCY, 0, 64'h3FF, $sformatf("OCCUPANCY after flushes %0d", round));
       end
-      wait_sent();
-      foreach (ordered[i])
-        wait_issued(ordered[i].uid, 200);
-      wait_quiet(1000, "first flushes after rst_n");
-      for (int s = 0; s < num_streams; s++)
-        if (model.answered[s] != 1)
-          fail($sformatf("stream %0d: %0d answers after one flush since rst_n", s, model.answered[s]));
-      close_all_streams(1000, "second flushes after rst_n");
-      check_read(REG_OCCUPANCY, 0, 64'h3FF, "OCCUPANCY after the streams restart");
       check_fabric_credits("open epochs across rst_n");
       check_counters("open epochs across rst_n");
     endtask
