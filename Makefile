@@ -15,7 +15,7 @@ lock:
 	signoff run $(CONFIG) --only lock --out build/signoff/lock
 
 design:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/design
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/design
 
 early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB) --out build/signoff/early

@@ -16,6 +16,20 @@ sdc = ["constraints/meagre_wot.sdc"]
 name = "shift"
 sdc = ["constraints/meagre_wot_shift.sdc"]
 
+# PORT BUDGETS IN SHIFT
+# The functional ports keep their func budgets in shift, so that no port is left without one.
+[[timing.port]]
+name = "fab_*"
+modes = ["shift"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name = "port_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
@@ -43,7 +57,7 @@ reason = "power-failure pin from the platform, asynchronous level"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tick.tick_toggle_q"]
+from = ["u_tick/tick_toggle*"]
 reason = "microsecond tick toggled in the ref_clk domain and counted by edge in clk"
 
 # SCAN

@@ -1,0 +1,196 @@
+Floorplan
+=========
+
+``meagre_wot`` is one flat level with 20 SRAM macros, laid out so that each
+port's write log, count bank and port logic stay within the port's own slot
+of the south edge, and the shared units sit under the fabric pins at the north
+centre. This note gives the floorplan, pins, power grid and clock plan as the
+flow builds them. The scripts are ``flow/scripts/core_area.tcl`` (scan swap
+and core size), ``floorplan.tcl`` (macros and channels), ``pins.tcl``,
+``pdn.tcl`` and ``spares.tcl``.
+
+Core size
+---------
+
+The core is sized from the synthesized netlist after the scan swap, at 53%
+utilization including macros, spares and taps, with an aspect ratio of 1.6
+(width to height). ``core_area.tcl`` queries the database for the areas, so
+the core follows the netlist. Buffers from synthesis (1,603 um2) are not
+counted, because timing-driven global placement removes them and inserts only
+the buffers it needs (about 520 um2 here).
+
+First synthesis (``NUM_STREAMS`` = 24, LVT and RVT, scan flops swapped in):
+
+============================= ==========
+item                          area (um2)
+============================= ==========
+standard cells                14,142
+spares (2.5% of cells)        354
+taps and end caps (estimate)  238
+macros (20)                   9,972
+core at 53%                   46,598
+============================= ==========
+
+This gives a core of 273.078 x 170.640 um and, with a margin of 2.16 um
+(8 rows, 40 sites) on each side, a die of 277.398 x 174.960 um. The plan's
+estimate of 8,000 um2 of cells gave 233 x 146 um. The synthesized logic is
+about twice that, so every macro position below is derived from the real core
+and not from the plan's figures. The vertical stack of the plan (south band
+30 um, write log 42 um, count bank 33.6 um) is kept, because the height of
+171 um leaves 23 um of rows between the count banks and the hold-buffer banks.
+
+Macro placement
+---------------
+
+Macros are found by master name and by the ``g_port[p]`` or ``u_hold`` part
+of their instance name, never by a full path. Every macro is R0 or MY, lies on
+the placement grid (0.054 um sites, 0.27 um rows) and is locked. Pins of every
+fakeram are on its left edge in R0, so MY turns them east.
+
+The core is divided into eight port slots of 34.13 um in port order from west
+to east. Slots are mirrored in pairs (0 and 1, 2 and 3, and so on).
+
+============================ ======================== ====== ========================
+macro                        x (core um)              y      pins face
+============================ ======================== ====== ========================
+write log, even port p       slot west edge           29.97  east, the slot's channel
+write log, odd port p        slot east edge - 16.72   29.97  west, the slot's channel
+count bank, even port p      pair centre - 8.36       71.82  west, over the write log
+count bank, odd port p       pair centre              71.82  east, over the write log
+hold header and link, bank 0 west gap, east end       128.52 east, the centre
+hold header and link, bank 1 east gap, west end       128.52 west, the centre
+============================ ======================== ====== ========================
+
+* The write logs of ports 1 and 2 (and 5 and 6) stand back to back at the
+  boundary between pairs. Each pair keeps a 34.8 um channel between its two
+  write logs for the port logic and the count-bank read-modify-write loop.
+* The count banks of a pair stand back to back at its centre line. The gaps
+  between count-bank pairs are 51.5 um wide.
+* The hold-buffer banks stand flush with the north edge (within one row) in
+  the gaps west and east of the centre gap. From the centre outwards each has
+  a 5 um channel at the link bank's pins, the link bank, a 5 um channel at
+  the header bank's pins, and the header bank. The centre gap holds ingress,
+  admission, configuration and the merge unit under the fabric pins.
+
+The channel between a header and its link bank is closed on both sides, so its
+rows would be too short for a tap. Its rows are removed (``cut_rows`` with a
+minimum row width of 14 um, ahead of the tap step) and it carries a hard
+placement blockage, so it is used for the header bank's wiring only. The channel at each link bank's pins
+opens to the north centre and takes the hold buffers of those inputs. Rows are
+cut 1 um around every macro (``MACRO_ROWS_HALO_X`` and ``_Y``), and the
+power grid keeps the same halo.
+
+Pins
+----
+
+Pins are placed by ``place_pins`` after global placement, within the regions
+that ``pins.tcl`` sets.
+
+================================= ======== ==========================================
+pins                              edge     region
+================================= ======== ==========================================
+``clk``, ``rst_n``                north    within 0.6 um of the core centre
+``fab_*``                         north    2.5 to 5.5 slot widths from the core's west edge
+``port_*`` of port p              south    slot p, 1 um in from each side
+``ref_clk``, ``ref_rst_n``,       west     whole edge
+``pwr_fail``, ``pwr_fail_done``
+``scan_*``, ``test_mode``         east     whole edge
+================================= ======== ==========================================
+
+Each port has 84 pins in its slot, so every port's pins lie west of the next
+port's.
+
+Power grid
+----------
+
+================ ======== ========== ========== =====================================
+layer            width    pitch      direction  use
+================ ======== ========== ========== =====================================
+M1, M2           0.018    0.54       rows       cell rails
+M5               0.12     5.4        vertical   straps, joined to the macros' M4 pins
+M6               0.288    5.4        horizontal straps
+M7               0.544    21.6       vertical   steps the mesh down to M6
+M8, M9           1.6      21.6       mesh       fed from the block pins on M9
+================ ======== ========== ========== =====================================
+
+M7 carries signals as well, so its straps are sparse. The connects from M6 to
+M7 and from M8 to M9 use a cut pitch of 0.078 and 0.114 um, because the
+default via arrays break the deck's cut spacing there. M8 and M9 have no
+resistance in the platform, so ``layer_rc.tcl`` sets it before the final
+report. Signals route on M2 to M7.
+
+Spares
+------
+
+``spares.tcl`` inserts clusters after global placement. Cluster sites start on
+a 40 um grid, are moved 2 um clear of macros, and further sites are added until
+every point of a 2 um raster over the core lies within 29 um of a site, which
+keeps the specification's 30 um after legalization. Admission and
+configuration each get two more clusters beside their centre of gravity,
+because both A1 changes land there. Each cluster has two scan flops on
+``clk`` and ``scan_en`` and repeated sets of NAND2, NOR2, INVx1, INVx2,
+AOI22, OAI22, XOR2 and AO22 (the library has no MUX2), all inputs tied low.
+The gates are ``dont_touch``. The flops are not, because the tree builder stops
+on a ``dont_touch`` sink. The set count is chosen to reach 2.5% of the cell
+area. The map is written to ``spares.txt`` in the results folder.
+
+Scan
+----
+
+Before the floorplan every ``DFFHQN`` flop is replaced by the ``SDFH`` flop of
+the same drive and Vt, with SE on ``scan_en``. ASAP7 scan flops have only QN,
+and Yosys is kept from ``DFFHQx4`` (``DONT_USE_CELLS``), so every flop in the
+netlist already drives QN and no inversion is added. The flops of the two
+synchronizers (``u_pwr_fail_sync``, ``u_tick_sync``) and the reset
+synchronizers stay plain, so that no chain starts or ends on a synchronizer.
+Until the chains are stitched, each SI is joined to its own QN, which gives
+every output the load of one chain link.
+
+Clock plan
+----------
+
+``clk`` enters at the north centre. The clock gates are the ICGx1 cells of
+``wot_clock_gate``, instantiated in the RTL. The tree is not built yet. The
+plan is a tree of large LVT buffers with ``set_wire_rc -clock`` on M5, and
+the 28 SRAM clock pins joined to the register tree after it is built, within
+the specification's insertion delay of 350 ps and port-register skew of 80 ps.
+
+Placement
+---------
+
+With the scripts above, ``NUM_STREAMS`` = 24 and ideal clocks, the placed
+design gives the following at the slow corner (setup) and the fast corner
+(hold), with derates and uncertainty in.
+
+=============================== ===========================
+figure                          value
+=============================== ===========================
+placed cells (spares, no taps)  111,606 (3,280 spare cells)
+utilization after placement     54.0%
+setup WNS, TNS                  +7.7 ps, 0 ps
+hold WNS (before the tree)      +0.8 ps
+SLVT cells                      5
+=============================== ===========================
+
+The placed layout picture is ``doc/placed.png``.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds a placed database and ``flow/config.mk``
+to these targets and exits non-zero on any miss, or with 2 when it cannot
+run. Utilization must be within 2 points of 53% and the aspect ratio within
+0.02 of 1.6.
+
+* every macro R0 or MY, fixed, on the placement grid, inside the core, clear
+  of the others, with the pin direction and slot given above
+* at least two placement blockages, and no row inside a macro's halo
+* pin edges and port slots as above, and no signal pin above M7
+* ``MAX_ROUTING_LAYER`` = M7
+* no plain flop outside the synchronizers, and SE of every scan flop on
+  ``scan_en``
+* spares at 2 to 3% of cell area, and every core point within 30 um of a
+  cluster with two flops
+
+The check was run once on a copy of the placed database with one count bank
+turned to R180, and it failed on that macro's orientation, grid and halo.
