@@ -246,6 +246,17 @@ def main(odb_path, config_path):
     check(bool(sites) and worst <= SPARE_REACH,
           f"every core point within {SPARE_REACH} um of a cluster with two flops (worst {worst:.1f} um)")
 
+    # SUPPLIES
+    unconnected = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != iterm.getSigType():
+                unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    check(not unconnected, f"every supply pin on a supply net ({len(unconnected)} not, first {unconnected[:3]})")
+
     print(f"{len(failures)} failed")
     return 1 if failures else 0
 

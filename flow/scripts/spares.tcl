@@ -128,6 +128,9 @@ set copies [expr {max(1, int(round(($target / [llength $sites] - 2 * $flop_area)
 # tree builder stops on a dont_touch sink, and they join the tree and the chains.
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
+# global_connect skips dont_touch cells, so spares are joined to the supplies one by one.
+set supply_net [$block findNet VDD]
+set ground_net [$block findNet VSS]
 set map [open $::env(RESULTS_DIR)/spares.txt w]
 puts $map "# cluster x_um y_um cells"
 set spare_area 0.0
@@ -165,6 +168,11 @@ foreach site $sites {
   }
   $tie setDoNotTouch 1
   foreach inst $members {
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    [$inst findITerm VDD] connect $supply_net
+    [$inst findITerm VSS] connect $ground_net
+    $inst setDoNotTouch $keep
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
     set master [$inst getMaster]

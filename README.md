@@ -1,0 +1,78 @@
+# Meagre-WOT
+
+Meagre-WOT is the CXL.mem persistent-write ordering and global-observation
+tracker for one cluster of eight CXL x8 ports. The fabric sends write headers,
+flush requests and configuration packets on two lanes. Each write is steered by
+address to one of eight port units, which send CXL.mem M2S RwD headers and take
+S2M NDR completions under credits. Writes are counted per port, stream and
+epoch in eight two-port count banks, each write is logged in its port's
+write log, and a flush is answered once its epoch and every older epoch of its
+stream have drained on all ports. Packets that must wait are parked in a
+512-entry hold buffer shared by four credit classes under nested thresholds.
+The block is one flat level, `meagre_wot`, with 20 SRAM macros, built for
+ASAP7 at 850 MHz with spare cells for a metal-only A1 stepping.
+
+![Placed layout](runs/place-1/layout.png)
+
+The picture is the detailed placement of run `place-1` (see `runs/`): eight
+write logs and eight count banks in mirrored pairs along the south edge, the
+two hold-buffer banks at the north edge, and the power grid over them.
+
+## Status
+
+The design is **not signed off**. The RTL, the testbench, the protocol
+models, the constraints and the flow through detailed placement are in place.
+The clock tree, routing, GDS, the whole `signoff` run, scan stitching, the A1
+changes on the A0 database and the hand-off views have not been run yet.
+Timing figures below use ideal clocks and the SRAMs' typical-only Liberty with
+a 10% derate, so they are estimates. The RTL is not frozen.
+
+| target (the specification's) | measured | run, commit |
+|---|---|---|
+| main clock 850 MHz at SS, 0.63 V, 100 C | placed WNS +7.7 ps, TNS 0, ideal clocks | place-1 (RTL 77c133d, flow aa76d11) |
+| hold at FF, uncertainty 35 ps setup and 8 ps hold | hold +0.84 ps before the tree | place-1 |
+| insertion at most 350 ps, port-register skew at most 80 ps | not built | none |
+| fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; `--early` passes sdc, constrained and exceptions | ci-1 (CI_COMMIT) |
+| utilization 53% with spares, aspect 1.6 | 54.1%, 1.600 | place-1 |
+| fabric north, ports south in order, reference clock and power failure west | held by the floorplan check | ci-1 |
+| signal routing M1 to M7 | set in the flow, not routed | none |
+| static IR drop at most 3% a rail | not run | none |
+| SLVT at most 28% of cells | 5 SLVT cells after placement (no script yet) | place-1 |
+| spares 2 to 3% of cell area, every point within 30 um of two flops | 2.52%, worst 26.4 um | place-1 |
+| two writes a cycle, 108.8 GB/s | 108.80 GB/s | bench-2 (bd55f8f) |
+| NDR to flush response at most 8 cycles | 7 cycles | bench-2 |
+| about 48,000 cells | 121,870 synthesized at 24 streams | place-1 |
+| A1 changes under 30 gates, metal only | RTL patches in `eco/`; trial on the A0 database not run | none |
+
+Open items are listed, with their figures, in `signoff/pending`.
+
+## Documents
+
+The specification is in `doc/` (reStructuredText): `spec.rst` (the plan, with
+sizes, margins, floorplan and clocking), `interface.rst` (ports, packets,
+registers and every case where requests meet), `microarchitecture.rst`,
+unit notes (`core.rst`, `port.rst`, `merge_cfg.rst`), `floorplan.rst`,
+`models.rst` (the Murphi models), `integration.rst` and `design_review.rst`.
+Run records are in `runs/`.
+
+## Tools
+
+The project needs the installed tools of its machine and nothing else:
+OpenROAD-flow-scripts in `$FLOW_HOME` (OpenROAD, Yosys with the slang front
+end), Verilator, Icarus Verilog, the ASAP7 platform of the flow, the
+`signoff` command (the project's sign-off: only SIGNOFF PASS is signed off),
+and, outside CI, `rumur` (Debian package) for `make model`.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make bench` | the twelve testbench runs with Verilator |
+| `make fourstate` | the four-state reset simulation with Icarus |
+| `make model` | the two Murphi models (outside CI) |
+| `make synth`, `floorplan`, `place`, `place-detail` | the flow stages, each saving its database under `build/flow` |
+| `make signoff` | the whole sign-off run |
+
+`build/` may be a link to a folder outside the checkout. CI runs `.ci/run`,
+which calls `make ci`.
