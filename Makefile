@@ -27,3 +27,8 @@ ci: design place early floorplan-check
 
 signoff:
 	signoff run $(CONFIG) --out build/signoff/full
+
+# LAYOUT PICTURE OF THE DETAILED PLACEMENT
+picture: place-detail
+	echo "read_db $(DETAIL_ODB); write_def build/flow/placed.def" | openroad -no_init -exit
+	$(PYTHON_EXE) flow/scripts/picture.py build/flow/placed.def build/flow/placed.png

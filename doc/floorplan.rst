@@ -172,7 +172,8 @@ hold WNS (before the tree)      +0.8 ps
 SLVT cells                      5
 =============================== ===========================
 
-The placed layout picture is ``doc/placed.png``.
+The placed layout picture of run place-1 is ``runs/place-1/layout.png``, drawn by
+``flow/scripts/picture.py`` from the placed DEF.
 
 Checks
 ------

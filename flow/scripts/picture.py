@@ -1,13 +1,23 @@
+import glob
+import os
+import sys
+
 import klayout.db as db
 import klayout.lay as lay
-import glob, os, sys
-flow = os.environ["FLOW_HOME"] + "/platforms/asap7"
-lefs = [flow + "/lef/asap7_tech_1x_201209.lef"] + sorted(glob.glob(flow + "/lef/asap7sc7p5t_28_*_1x_220121a.lef")) + [flow + "/lef/" + m + ".lef" for m in ("fakeram_256x64", "fakeregfile_128x64", "fakeram7_256x32")]
-opt = db.LoadLayoutOptions()
-opt.lefdef_config.lef_files = lefs
-opt.lefdef_config.read_lef_with_def = False
+
+# VIEWS
+platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
+lefs = [platform + "asap7_tech_1x_201209.lef"]
+lefs += sorted(glob.glob(platform + "asap7sc7p5t_28_*_1x_220121a.lef"))
+lefs += [platform + name + ".lef" for name in ("fakeram_256x64", "fakeregfile_128x64", "fakeram7_256x32")]
+
+options = db.LoadLayoutOptions()
+options.lefdef_config.lef_files = lefs
+options.lefdef_config.read_lef_with_def = False
+
+# PICTURE
 view = lay.LayoutView()
-view.load_layout(sys.argv[1], opt, True)
+view.load_layout(sys.argv[1], options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
