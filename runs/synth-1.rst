@@ -15,17 +15,17 @@ that cells could be counted by unit.
         5432   592.05   wot_port_tags$meagre_wot.g_port[0].u_port.u_tags
     Chip area for top module '\meagre_wot': 25081.581140
 
-============== ======== ============
-unit           cells    area (um2)
-============== ======== ============
-eight ports    85,700   about 10,160 of logic
-``u_hold``     13,382   1,700 of logic
-``u_merge``    10,157   1,310
-``u_admit``    8,433    937
-``u_cfg``      6,350    about 685
-other units    about 4,000
-total          128,012  25,082 with 9,972 of macros
-============== ======== ============
+=========== =========== ===========================
+unit        cells       area (um2)
+=========== =========== ===========================
+eight ports 85,700      about 10,160 of logic
+``u_hold``  13,382      1,700 of logic
+``u_merge`` 10,157      1,310
+``u_admit`` 8,433       937
+``u_cfg``   6,350       about 685
+other units about 4,000 n/a
+total       128,012     25,082 with 9,972 of macros
+=========== =========== ===========================
 
 The plan estimated 48,000 cells and 8,000 um2 of logic. In each port the 256
 in-use and retired tag flags with their look-up and free-tag pick (5,432

@@ -1,0 +1,41 @@
+ci-1: CI sequence on a clean checkout
+=====================================
+
+The CI sequence ran on a fresh clone with an empty home folder: the sign-off
+groups lock, design, bench, coverage and mutants at commit 7cf568b, then the
+flow through global placement, ``signoff run --early`` on the placed database
+and the floorplan check at commit 0e643e2 (same RTL and testbench).
+
+.. code-block:: text
+
+    PASS  bench        16 of 16 items passed, 64 s
+    PASS  coverage     3 of 3 items passed, 74 s
+    PASS  mutants      2 of 2 items passed, 476 s
+    [INFO FLW-0920] Inserted 40 spare clusters (36 on the grid), 380.8 um2, 2.46% of 15508.8 um2 of cells.
+    PASS  sdc          21 of 21 items passed, 237 s
+    PASS  constrained  19 of 19 items passed, 236 s
+    PASS  exceptions   3 of 3 items passed, 235 s
+    PASS utilization 54.1% within 2.0 points of 53.0%
+    PASS every supply pin on a supply net (0 not, first [])
+    0 failed
+
+The first attempt ran the CI make with two jobs, and the flow's own make
+inherited the job count: pin placement started before the first global
+placement had written its database (``ORD-0007``). CI now runs its make
+serially (commit after 0e643e2). The floorplan check's new supply rule found
+no unconnected pin after the spare cells were joined one by one.
+
+================================ ===========
+figure                           ci-1
+================================ ===========
+global placement, timing-driven  worst slack 0 ps (estimate)
+core (um)                        277.5 x 173.3
+die (um)                         281.8 x 177.7
+utilization                      54.1%
+aspect                           1.601
+spares                           2.39% of cell area, worst 26.6 um
+flow time, synthesis to check    about 29 minutes after synthesis
+sign-off groups                  about 10 minutes
+================================ ===========
+
+Not run in CI: detailed placement, the clock tree and everything after it.

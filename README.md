@@ -32,7 +32,7 @@ a 10% derate, so they are estimates. The RTL is not frozen.
 | main clock 850 MHz at SS, 0.63 V, 100 C | placed WNS +7.7 ps, TNS 0, ideal clocks | place-1 (RTL 77c133d, flow aa76d11) |
 | hold at FF, uncertainty 35 ps setup and 8 ps hold | hold +0.84 ps before the tree | place-1 |
 | insertion at most 350 ps, port-register skew at most 80 ps | not built | none |
-| fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; `--early` passes sdc, constrained and exceptions | ci-1 (CI_COMMIT) |
+| fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; `--early` passes sdc, constrained and exceptions | ci-1 (0e643e2) |
 | utilization 53% with spares, aspect 1.6 | 54.1%, 1.600 | place-1 |
 | fabric north, ports south in order, reference clock and power failure west | held by the floorplan check | ci-1 |
 | signal routing M1 to M7 | set in the flow, not routed | none |
