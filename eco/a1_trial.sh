@@ -244,6 +244,16 @@ EOF
   run "$gold/gold_$unit.log" yosys -m slang -s "$gold/gold_$unit.ys" || fail "synthesis of patched wot_$unit failed"
 done
 
+# The admission proof holds the top bit of release_packet at 0 (see CONTEXT
+# CONSTANTS in cones.tcl); these lines of the RTL are why.
+grep -q 'assign release_packet.kind = buffer0_q.link.flush ? KIND_FLUSH : KIND_WRITE;' "$gold/rtl/wot_hold.sv" \
+  && grep -q "localparam logic \[1:0\] KIND_WRITE = 2'd0;" "$gold/rtl/wot_pkg.sv" \
+  && grep -q "localparam logic \[1:0\] KIND_FLUSH = 2'd1;" "$gold/rtl/wot_pkg.sv" \
+  && awk '/typedef struct packed/ {s = 1; next} s && NF {print; exit}' \
+       <(sed -n '/typedef struct packed/,/} packet_t;/p' "$gold/rtl/wot_pkg.sv" | tac | sed -n '/} packet_t;/,/typedef struct packed/p' | tac) \
+     | grep -q 'logic \[1:0\] kind;' \
+  || fail "the RTL no longer holds release_packet.kind below 2, which the admission proof assumes"
+
 cat > "$work/cones.tcl" << 'EOF'
 read_db $::env(A1_DB)
 set block [ord::get_db_block]
@@ -286,6 +296,15 @@ close $map
 # OR-in is therefore a cut point, register_word[1][4] in the RTL, and the read
 # mux behind it is left to the equivalence check of the A0 netlist.
 set cut_signals {sticky_lane1 {register_word.i 48}}
+
+# CONTEXT CONSTANTS
+# Unit inputs that the rest of the design holds constant, and that synthesis
+# therefore replaced by a tie cell, are held at that constant on the gold side
+# too; left free there, they give counterexamples that the design can't reach.
+# wot_hold drives release_packet.kind with KIND_WRITE or KIND_FLUSH only, so
+# its high bit, the top bit of the packet, is 0 (a1_trial.sh checks both
+# lines of the RTL before the proof).
+set context_constants {admission {release_packet top 0}}
 
 # GOLD PORTS
 set gold_ports {}
@@ -552,6 +571,25 @@ dict for {net leaf} $leaves {
     dict set wire_of $port $wire
   }
   puts $miter "  assign [dict get $wire_of $port]\[$bit\] = $value;"
+}
+if {[dict exists $context_constants $change]} {
+  foreach {port bit value} [dict get $context_constants $change] {
+    if {![dict exists $gold_ports $port]} {
+      error "context constant $port is not a gold port"
+    }
+    set width [lindex [dict get $gold_ports $port] 1]
+    if {$bit eq "top"} {
+      set bit [expr {$width - 1}]
+    }
+    if {![dict exists $wire_of $port]} {
+      set wire g_[regsub -all {[^A-Za-z0-9_]} $port _]
+      puts $miter "  wire \[[expr {$width - 1}]:0\] $wire;"
+      lappend connections ".\\$port ($wire)"
+      dict set wire_of $port $wire
+    }
+    puts $miter "  assign [dict get $wire_of $port]\[$bit\] = 1'b$value;"
+    puts "context $change $port\[$bit\] = $value"
+  }
 }
 set compare {}
 dict for {inst flag} $targets {

@@ -78,3 +78,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# DETAILED ROUTING
+# First pass: detailed routing stops after its first iteration (about 100
+# minutes on 8 threads at 133,000 cells, 39.7 GB), and antenna repair after
+# it, which would route again, is left out. Each later iteration that rips up
+# everything takes as long again; the routed database of this pass is the
+# start for a repair by incremental routing.
+export DETAILED_ROUTE_END_ITERATION = 0
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

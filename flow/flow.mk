@@ -22,16 +22,18 @@ FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
 PLACED_ODB = $(FLOW_RESULTS)/3_3_place_gp.odb
 DETAIL_ODB = $(FLOW_RESULTS)/3_place.odb
 CTS_ODB = $(FLOW_RESULTS)/4_cts.odb
+GROUTE_ODB = $(FLOW_RESULTS)/5_1_grt.odb
 ROUTE_ODB = $(FLOW_RESULTS)/5_route.odb
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 
-.PHONY: synth floorplan place place-detail cts route final
+.PHONY: synth floorplan place place-detail cts groute route final
 
 synth: $(SYNTH_ODB)
 floorplan: $(FLOORPLAN_ODB)
 place: $(PLACED_ODB)
 place-detail: $(DETAIL_ODB)
 cts: $(CTS_ODB)
+groute: $(GROUTE_ODB)
 route: $(ROUTE_ODB)
 final: $(FINAL_ODB)
 
@@ -70,11 +72,14 @@ $(STAMPS)/place-detail: FORCE
 $(STAMPS)/cts: FORCE
 	@$(STAMP) $@ "CLOCK TREE" flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl
 
-$(STAMPS)/route: FORCE
+$(STAMPS)/groute: FORCE
 	@$(STAMP) $@ "ROUTING"
 
+$(STAMPS)/route: FORCE
+	@$(STAMP) $@ "ROUTING|DETAILED ROUTING"
+
 $(STAMPS)/final: FORCE
-	@$(STAMP) $@ "ROUTING|FINISHING" flow/scripts/layer_rc.tcl
+	@$(STAMP) $@ "ROUTING|DETAILED ROUTING|FINISHING" flow/scripts/layer_rc.tcl
 
 # STAGES
 $(SYNTH_ODB): $(STAMPS)/synth
@@ -96,8 +101,11 @@ $(DETAIL_ODB): $(PLACED_ODB) $(STAMPS)/place-detail
 $(CTS_ODB): $(DETAIL_ODB) $(STAMPS)/cts
 	$(ORFS) do-cts
 
-$(ROUTE_ODB): $(CTS_ODB) $(STAMPS)/route
-	$(ORFS) do-route
+$(GROUTE_ODB): $(CTS_ODB) $(STAMPS)/groute
+	$(ORFS) do-5_1_grt
+
+$(ROUTE_ODB): $(GROUTE_ODB) $(STAMPS)/route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/final
 	$(ORFS) do-finish
