@@ -51,6 +51,13 @@ foreach pin $::wot_macro_clock_pins {
   lassign $pin inst_name mterm_name
   dict lappend macro_pins $inst_name $mterm_name
 }
+# An SRAM's clock pin and its wire load a leaf with about 28 fF. On cts-2 a
+# BUFx8 leaf there took 73.7 ps at SS and set the insertion maximum (356.4 ps at
+# u_hold/g_bank[0].u_header), so each SRAM leaf is the tree's largest buffer.
+set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+if {$macro_buffer eq "NULL"} {
+  utl::error FLW 944 "BUFx12f_ASAP7_75t_SL not found for the SRAM clock leaves."
+}
 set index 0
 dict for {inst_name mterm_names} $macro_pins {
   set inst [$block findInst $inst_name]
@@ -68,7 +75,7 @@ dict for {inst_name mterm_names} $macro_pins {
     }
   }
   set parent [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
+  set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$index]
   set net [odb::dbNet_create $block clknet_macro_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
