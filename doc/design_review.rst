@@ -227,3 +227,22 @@ rows are added as they are found.
      - major
      - Macros are moved by whole rows until their pins are on the tracks.
      - route-1 (DRT-0255), floorplan check of the pin tracks
+   * - L14
+     - Synthesis merged ``select_q[14]`` of the lane 1 read mux with
+       ``log_read_q[1]``, which the RTL loads from the same address bit. A
+       register-by-register comparison of the netlist with the RTL, with
+       every register free, then finds the next states of the response
+       queue's 44 data bits different, though no reachable state tells them
+       apart.
+     - minor
+     - The RTL keeps one register: lane 1's log select is read from
+       ``select_q``, and ``log_read_q`` holds lane 0 only (RTL change after
+       the freeze, for the next flow pass).
+     - sign-off ``rtl`` on the clock-tree database of cts-2
+   * - L15
+     - The SRAM leaf buffers took the size of the nearest register leaf, so a
+       BUFx8 drove 28 fF at the hold header SRAM: 73.7 ps, and the latest
+       clock arrival (356.4 ps at SS) against the 350 ps limit.
+     - minor
+     - Every SRAM leaf is a BUFx12f (next flow pass).
+     - ``make clock-targets`` on cts-2, with the path read at the SRAM pin

@@ -183,14 +183,17 @@ Clock tree
 (``flow/scripts/cts_prepare.tcl``). An x1 gate needed two buffer levels under
 it, and the tree then padded every ungated branch to match, which put the
 insertion delay near 460 ps at SS in a trial. The tree uses SLVT buffers
-(``BUFx4f`` to ``BUFx12f``, an ``BUFx24`` root) with ``set_wire_rc -clock`` on
+(``BUFx4f`` to ``BUFx12f``, with a ``BUFx12f`` root, since the clock pin's
+``BUFx2`` driver sees the root's input) with ``set_wire_rc -clock`` on
 M5, and sink clusters of at most 24 within 30 um.
 
 The 28 SRAM clock pins are taken off the tree before it is built, since the
 tree builder gives macros a tree of their own. Afterwards each SRAM gets a
 leaf buffer of its own beside its clock pins, driven from the net above the
 nearest ungated leaf (``flow/scripts/cts_repair.tcl``), so that it is clocked
-with the registers around it. Joining the pins to the nearest leaf directly
+with the registers around it. That buffer is a ``BUFx12f``: an SRAM clock pin
+and its wire are about 28 fF, and the ``BUFx8`` that cts-2 put there took
+73.7 ps at SS and set the latest arrival of the tree. Joining the pins to the nearest leaf directly
 left a 40 to 50 um leaf wire on the hold-buffer macros and 100 ps of hold
 miss at their inputs. The constraints are then read again with the tree
 built, and setup and hold are repaired at SS and FF.

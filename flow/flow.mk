@@ -109,3 +109,14 @@ $(ROUTE_ODB): $(GROUTE_ODB) $(STAMPS)/route
 
 $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/final
 	$(ORFS) do-finish
+
+# MORE DETAILED ROUTING
+# Continues detailed routing on 5_2_route.odb (flow/scripts/route_more.tcl),
+# with a snapshot after each iteration under results/route_more. It never
+# runs on its own as part of the stages above.
+ROUTE_MORE_END_ITERATION ?= 20
+.PHONY: route-more
+route-more:
+	test -s $(FLOW_RESULTS)/5_2_route.odb
+	ROUTE_MORE_END_ITERATION=$(ROUTE_MORE_END_ITERATION) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_more.tcl RUN_LOG_NAME_STEM=5_2_route_more
