@@ -48,6 +48,8 @@ picture: place-detail
 	$(PYTHON_EXE) flow/scripts/picture.py build/flow/placed.def build/flow/placed.png
 
 # LAYOUT PICTURE OF THE ROUTED DESIGN
+# Drawn by OpenROAD with the supply nets hidden, since the grid hides the rest.
 picture-final: $(FINAL_ODB)
-	echo "read_db $(FINAL_ODB); write_def build/flow/final.def" | openroad -no_init -exit
-	$(PYTHON_EXE) flow/scripts/picture.py build/flow/final.def build/flow/final.png
+	PICTURE_ODB=$(FINAL_ODB) PICTURE_PNG=$(FLOW_WORK)/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/scripts/picture_routed.tcl
+	test -s $(FLOW_WORK)/final.png

@@ -108,7 +108,7 @@ $(ROUTE_ODB): $(GROUTE_ODB) $(STAMPS)/route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/final
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 
 # MORE DETAILED ROUTING
 # Continues detailed routing on 5_2_route.odb (flow/scripts/route_more.tcl),

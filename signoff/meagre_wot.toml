@@ -112,4 +112,8 @@ stage = "layout"
 reason = "scan chains are stitched after placement"
 
 [power]
-workload = "test=workload +seed=1"
+# The workload run's sustained window, two writes a cycle, between the figures
+# that the bench prints
+workload = "+test=workload +seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

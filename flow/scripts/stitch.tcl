@@ -132,9 +132,22 @@ set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [lindex $chains $chain]
+  # A buffer takes the port, on a net of the port's name, so that no port
+  # meets logic unbuffered; it stands at the chain's first flop.
   set in_port [release_port $block "scan_in\[$chain\]"]
-  set previous [odb::dbNet_create $block [$in_port getName]]
-  $in_port connect $previous
+  set in_net [odb::dbNet_create $block [$in_port getName]]
+  $in_port connect $in_net
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buf_$chain]
+  [$buffer findITerm A] connect $in_net
+  set previous [odb::dbNet_create $block scan_in_buf_${chain}_y]
+  [$buffer findITerm Y] connect $previous
+  foreach first $order {
+    if {$first ne "ref_clk"} {
+      $buffer setLocation {*}[$first getLocation]
+      break
+    }
+  }
+  $buffer setPlacementStatus PLACED
   set position 0
   foreach inst $order {
     if {$inst eq "ref_clk"} {
@@ -193,7 +206,7 @@ close $map
 set last_chain [expr {$chain_count - 1}]
 set new_cells [list [$block findInst scan_lockup_${last_chain}_clk] [$block findInst scan_lockup_${last_chain}_ref]]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  lappend new_cells [$block findInst scan_out_buf_$chain]
+  lappend new_cells [$block findInst scan_out_buf_$chain] [$block findInst scan_in_buf_$chain]
 }
 foreach inst $new_cells {
   [$inst findITerm VDD] connect [$block findNet VDD]
