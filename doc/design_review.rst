@@ -246,3 +246,13 @@ rows are added as they are found.
      - minor
      - Every SRAM leaf is a BUFx12f (next flow pass).
      - ``make clock-targets`` on cts-2, with the path read at the SRAM pin
+   * - L16
+     - Synthesis merged more registers that the RTL keeps apart: each port
+       unit's ``m2s_valid_q`` with ``stage_issue_q`` (both load
+       ``issue_go``), so ``port_m2s_valid`` is driven from a register of
+       another name; five ``error_report`` bits and ``u_cfg.log_q[60..62]``
+       have no partner either.
+     - minor
+     - Open: one register for each merged pair in the RTL, after a search
+       of the synthesized netlist for every merge.
+     - sign-off ``rtl`` on route-3

@@ -95,7 +95,71 @@ end-of-line keep-outs on M2:
     Metal Spacing  1230   2438    612
     Total wire length = 900995 um.
 
-The later iterations, fill, GDS and the sign-off run had not run when this
-record was written. The global-route database (``5_1_grt.odb``) is the
-restart point; detailed routing needs about 40 GB at 8 threads, so nothing
-else large can run beside it on this machine.
+Route-2's detailed routing was stopped by the end of its session in its
+second iteration; route-3 restarts from its global-route database.
+
+route-3
+-------
+
+Detailed routing of route-2's global-route database (``5_1_grt.odb``), with
+``DETAILED_ROUTE_END_ITERATION = 0``: only the first iteration runs, since
+each of the first three iterations rips up and reroutes everything (85 to 95
+minutes each on 8 threads), and the fill, GDS and a whole sign-off run had to
+follow in the same session. Antenna repair after routing is left out, since
+it routes again (sign-off's ``antenna`` check gives N/A here: the kit has
+no antenna rules).
+
+.. code-block:: text
+
+    detailed_route -droute_end_iter 0 (8 threads, OR_SEED 1)
+    [INFO DRT-0199]   Number of violations = 50208.
+    Total wire length = 900995 um, 1507143 vias
+    5_2_route   1:45:05 elapsed, 41,232,444 kB peak (pin access 12.8 min)
+    6_report      9:47 elapsed, 4.8 GB peak (extraction of 132,992 nets)
+    6_1_merge     0:43 elapsed (GDS; the SRAMs are LEF-only black boxes)
+
+The violations of the report (capped at 10,000 a type) lie over the whole
+logic area, in every 28 x 18 um window but the SRAMs and the empty corners,
+with no cluster: 24,260 on M2, 7,650 on M3, 2,256 on M4, most of them
+end-of-line keep-outs, end-of-line spacing and shorts. They are the first
+iteration's usual residue, not a sign of a routing resource missing at one
+place, so the next step is more iterations, not a new floorplan.
+
+``flow/scripts/route_more.tcl`` (``make route-more``) continues detailed
+routing on such a database: the router then routes only unwired nets in its
+first three iterations and repairs around the violations after that, and a
+snapshot is written after each iteration.
+
+The layout picture (``runs/route-3/layout.png``, supply nets hidden) shows
+the count banks and write logs in their mirrored pairs, the hold-buffer
+banks at the north edge, the fabric pins north and the port pins south:
+
+.. image:: route-3/layout.png
+
+The flow's own drop analysis at the end of the final report gave 3.65% worst
+drop (23.0 mV) with its default sources; sign-off's ``ir`` is the judge.
+
+route-4
+-------
+
+A new pass from synthesis, to global routing, with the RTL change of design
+review L14 (lane 1's log select read from ``select_q``) and x12 SRAM clock
+leaves (L15): commit 3f3949e with those two changes, which were committed
+after it, on 6 threads (``build/flow`` of a second work tree). Its placement
+predates the scan input buffers, so the next pass starts again at placement.
+
+.. code-block:: text
+
+    stage                  elapsed   peak
+    1_2_yosys               7:46     0.6 GB
+    2_1 to 2_4 floorplan    3:08     1.4 GB
+    3_3_place_gp           15:56     2.5 GB
+    3_4 and 3_5             5:25     1.6 GB
+    4_1_cts                24:49     2.7 GB   setup -0.01 ps, hold +5.5 ps after repair
+    5_1_grt                51:17     4.3 GB   no overflow, 24.6% of M2 to M7
+                                              setup +0.16 ps, hold +10.0 ps, 935 hold buffers
+    135,525 cells after repair
+
+The fresh floorplan puts the hold-buffer SRAMs on the M4 tracks inside the
+core, so the floorplan check's macro rows pass on it; utilization after
+repair is 57.5% there too.
