@@ -31,7 +31,7 @@
    logic [31:0] writes_count;
    logic [31:0] flushes_count;
 @@ -398,9 +407,7 @@
-   logic [1:0] log_read_q;
+   logic log_read_q;                          // lane 0; lane 1 reads select_q[SEL_LOG]
    logic [SELECTS-1:0] select_q;              // lane 1
    logic [PORT_BITS+TAG_BITS-1:0] log_address_q;  // lane 1
 -  /* verilator lint_off UNUSEDSIGNAL */

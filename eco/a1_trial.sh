@@ -291,8 +291,9 @@ while {[gets $map line] >= 0} {
 close $map
 
 # CUT POINTS
-# Synthesis merged select_q[14] of the lane 1 read mux with log_read_q[1],
-# which a proof with free registers cannot see. The lane 1 word ahead of the
+# Before the RTL kept one register for them (design review L14), synthesis
+# merged select_q[14] of the lane 1 read mux with log_read_q[1], which a proof
+# with free registers cannot see. The lane 1 word ahead of the
 # OR-in is therefore a cut point, register_word[1][4] in the RTL, and the read
 # mux behind it is left to the equivalence check of the A0 netlist.
 set cut_signals {sticky_lane1 {register_word.i 48}}

@@ -395,7 +395,7 @@ module wot_cfg
 
   // READ-DATA STAGE
   logic [1:0] read_q;
-  logic [1:0] log_read_q;
+  logic log_read_q;                          // lane 0; lane 1 reads select_q[SEL_LOG]
   logic [SELECTS-1:0] select_q;              // lane 1
   logic [PORT_BITS+TAG_BITS-1:0] log_address_q;  // lane 1
   /* verilator lint_off UNUSEDSIGNAL */
@@ -411,7 +411,7 @@ module wot_cfg
       status_sel_q <= '0;
     end else begin
       read_q <= access_read;
-      log_read_q <= {address_select[1][SEL_LOG], address_select[0][SEL_LOG]};
+      log_read_q <= address_select[0][SEL_LOG];
       select_q <= address_select[1];
       log_address_q <= cfg_access[1].addr[PORT_BITS+TAG_BITS-1:0];
       status_sel_q <= access_read & address_status;
@@ -493,7 +493,7 @@ module wot_cfg
     .read_room          (cfg_read_room),
     .push_valid         (read_q),
     .push_data          (read_word),
-    .push_log           (log_read_q),
+    .push_log           ({select_q[SEL_LOG], log_read_q}),
     .answer_valid       (answer_valid),
     .answer_ready       (answer_ready),
     .answer_stream      (answer_stream),
