@@ -4,7 +4,7 @@ Sign-off run on route-3
 The first whole run of ``signoff run signoff/meagre_wot.toml`` (signoff 1.6d)
 on a routed database: route-3's ``6_final.odb`` and ``6_final.gds`` (see
 ``route.rst``), with ``-D flow=build/flow-taps -j 6 --record``, from the
-checkout at commit 3f3949e (the flow inputs of that database are those of
+checkout at commit e21897a (the flow inputs of that database are those of
 route-2, f8cf84e, with the macro track ECO). Route-3's detailed routing ran
 its first iteration only, so the routing, deck and LVS checks were expected to
 fail, and they did.

@@ -12,54 +12,70 @@ stream have drained on all ports. Packets that must wait are parked in a
 The block is one flat level, `meagre_wot`, with 20 SRAM macros, built for
 ASAP7 at 850 MHz with spare cells for a metal-only A1 stepping.
 
-![Placed layout](runs/place-1/layout.png)
+![Routed layout](runs/route-3/layout.png)
 
-The picture is the detailed placement of run `place-1` (see `runs/`), from
-before the scan chains and the clock tree: eight
-write logs and eight count banks in mirrored pairs along the south edge, the
-two hold-buffer banks at the north edge, and the power grid over them.
+The picture is the routed design of run `route-3` (see `runs/`), drawn with
+the supply nets hidden: eight write logs and eight count banks in mirrored
+pairs in the south half, the two hold-buffer banks at the north edge, the
+fabric pins on the north edge and the port pins on the south edge.
 
 ## Status
 
-The design is **not signed off**: no whole `signoff` run has been made on a
-routed database yet. The RTL, the testbench, the protocol models, the
-constraints and the flow through the clock tree and global routing are in
-place, with the scan chains stitched by placement, the A1 tap registers kept
-and every macro pin on its routing track. Run route-2 was in detailed routing
-when these figures were written (see `runs/route.rst`). Figures below name
-their run. Those before routing rest on placement or global-route
-parasitics and on the SRAMs' typical-only Liberty with a 10% derate, so they
-are estimates.
+The design is **not signed off**. The first whole `signoff` run on a routed
+database (route-3) ended in SIGNOFF FAIL (`runs/signoff.rst`): its detailed
+routing ran one iteration of the router only, so routing, DRC and LVS fail
+on the router's first-pass violations, and setup misses by 27.5 ps at SS on
+31 endpoints. Everything else that needs no clean routing passes or is
+listed in `signoff/pending`. The figures below come from that run, at
+commit e21897a on route-3's database (flow inputs of f8cf84e with the macro
+track ECO), unless the row says otherwise. Figures that touch the SRAMs rest
+on their typical-only Liberty and stated power, so they are estimates.
 
-**RTL freeze:** the RTL is frozen at commit 77c133d (the last change to
-`rtl/` and `models/`). No run of this pass called for an RTL change: the clock
-gates' enable paths were closed by sizing the gates in the layout. A later RTL
-change needs a reason from a report, a review or a failing test; the open
-shortfall `hold_release_rate` in `signoff/pending` is such a reason.
+What is open, in order: one RTL change for every register that synthesis
+merges (design review L14 is made, L16 is not), a new pass from synthesis
+with it, a detailed route that converges (the route-more stage continues one
+on a routed database), timing and design repair on the routed database by a
+scripted ECO, the utilization row, better tests for six surviving mutants,
+and the other items of `signoff/pending`.
 
-| target (the specification's) | measured | run, commit |
+**RTL freeze:** the RTL is frozen at commit 429f7a3. Sign-off's `rtl`
+check on the clock-tree database of cts-2 found the next states of 44
+response-queue registers different from the RTL, because synthesis merged
+`select_q[14]` with `log_read_q[1]`, which the RTL loads from the same
+address bit (design review L14); the RTL now keeps one register for it. That
+is the only RTL change since 77c133d. route-3 and its sign-off run predate
+it; run route-4 (global route) has it. The same check on route-3 found more
+merged pairs (L16: `m2s_valid_q` with `stage_issue_q` in each port unit, five
+`error_report` bits, `u_cfg.log_q[60..62]`), which call for a further RTL
+change that has not been made. A later RTL change needs a reason from a
+report, a review or a failing test; L16 and the open shortfall
+`hold_release_rate` in `signoff/pending` are such reasons.
+
+| target (the specification's) | measured | run |
 |---|---|---|
-| main clock 850 MHz at SS, 0.63 V, 100 C | WNS +0.03 ps after repair at global route (global-route parasitics) | route-2 (f8cf84e, track ECO) |
-| hold at FF, uncertainty 35 ps setup and 8 ps hold | +10.0 ps after repair at global route, with 913 hold buffers | route-2 |
-| insertion at most 350 ps, port-register skew at most 80 ps | 356.4 ps max (mean 313.7) and 64.5 ps at SS, estimated; misses by 6.4 ps | cts-2 (`make clock-targets`) |
-| fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; `--early` passes sdc, constrained and exceptions | CI on a9d59b0 and later |
-| utilization 53% with spares, aspect 1.6 | 53% and 1.601 at the floorplan, 57.4% after the tree and repair | cts-2 (`scripts/check_floorplan.py`) |
-| fabric north, ports south in order, reference clock and power failure west | held by the floorplan check | CI |
-| signal routing M1 to M7 | global route: no overflow, 24.6% of M2 to M7 used; detailed routing not finished (50,208 violations after its first iteration) | route-2 |
-| static IR drop at most 3% a rail | not run | none |
-| SLVT at most 28% of cells | 2.36% (3,145 of 133,519, the clock tree mostly) | cts-2 |
-| spares 2 to 3% of cell area, every point within 30 um of two flops | 2.17%, worst 26.7 um | cts-2 |
-| full scan, eight chains | eight chains of 2,145 to 2,154 cells, chain 7 through ref_clk behind two lockup latches; the shift simulation passes on the clock-tree netlist | `scripts/scan_shift.sh` on cts-2 |
-| two writes a cycle, 108.8 GB/s | 108.80 GB/s | bench-2 (bd55f8f) |
+| main clock 850 MHz at SS, 0.63 V, 100 C | setup WNS -27.5 ps at func SS (31 of 35,523 endpoints, -384 ps in all); TT +255.4, FF +365.2; shift +314.1 at SS | route-3, sign-off |
+| hold at FF, uncertainty 35 ps setup and 8 ps hold | hold +2.1 ps at FF, +9.1 at TT, +16.8 at SS, in both modes | route-3, sign-off |
+| insertion at most 350 ps, port-register skew at most 80 ps | 319.5 ps max (mean 282.9) and 60.3 ps at SS; TT 251.5 / 56.2, FF 217.2 / 56.0, extracted | route-3 (`make clock-targets`) |
+| fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; sign-off's sdc, constrained and exceptions pass | route-3, sign-off |
+| utilization 53% with spares, aspect 1.6 | 53% and 1.601 at the floorplan, 57.5% placed after the tree and repair | route-3 (`scripts/check_floorplan.py`) |
+| fabric north, ports south in order, reference clock and power failure west | held by the floorplan check | route-3, CI |
+| signal routing M1 to M7 | global route without overflow; detailed routing after one iteration: 50,208 violations, 2,713 shorts for LVS, 12 deck rules in the sampled windows | route-3, sign-off |
+| static IR drop at most 3% a rail | 2.98% (20.8 mV) at 120.4 mW, estimate | route-3, `--only power,ir` at 14740ce |
+| SLVT at most 28% of cells | 2.50% (3,365 of 134,466) | route-3 |
+| spares 2 to 3% of cell area, every point within 30 um of two flops | 2.16%, worst 26.8 um | route-3 |
+| full scan, eight chains | eight chains of 2,145 to 2,154 cells, chain 7 through ref_clk behind two lockup latches; the shift simulation passes on the final netlist | route-3 (`make scan-shift`) |
+| two writes a cycle, 108.8 GB/s | 108.80 GB/s | route-3, sign-off bench |
 | NDR to flush response at most 8 cycles | 7 cycles | bench-2 |
-| about 48,000 cells | 121,870 synthesized at 24 streams, 133,519 after the tree | place-1, cts-2 |
-| A1 changes under 30 gates, metal only | sticky flag 9 gates and a spare flop, proven, 477 ps at SS; admission 12 gates, 682 ps at SS, proof fails on a register pair that synthesis made constant | `make a1-trial` on cts-2 |
+| about 48,000 cells | 129,023 in the synthesized netlist at 24 streams (sign-off's count), 134,466 placed and routed | route-3 |
+| A1 changes under 30 gates, metal only | sticky flag 9 gates and a spare flop, 477.0 ps at SS, proven; admission 12 gates, 682.4 ps at SS, proven (placement parasitics) | route-3 (`make a1-trial`) |
+| die | core 277.506 x 173.340 um, die 281.826 x 177.660 um | route-3 |
 
-Sign-off groups run on cts-2 with `--only`: structure, crossings, equiv and
-gatesim pass. Not run yet: the timing, layout, deck, power and drop checks,
-which need the routed database and its GDS. `make views`, `make signoff`,
-`make final-check` and `make picture-final` need the final database and have
-not been run, so the hand-off views are written by untested targets.
+route-3's database was built stage by stage in a flow folder of its own
+(its floorplan predates the current one, see `runs/route.rst`), so
+`make signoff` has not run as one target: the sign-off run, the own checks
+(`scripts/clock_targets.sh`, `scripts/scan_shift.sh`, `make fourstate`,
+`scripts/check_floorplan.py`, `eco/a1_trial.sh`) and `make views` were run on
+it one by one with the same commands.
 
 Open items are listed, with their figures, in `signoff/pending`.
 
@@ -88,14 +104,15 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 | `make bench` | the twelve testbench runs with Verilator |
 | `make fourstate` | the four-state reset simulation with Icarus |
 | `make model` | the two Murphi models (outside CI) |
-| `make synth`, `floorplan`, `place`, `place-detail`, `cts`, `route`, `final` | the flow stages, each saving its database under `build/flow`; a stage reruns when the content of its inputs changes |
+| `make synth`, `floorplan`, `place`, `place-detail`, `cts`, `groute`, `route`, `final` | the flow stages, each saving its database under `build/flow`; a stage reruns when the content of its inputs changes; `final` streams the GDS too |
+| `make route-more` | continues detailed routing on `5_2_route.odb` (`ROUTE_MORE_END_ITERATION`, default 20), with a snapshot after each iteration; never run by the stages above |
 | `make signoff` | the flow to GDS, the hand-off views, the whole `signoff` run, then every own check below; fails if any fails |
 | `make scan-shift` | traces the eight scan chains of the final netlist and flushes a random pattern through them in Verilator |
 | `make clock-targets` | insertion delay and interface-register skew at SS, TT and FF in both modes, one session a corner |
 | `make final-check` | the floorplan, pin, scan, spare and SLVT check on the final database |
 | `make a1-trial` | both A1 changes from spares on the final database: gate count, slack at SS and a proof of the changed cones |
-| `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and SDC in `build/views` |
-| `make picture-final` | the layout picture of the routed design |
+| `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and SDC in `build/views` (built on route-3) |
+| `make picture-final` | the layout picture of the routed design, drawn by OpenROAD with the supply nets hidden |
 
 `build/` may be a link to a folder outside the checkout. CI runs `.ci/run`,
 which calls `make ci`.
