@@ -125,10 +125,11 @@ end-of-line keep-outs, end-of-line spacing and shorts. They are the first
 iteration's usual residue, not a sign of a routing resource missing at one
 place, so the next step is more iterations, not a new floorplan.
 
-``flow/scripts/route_more.tcl`` (``make route-more``) continues detailed
-routing on such a database: the router then routes only unwired nets in its
-first three iterations and repairs around the violations after that, and a
-snapshot is written after each iteration.
+``flow/scripts/route_more.tcl`` (``make route-more``) was written to continue
+detailed routing on such a database, expecting the router to route only
+unwired nets in its first three iterations and to repair around the
+violations after that, with a snapshot after each iteration. On route-3 it
+failed (below).
 
 The layout picture (``runs/route-3/layout.png``, supply nets hidden) shows
 the count banks and write logs in their mirrored pairs, the hold-buffer
@@ -163,3 +164,30 @@ predates the scan input buffers, so the next pass starts again at placement.
 The fresh floorplan puts the hold-buffer SRAMs on the M4 tracks inside the
 core, so the floorplan check's macro rows pass on it; utilization after
 repair is 57.5% there too.
+
+route-3, more routing
+---------------------
+
+``make route-more`` on route-3's ``5_2_route.odb`` (8 threads, up to 20
+iterations, a snapshot after each) failed about 31 minutes in, before its
+first snapshot:
+
+.. code-block:: text
+
+    pin access 13:33 elapsed, then track assignment again
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [ERROR DRT-1231] Pin u_merge/g_stream\[19\].pending_q\[7\]$_SDFF_PN0_/SI does not have access point
+        Completing 10% with 0 violations.   elapsed 00:06:17, 18.1 GB
+    [ERROR DRT-1231] ... three more pins (D and SI of flops)
+        Completing 20% with 0 violations.   elapsed 00:15:29, 33.2 GB
+    Error: route_more.tcl, 24 DRT-1231
+
+Two lessons, both against continuing a whole first-pass route this way. The
+router reads the wires of the first pass, but its memory climbed as in a
+full first iteration (33 GB at 20%), so the iterations it was meant to skip
+were not cheap. And pins that the first pass had reached got no access point
+in the second run, which stops it; the known remedy is to destroy the wires
+of those pins' nets and run again, which the stage does not do yet. The next
+pass routes from global routing with the router's own iterations instead,
+and the stage stays for small ECO repairs, where it has to destroy the wires
+of the nets whose pins it names.

@@ -105,7 +105,7 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 | `make fourstate` | the four-state reset simulation with Icarus |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `place-detail`, `cts`, `groute`, `route`, `final` | the flow stages, each saving its database under `build/flow`; a stage reruns when the content of its inputs changes; `final` streams the GDS too |
-| `make route-more` | continues detailed routing on `5_2_route.odb` (`ROUTE_MORE_END_ITERATION`, default 20), with a snapshot after each iteration; never run by the stages above |
+| `make route-more` | continues detailed routing on `5_2_route.odb` (`ROUTE_MORE_END_ITERATION`, default 20), with a snapshot after each iteration; never run by the stages above. On route-3 it stopped with DRT-1231 (`runs/route.rst`) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole `signoff` run, then every own check below; fails if any fails |
 | `make scan-shift` | traces the eight scan chains of the final netlist and flushes a random pattern through them in Verilator |
 | `make clock-targets` | insertion delay and interface-register skew at SS, TT and FF in both modes, one session a corner |
