@@ -236,8 +236,8 @@ rows are added as they are found.
        apart.
      - minor
      - The RTL keeps one register: lane 1's log select is read from
-       ``select_q``, and ``log_read_q`` holds lane 0 only (RTL change after
-       the freeze, for the next flow pass).
+       ``select_q``, and ``log_read_q`` holds lane 0 only (the RTL change at
+       the freeze commit; route-4 has it, route-3 predates it).
      - sign-off ``rtl`` on the clock-tree database of cts-2
    * - L15
      - The SRAM leaf buffers took the size of the nearest register leaf, so a
