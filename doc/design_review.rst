@@ -253,6 +253,9 @@ rows are added as they are found.
        another name; five ``error_report`` bits and ``u_cfg.log_q[60..62]``
        have no partner either.
      - minor
-     - Open: one register for each merged pair in the RTL, after a search
-       of the synthesized netlist for every merge.
-     - sign-off ``rtl`` on route-3
+     - The RTL keeps one register for each: ``port_m2s_valid`` is read from
+       ``stage_issue_q``, and the report's port field, a constant of each
+       port unit, is driven and not registered. The rtl check's list on
+       route-3 (its points.txt) named no other merge. Route-5 predates the
+       change; pass 3 has it.
+     - sign-off ``rtl`` on route-3; bench, coverage on the changed RTL

@@ -58,8 +58,13 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export TNS_END_PERCENT = 100
-export SETUP_SLACK_MARGIN = 0
+# Setup fell from +0.16 ps after global route (route-2) to -27.5 ps at sign-off
+# on the extracted route (route-3): repair keeps 20 ps in hand.
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
+# Extracted slews on route-3 reached 384 ps against the 320 ps limit on nets
+# that repair had left just under it: repair aims 20% below the limit.
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -77,13 +82,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/groute_layers.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
 
 # DETAILED ROUTING
-# First pass: detailed routing stops after its first iteration (about 100
-# minutes on 8 threads at 133,000 cells, 39.7 GB), and antenna repair after
-# it, which would route again, is left out. Each later iteration that rips up
-# everything takes as long again; the routed database of this pass is the
-# start for a repair by incremental routing.
-export DETAILED_ROUTE_END_ITERATION = 0
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The router runs its own iterations to convergence (the stock end iteration)
+# and repairs antennas after it. A first iteration alone (route-3) left 50,208
+# violations; each of the first three iterations reroutes every net.

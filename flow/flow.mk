@@ -73,7 +73,7 @@ $(STAMPS)/cts: FORCE
 	@$(STAMP) $@ "CLOCK TREE" flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl
 
 $(STAMPS)/groute: FORCE
-	@$(STAMP) $@ "ROUTING"
+	@$(STAMP) $@ "ROUTING" flow/scripts/groute_layers.tcl
 
 $(STAMPS)/route: FORCE
 	@$(STAMP) $@ "ROUTING|DETAILED ROUTING"

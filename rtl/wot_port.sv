@@ -236,21 +236,13 @@ module wot_port
   assign log_read_word = log_rdata;
 
   // M2S HEADER
-  logic m2s_valid_q;
+  logic stage_issue_q;                     // an issue last cycle: the header's valid, and the log stage's
   logic m2s_gated_clk;
   logic [TAG_BITS-1:0] m2s_tag_q;
   logic [ADDR_BITS-1:0] m2s_addr_q;
   logic [DATA_ID_BITS-1:0] m2s_data_id_q;
   logic [3:0] m2s_opcode_q;
   logic [1:0] m2s_meta_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      m2s_valid_q <= 1'b0;
-    end else begin
-      m2s_valid_q <= issue_go;
-    end
-  end
 
   wot_clock_gate u_m2s_gate (
     .clk         (clk),
@@ -275,7 +267,9 @@ module wot_port
     end
   end
 
-  assign m2s_valid = m2s_valid_q;
+  // The header is valid in the cycle after an issue, as the log stage's
+  // stage_issue_q: one register serves both (design review L16).
+  assign m2s_valid = stage_issue_q;
   assign m2s_tag = m2s_tag_q;
   assign m2s_addr = m2s_addr_q;
   assign m2s_data_id = m2s_data_id_q;
@@ -286,7 +280,6 @@ module wot_port
   logic stage_ndr_q;
   logic stage_sweep_q;
   logic stage_dump_q;
-  logic stage_issue_q;
   logic stage_marker_q;
   logic [TAG_BITS-1:0] stage_tag_q;
   logic [6:0] stage_row_q;

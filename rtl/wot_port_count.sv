@@ -229,7 +229,12 @@ module wot_port_count
   logic closed;
   logic error_gated_clk;
   logic error_valid_q;
-  error_t error_report_q;
+  // The report's fields but its port, which is the unit's own index: see OUTPUTS
+  logic [2:0] report_kind_q;
+  logic [TAG_BITS-1:0] report_tag_q;
+  logic [6:0] report_row_q;
+  logic report_closed_q;
+  logic [ADDR_BITS-1:0] report_addr_q;
 
   assign error_kind = (update_error_q == ERR_NONE && underflow) ? ERR_COUNT_ZERO : update_error_q;
   assign closed = update_count & current.marker;
@@ -255,15 +260,17 @@ module wot_port_count
 
   always_ff @(posedge error_gated_clk) begin
     if (!rst_n) begin
-      error_report_q <= '0;
+      report_kind_q <= '0;
+      report_tag_q <= '0;
+      report_row_q <= '0;
+      report_closed_q <= 1'b0;
+      report_addr_q <= '0;
     end else begin
-      error_report_q.kind <= error_kind;
-      error_report_q.port <= PORT_BITS'(PORT_INDEX);
-      error_report_q.tag <= update_tag_q;
-      error_report_q.stream <= update_row_q[6:2];
-      error_report_q.epoch <= update_row_q[1:0];
-      error_report_q.closed <= closed;
-      error_report_q.addr <= update_addr_q;
+      report_kind_q <= error_kind;
+      report_tag_q <= update_tag_q;
+      report_row_q <= update_row_q;
+      report_closed_q <= closed;
+      report_addr_q <= update_addr_q;
     end
   end
 
@@ -292,7 +299,16 @@ module wot_port_count
   assign drained_epoch = drained_row_q[1:0];
   assign drained_error = drained_error_q;
   assign error_valid = error_valid_q;
-  assign error_report = error_report_q;
+  // The port field is driven as a constant and not registered: flops loaded
+  // with a constant were merged by synthesis, which a register-by-register
+  // comparison with the RTL cannot match (design review L16).
+  assign error_report = '{kind:   report_kind_q,
+                          port:   PORT_BITS'(PORT_INDEX),
+                          tag:    report_tag_q,
+                          stream: report_row_q[6:2],
+                          epoch:  report_row_q[1:0],
+                          closed: report_closed_q,
+                          addr:   report_addr_q};
   assign retire_event = retire_event_q;
   assign retire_open = retire_open_q;
   assign ndr_dropped = ndr_dropped_q;
