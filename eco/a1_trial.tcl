@@ -135,7 +135,7 @@ if {[dict size $clusters] == 0} {
   utl::error FLW 945 "No spare clusters in $::env(A1_SPARES)."
 }
 
-proc unused_spare {inst tie_net} {
+proc unused_spare {inst cluster} {
   foreach iterm [$inst getITerms] {
     if {![is_signal $iterm]} {
       continue
@@ -148,7 +148,7 @@ proc unused_spare {inst tie_net} {
       }
     } elseif {$pin in {SI SE CLK}} {
       continue
-    } elseif {$net ne $tie_net} {
+    } elseif {$net eq "NULL" || ![regexp "^spare_${cluster}_low(_\[0-9\]+)?$" [$net getName]]} {
       return 0
     }
   }
@@ -164,7 +164,6 @@ proc take {change type point label} {
   set best ""
   set best_distance 1e9
   dict for {cluster cells} $::clusters {
-    set tie_net [$::block findNet spare_${cluster}_low]
     foreach name $cells {
       if {$type eq "flop"} {
         set match [string match spare_${cluster}_flop* $name]
@@ -175,7 +174,7 @@ proc take {change type point label} {
         continue
       }
       set inst [$::block findInst $name]
-      if {$inst eq "NULL" || $tie_net eq "NULL" || ![unused_spare $inst $tie_net]} {
+      if {$inst eq "NULL" || ![unused_spare $inst $cluster]} {
         continue
       }
       lassign [centre $inst] sx sy

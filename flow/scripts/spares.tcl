@@ -138,9 +138,13 @@ set index 0
 foreach site $sites {
   lassign $site x y
   set location [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  # One tie cell for the flops and one for each copy of the gates. A single
+  # tie for the cluster drove 203 pins on route-3, 373 ps of slew at the fast
+  # corner, and made each tie net one of the router's largest.
   set tie [odb::dbInst_create $block $tie_master "spare_${index}_tie"]
   set tie_net [odb::dbNet_create $block "spare_${index}_low"]
   [$tie findITerm L] connect $tie_net
+  $tie setDoNotTouch 1
   set cells [list [$tie getName]]
   set members [list $tie]
   for {set flop 0} {$flop < 2} {incr flop} {
@@ -153,6 +157,12 @@ foreach site $sites {
     lappend members $inst
   }
   for {set copy 0} {$copy < $copies} {incr copy} {
+    set tie [odb::dbInst_create $block $tie_master "spare_${index}_tie_$copy"]
+    set tie_net [odb::dbNet_create $block "spare_${index}_low_$copy"]
+    [$tie findITerm L] connect $tie_net
+    $tie setDoNotTouch 1
+    lappend cells [$tie getName]
+    lappend members $tie
     foreach gate $gates {
       set inst [odb::dbInst_create $block [$db findMaster ${gate}_ASAP7_75t_R] "spare_${index}_${gate}_$copy"]
       foreach iterm [$inst getITerms] {
@@ -166,7 +176,6 @@ foreach site $sites {
       lappend members $inst
     }
   }
-  $tie setDoNotTouch 1
   foreach inst $members {
     set keep [$inst isDoNotTouch]
     $inst setDoNotTouch 0

@@ -1,0 +1,211 @@
+# Run through the flow's environment (make run RUN_SCRIPT=...) on 6_1_fill.odb,
+# which it rewrites; the database before the change is kept as
+# 6_1_fill_pre_eco.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill_pre_eco.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# EXTRACTED PARASITICS
+# Both corners read the one extraction, as sign-off's parasitics do.
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc report_state {when} {
+  utl::info FLW 960 "$when: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+    hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps,\
+    slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+extract 6_1_eco_before
+report_state "Before the ECO"
+
+# PLACEMENT AND CONNECTIONS BEFORE
+# A net is rerouted when any of its pins changes: a new, resized, moved or
+# removed cell, or a pin that joins or leaves it.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set signatures [dict create]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set signatures [$net getName] [net_signature $net]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# SCAN INPUT BUFFERS
+# Every scan input reaches its chain through a buffer at the chain's first
+# flop, as the stitching now builds it; older databases get one here.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  if {![string match "scan_in\\\[*\\\]" [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set chain [string trim [string range [$bterm getName] 7 end] {[]}]
+  set load_pins {}
+  foreach iterm $loads {
+    lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set first [lindex $loads 0]
+  lassign [[$first getInst] getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $load_pins \
+    -buffer_name scan_in_buf_$chain -net_name scan_in_buf_${chain}_y \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  utl::info FLW 961 "Buffer scan_in_buf_$chain inserted behind [$bterm getName]."
+}
+
+# CLOCK LEAVES
+# The clock slew bar is 60 ps at the typical corner, which the flow does not
+# load; route-3's worst sink read 63.0 ps there and 66.9 ps at the slow
+# corner, on a BUFx12f leaf whose wire set the slew. A leaf whose sinks see
+# more than ECO_CLOCK_LEAF_SLEW_PS at the slow corner gets a twin from the
+# same parent net, which takes the sinks on the far side of the leaf's
+# longer axis, so both stay one level deep.
+set leaf_slew_limit [expr {[info exists ::env(ECO_CLOCK_LEAF_SLEW_PS)] ? $::env(ECO_CLOCK_LEAF_SLEW_PS) : 60}]
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+      set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/CLK"] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  if {$driver ne "" && [llength $sinks] > 1 && $worst > $leaf_slew_limit} {
+    lappend leaves [list $net $driver $sinks $worst]
+  }
+}
+set twin_index 0
+foreach leaf $leaves {
+  lassign $leaf net driver sinks worst
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$span_x >= $span_y ? 0 : 1}]
+  set ordered [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+  set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
+  set twin [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_twin_$twin_index]
+  set twin_net [odb::dbNet_create $block clknet_eco_twin_$twin_index]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  utl::info FLW 963 "Clock leaf [$driver getName]: [format %.1f $worst] ps at its sinks, [llength $far] of [llength $sinks] sinks on clkbuf_eco_twin_$twin_index."
+  incr twin_index
+}
+global_connect
+
+# REPAIR
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+# LEGALIZATION
+# Cells that the repair left alone keep their places: only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]
+      && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO REROUTE
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+utl::info FLW 964 "$changed nets changed and are routed again."
+global_route -end_incremental
+
+# DETAILED ROUTING
+# The router keeps the wires that are there: its first iterations route the
+# changed nets, and the later ones rip up around any violation left.
+detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -or_seed 1 -verbose 1 \
+  -drc_report_iter_step 5
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract 6_1_eco_after
+report_state "After the ECO"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
