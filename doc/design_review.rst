@@ -259,3 +259,23 @@ rows are added as they are found.
        route-3 (its points.txt) named no other merge. Route-5 predates the
        change; pass 3 has it.
      - sign-off ``rtl`` on route-3; bench, coverage on the changed RTL
+   * - L17
+     - Each spare cluster tied all gate inputs and both flops to one
+       ``TIELOx1``: 203 pins on a net that reached 373 ps of slew at the fast
+       corner (93 of the slew misses on route-3), and 40 of the router's
+       largest nets.
+     - minor
+     - One tie cell for the flops and one for each copy of the gates, about
+       20 pins each (pass 3). On databases placed before that, the ECO stage
+       splits any tie net of more than 24 loads into groups of 20, each with
+       its own tie (400 new ties on route-3's 40 tie nets).
+     - sign-off ``electrical`` on route-3; ``report_check_types`` at the fast
+       corner and the tie split in ECO trials on route-3
+   * - L18
+     - The clock slew bar (60 ps at the typical corner) failed by 3 ps at one
+       ``BUFx12f`` leaf of seven sinks in ``g_port[4]``, whose wire set the
+       slew (66.9 ps at SS). Upsizing could not help.
+     - minor
+     - The ECO stage gives any leaf over 60 ps at SS a twin buffer from the
+       same parent net for the far half of its sinks.
+     - ECO trial on route-3 (one leaf split)

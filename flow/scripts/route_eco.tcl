@@ -90,6 +90,60 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 961 "Buffer scan_in_buf_$chain inserted behind [$bterm getName]."
 }
 
+# TIE NETS
+# A tie cell with more than 24 loads gets company: each further group of 20
+# loads, taken in order along the row, moves to a tie cell of its own at the
+# group's centre. Databases placed before the spares had a tie for each copy
+# of their gates carry 203-pin tie nets.
+set tie_index 0
+foreach net [$block getNets] {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![string match TIE* [[$driver getMaster] getName]] || [llength $loads] <= 24} {
+    continue
+  }
+  set ordered [lsort -integer -index 2 [lsort -integer -index 1 [lmap iterm $loads {
+    concat [list $iterm] [[$iterm getInst] getLocation]}]]]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [[$iterm getMTerm] getName]
+    }
+  }
+  for {set first 20} {$first < [llength $ordered]} {incr first 20} {
+    set group [lrange $ordered $first [expr {$first + 19}]]
+    set tie [odb::dbInst_create $block [$driver getMaster] tie_eco_$tie_index]
+    set tie_net [odb::dbNet_create $block tie_eco_${tie_index}_net]
+    [$tie findITerm $output] connect $tie_net
+    [$tie findITerm VDD] connect [$block findNet VDD]
+    [$tie findITerm VSS] connect [$block findNet VSS]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      lassign $entry iterm x y
+      set inst [$iterm getInst]
+      set keep [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $tie_net
+      $inst setDoNotTouch $keep
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+    $tie setDoNotTouch 1
+    incr tie_index
+  }
+  utl::info FLW 965 "Tie net [$net getName]: [llength $loads] loads, split over [expr {([llength $loads] + 19) / 20}] tie cells."
+}
+
 # CLOCK LEAVES
 # The clock slew bar is 60 ps at the typical corner, which the flow does not
 # load; route-3's worst sink read 63.0 ps there and 66.9 ps at the slow
