@@ -135,7 +135,19 @@ if {[dict size $clusters] == 0} {
   utl::error FLW 945 "No spare clusters in $::env(A1_SPARES)."
 }
 
-proc unused_spare {inst cluster} {
+proc tied_low {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc unused_spare {inst} {
   foreach iterm [$inst getITerms] {
     if {![is_signal $iterm]} {
       continue
@@ -148,7 +160,7 @@ proc unused_spare {inst cluster} {
       }
     } elseif {$pin in {SI SE CLK}} {
       continue
-    } elseif {$net eq "NULL" || ![regexp "^spare_${cluster}_low(_\[0-9\]+)?$" [$net getName]]} {
+    } elseif {![tied_low $net]} {
       return 0
     }
   }
@@ -174,7 +186,7 @@ proc take {change type point label} {
         continue
       }
       set inst [$::block findInst $name]
-      if {$inst eq "NULL" || ![unused_spare $inst $cluster]} {
+      if {$inst eq "NULL" || ![unused_spare $inst]} {
         continue
       }
       lassign [centre $inst] sx sy
