@@ -207,6 +207,8 @@ module meagre_wot_tb;
   longint headers_seen = 0;
   longint last_credit_cycle = 0;
   longint answers_seen = 0;
+  bit     header_seen[8];                    // an RwD header on the port since rst_n
+  bit     response_seen = 0;                 // a response on fab_rsp since rst_n
 
   // CREDIT THRESHOLD CHECK
   // Parked packets taken by each edge, used to check that no class returns credits at or above its threshold.
@@ -474,6 +476,32 @@ module meagre_wot_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // RESET VALUES
+  // rst_n clears every output register, so the header fields and the stream, epoch and data of
+  // fab_rsp stay at zero until the first valid after it, whatever they held before. The kind and
+  // status of fab_rsp are left out, since nothing is said of them in a cycle without a response.
+  function automatic void check_reset_values();
+    for (int p = 0; p < 8; p++) begin
+      if (port_m2s_valid[p] === 1'b1)
+        header_seen[p] = 1;
+      if (!header_seen[p] && {port_m2s_tag[8*p +: 8], port_m2s_addr[44*p +: 44], port_m2s_data_id[12*p +: 12],
+                              port_m2s_opcode[4*p +: 4], port_m2s_meta[2*p +: 2]} !== '0) begin
+        fail($sformatf("port %0d: header fields tag %h addr %h data id %h opcode %h meta %h before its first header",
+                       p, port_m2s_tag[8*p +: 8], port_m2s_addr[44*p +: 44], port_m2s_data_id[12*p +: 12],
+                       port_m2s_opcode[4*p +: 4], port_m2s_meta[2*p +: 2]));
+        header_seen[p] = 1;
+      end
+    end
+    if (fab_rsp_valid === 1'b1)
+      response_seen = 1;
+    if (!response_seen && {fab_rsp_stream, fab_rsp_epoch, fab_rsp_data} !== '0) begin
+      fail($sformatf("fab_rsp stream %0d epoch %0d data %h before the first response", fab_rsp_stream,
+                     fab_rsp_epoch, fab_rsp_data));
+      response_seen = 1;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // OUTPUT MONITOR
   function automatic void observe();
     int   returned;
@@ -484,8 +512,11 @@ module meagre_wot_tb;
 
     if (!rst_n) begin
       reset_age = cycle - reset_start;
+      header_seen = '{default: 0};
+      response_seen = 0;
       if (reset_age >= 3) begin
         checks_armed = 1;
+        check_reset_values();
         if (fab_req0_ready !== 1'b0 || fab_req1_ready !== 1'b0)
           fail("fab_req ready high during rst_n");
         if (fab_crd_return !== 8'h00 || port_m2s_valid !== 8'h00 || fab_rsp_valid !== 1'b0 || pwr_fail_done !== 1'b0)
@@ -496,6 +527,7 @@ module meagre_wot_tb;
     end
     if (!checks_armed)
       return;
+    check_reset_values();
 
     if (fab_req0_ready !== fab_req1_ready)
       fail("fab_req0_ready differs from fab_req1_ready");

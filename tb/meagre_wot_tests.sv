@@ -361,6 +361,14 @@
       for (int trial = 0; trial < 18; trial++)
         lanes_held_trial(trial % 2, trial / 2 - 2, latency, trial);
 
+      // Three answers due in one cycle, with the last answer on each stream in turn
+      measure_contender_ports(6);
+      for (int last = 0; last < num_streams; last++) begin
+        answer_alone(last);
+        round_robin_trial(last, '{(last + num_streams - 1) % num_streams, last, (last + 1) % num_streams},
+                          $sformatf("last answer on stream %0d", last));
+      end
+
       // Random mix on few streams
       lat_min = 5;
       lat_max = 200;
@@ -468,6 +476,92 @@
     endtask
 
     // ---------------------------------------------------------------------------
+    // ROUND ROBIN
+    // Answers that fall due in one cycle leave one a cycle, in round-robin order. The search starts
+    // above the stream of the last answer, so that stream comes last.
+    int contender_latency[3];
+
+    function automatic int contender_port(int index);
+      return 1 + 3 * index;
+    endfunction
+
+    task automatic measure_contender_ports(int stream);
+      for (int i = 0; i < 3; i++)
+        flush_latency(contender_port(i), stream, contender_latency[i]);
+    endtask
+
+    // Answers a flush on a stream with no writes open, which leaves the pointer on that stream.
+    task automatic answer_alone(int stream);
+      fabric_packet f;
+      f = make_flush(stream, stream % 4);
+      send(f);
+      wait_answered(f.uid, 300);
+    endtask
+
+    // Each stream gets a held write on its own port and a flush. The NDRs are spaced by the measured
+    // latencies of their ports, so that every flush falls due in one cycle.
+    task automatic round_robin_trial(int last, int streams[$], string where);
+      fabric_packet w[$];
+      fabric_packet f[$];
+      int slowest;
+      int first_cycle;
+      int pointer;
+      int pick;
+      int distance;
+      int best_distance;
+      int waiting[$];
+      string seen;
+      slowest = 0;
+      foreach (streams[i]) begin
+        w.push_back(make_write(streams[i], 1, i % 4, addr_for_port(contender_port(i)), NDR_HOLD));
+        f.push_back(make_flush(streams[i], (i + 2) % 4));
+        send_pair(w[i], f[i]);
+        if (contender_latency[i] > slowest)
+          slowest = contender_latency[i];
+      end
+      wait_sent();
+      foreach (w[i])
+        wait_issued(w[i].uid);
+      cycles(20);
+      foreach (w[i])
+        release_ndr(w[i].uid, 1 + slowest - contender_latency[i]);
+      foreach (f[i])
+        wait_answered(f[i].uid, 300);
+
+      first_cycle = int'(model.flushes[f[0].uid].answer_cycle);
+      seen = "";
+      foreach (f[i]) begin
+        if (model.flushes[f[i].uid].answer_cycle < first_cycle)
+          first_cycle = int'(model.flushes[f[i].uid].answer_cycle);
+        seen = {seen, $sformatf(" %0d@%0d", streams[i], model.flushes[f[i].uid].answer_cycle)};
+      end
+
+      // Replay the search from the pointer
+      pointer = last;
+      foreach (streams[i])
+        waiting.push_back(i);
+      for (int k = 0; k < streams.size(); k++) begin
+        pick = 0;
+        best_distance = num_streams;
+        foreach (waiting[j]) begin
+          distance = (streams[waiting[j]] - pointer - 1 + 2 * num_streams) % num_streams;
+          if (distance < best_distance) begin
+            best_distance = distance;
+            pick = j;
+          end
+        end
+        if (model.flushes[f[waiting[pick]].uid].answer_cycle != first_cycle + k) begin
+          fail($sformatf("%s: answers (stream@cycle)%s, expected stream %0d in cycle %0d", where, seen,
+                         streams[waiting[pick]], first_cycle + k));
+          break;
+        end
+        pointer = streams[waiting[pick]];
+        waiting.delete(pick);
+      end
+      wait_quiet(300, where);
+    endtask
+
+    // ---------------------------------------------------------------------------
     // EPOCH WINDOW AND HOLD BUFFER HAND-OFF
     task automatic test_window();
       int held_w[3];
@@ -520,6 +614,11 @@
       for (int offset = -3; offset <= 3; offset++)
         for (int order = 0; order < 2; order++)
           answer_arrival_trial(offset, order, latency, (offset + 3) * 2 + order);
+
+      // A flush on either lane around the release of a flush parked on a full window
+      for (int offset = -3; offset <= 8; offset++)
+        for (int lane = 0; lane < 2; lane++)
+          full_window_trial(offset, lane, latency, (offset + 3) * 2 + lane);
 
       // Random traffic on three streams with frequent flushes
       lat_min = 20;
@@ -683,6 +782,43 @@
       wait_issued(o.uid, 300);
       wait_issued(r.uid, 300);
       wait_quiet(400, $sformatf("answer arrival trial %0d (offset %0d, order %0d)", trial, offset, order));
+    endtask
+
+    // Three epochs of the stream are closed and unanswered, and flush F1 is parked on the full
+    // window. The first answer lets F1 be released, and flush F2 arrives on one lane around that
+    // cycle. F2 would open a fifth epoch, so it parks, and an ordered write behind it waits for
+    // every answer.
+    task automatic full_window_trial(int offset, int lane, int latency, int trial);
+      int stream;
+      int held_uids[3];
+      fabric_packet f1;
+      fabric_packet f2;
+      fabric_packet o;
+      stream = (trial + 3) % num_streams;
+      for (int j = 0; j < 3; j++)
+        held_uids[j] = block_stream(stream, (trial + j) % 4, (trial + j) % 8);
+      f1 = make_flush(stream, (trial + 3) % 4);
+      send(f1);
+      wait_sent();
+      foreach (held_uids[j])
+        wait_issued(held_uids[j]);
+      cycles(10);
+
+      release_ndr(held_uids[0], 1);
+      wait_answer_offset(offset, latency);
+      f2 = make_flush(stream, trial % 4);
+      o = make_write(stream, 0, (trial + 1) % 4, random_addr());
+      if (lane == 0)
+        send(f2);
+      else
+        send_pair(idle_packet(), f2);
+      send(o);
+      cycles(60);
+      if (model.writes[o.uid].issued)
+        fail($sformatf("full window trial %0d: ordered write left while two older epochs are unanswered", trial));
+      release_ndr(held_uids[1], 1);
+      release_ndr(held_uids[2], 5);
+      wait_quiet(600, $sformatf("full window trial %0d (offset %0d, lane %0d)", trial, offset, lane));
     endtask
 
     // ---------------------------------------------------------------------------
@@ -1915,6 +2051,19 @@
 
       // rst_n with open epochs and parked packets on every stream
       reset_with_open_epochs();
+
+      // The round-robin pointer after rst_n
+      pointer_after_reset();
+    endtask
+
+    // The last answer before rst_n is on the highest stream. rst_n clears the pointer with the other
+    // registers, so the search starts above stream 0 and stream 0 comes last.
+    task automatic pointer_after_reset();
+      measure_contender_ports(4);
+      answer_alone(num_streams - 1);
+      apply_reset(4);
+      round_robin_trial(0, '{0, 1, num_streams - 1}, "first answers after rst_n");
+      check_counters("round robin after rst_n");
     endtask
 
     // The NDR that completes a flush is on the pins the given number of cycles before rst_n falls.
