@@ -257,7 +257,7 @@ rows are added as they are found.
        ``stage_issue_q``, and the report's port field, a constant of each
        port unit, is driven and not registered. The rtl check's list on
        route-3 (its points.txt) named no other merge. Route-5 predates the
-       change; pass 3 has it.
+       change; route-6 has it, and sign-off's rtl check passes on its placement.
      - sign-off ``rtl`` on route-3; bench, coverage on the changed RTL
    * - L17
      - Each spare cluster tied all gate inputs and both flops to one
@@ -266,7 +266,7 @@ rows are added as they are found.
        largest nets.
      - minor
      - One tie cell for the flops and one for each copy of the gates, about
-       20 pins each (pass 3). On databases placed before that, the ECO stage
+       20 pins each (route-6). On databases placed before that, the ECO stage
        splits any tie net of more than 24 loads into groups of 20, each with
        its own tie (400 new ties on route-3's 40 tie nets).
      - sign-off ``electrical`` on route-3; ``report_check_types`` at the fast

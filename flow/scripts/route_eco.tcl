@@ -254,8 +254,37 @@ global_route -end_incremental
 # DETAILED ROUTING
 # The router keeps the wires that are there: its first iterations route the
 # changed nets, and the later ones rip up around any violation left.
-detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -or_seed 1 -verbose 1 \
-  -drc_report_iter_step 5
+# A pin that the router cannot reach again stops it with DRT-1231, also on
+# nets that the ECO left alone: those nets lose their wires too, and the
+# router runs again, up to three times.
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -or_seed 1 -verbose 1 \
+  -drc_report_iter_step 5]
+for {set attempt 1} {[catch {detailed_route {*}$route_arguments} message]} {incr attempt} {
+  set stream [open $::env(LOG_DIR)/6_1_eco.log r]
+  set pins {}
+  while {[gets $stream line] >= 0} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error "detailed_route failed: $message"
+  }
+  foreach pin [lsort -unique $pins] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, which has no instance in the database."
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    utl::info FLW 966 "Attempt $attempt: [$net getName] loses its wires for pin $pin."
+  }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
