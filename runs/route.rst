@@ -191,3 +191,59 @@ of those pins' nets and run again, which the stage does not do yet. The next
 pass routes from global routing with the router's own iterations instead,
 and the stage stays for small ECO repairs, where it has to destroy the wires
 of the nets whose pins it names.
+
+route-6
+-------
+
+A new pass from synthesis at commit 158ba6f, with the RTL changes of design
+review L14 and L16, a tie cell for each copy of the spare gates (L17), a
+setup margin of 20 ps and a slew margin of 20% in repair, and lower global
+capacity on M2 (0.45) and M3 (0.35), to global routing. It ran on 3 threads
+beside route-5's detailed routing; placement was restarted once after the
+tie change, so the floorplan and synthesis are those of 7819c81, whose RTL
+and floorplan inputs are the same.
+
+.. code-block:: text
+
+    stage                  elapsed   peak
+    1_2_yosys              10:26     0.6 GB   128,661 cells, 25,100 um2
+    2_1 to 2_4 floorplan    3:29     1.5 GB
+    3_3_place_gp           20:04     2.5 GB   40 spare clusters, 2.56% of cell area
+    3_4 and 3_5             6:19     1.7 GB
+    4_1_cts                36:14     2.8 GB   setup +19.4 ps, hold +7.7 ps, 8,919 hold buffers
+    5_1_grt              1:11:28     4.4 GB   no overflow, setup +20.1 ps, hold +5.1 ps
+    135,855 cells after repair
+
+    Layer   route-4 demand   route-6 demand   route-6 usage
+    M2      459,129          360,624          50.1%
+    M3      513,998          474,085          41.3%
+    M4      278,978          339,817          32.0%
+    M5      135,281          177,697          15.8%
+    M6      145,418          165,049          20.3%
+    M7        6,557           10,583           1.2%
+
+The lower M2 and M3 capacity moved a fifth of M2's demand and a tenth of
+M3's up to M4 to M7 at the same wire length (1,114,550 um against
+1,117,669). Whether that shortens detailed routing is for route-6's
+detailed route to show.
+
+The tree's repair inserted 8,919 hold buffers, where route-4's inserted
+4,124: with 20 ps of setup margin, hold repair may not take paths below it
+and uses more, smaller delays. Hold at global route ended at +5.1 ps, under
+the 10 ps margin, at SRAM address pins (RSZ-0064), which the ECO stage
+repairs after extraction.
+
+Sign-off's rtl check on its placed database (``--only rtl -D
+stage=3_place``) passes, 6 of 6 items in 238 s: no register or output
+differs from the RTL any more. On 5_1_grt.odb (``--only
+gatesim,equiv,structure,crossings``) all four pass: gatesim 24 of 24 items
+with the bench's new reset-value and ordering checks, equiv 6 of 6,
+structure 7 of 7 and crossings 6 of 6. Own checks on 5_1_grt.odb: the floorplan
+check fails on utilization (57.5%) and on 31,504 supply pins of cells that
+repair added, which the flow connects only in its final report; every other
+item passes (macro rows, pin tracks, scan, spares 2.17% within 26.9 um,
+SLVT 2.92%). Clock targets from placement estimates: insertion 359.7 ps at
+SS (limit 350, at a spare flop), interface skew 71.8 ps. On the earlier
+tree the estimate of cts-2 (356.4 ps) stood 37 ps above route-3's extracted
+maximum (319.5 ps), so the miss is to be judged after extraction. The A1
+trial fits, both changes proven.
