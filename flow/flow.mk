@@ -79,7 +79,7 @@ $(STAMPS)/route: FORCE
 	@$(STAMP) $@ "ROUTING|DETAILED ROUTING"
 
 $(STAMPS)/final: FORCE
-	@$(STAMP) $@ "ROUTING|DETAILED ROUTING|FINISHING" flow/scripts/layer_rc.tcl flow/scripts/route_eco.tcl
+	@$(STAMP) $@ "ROUTING|DETAILED ROUTING|FINISHING" flow/scripts/layer_rc.tcl
 
 # STAGES
 $(SYNTH_ODB): $(STAMPS)/synth
@@ -107,9 +107,16 @@ $(GROUTE_ODB): $(CTS_ODB) $(STAMPS)/groute
 $(ROUTE_ODB): $(GROUTE_ODB) $(STAMPS)/route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The ECO on the routed database (flow/scripts/route_eco.tcl) runs between
-# the fill and the final report, and rewrites 6_1_fill.odb.
 $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/final
+	$(ORFS) do-finish do-gds
+
+# ECO ON THE ROUTED DATABASE
+# flow/scripts/route_eco.tcl on the filled database, which it rewrites, then
+# the final report and GDS again. Never part of the stages above: its
+# detailed routing reroutes every net at this size (route-5).
+.PHONY: route-eco
+route-eco:
+	test -s $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_1_eco
 	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds

@@ -247,3 +247,56 @@ SS (limit 350, at a spare flop), interface skew 71.8 ps. On the earlier
 tree the estimate of cts-2 (356.4 ps) stood 37 ps above route-3's extracted
 maximum (319.5 ps), so the miss is to be judged after extraction. The A1
 trial fits, both changes proven.
+
+route-5
+-------
+
+Detailed routing of route-4's global route with the router's own
+iterations to convergence and antenna repair after it, on 12 threads, in a
+copy of route-4's flow folder. It predates the RTL change L16 and the spare
+ties of L17, so it is not a sign-off candidate; it shows how the router
+converges at this size and carries the first run of the ECO stage.
+
+.. code-block:: text
+
+    iteration   violations   elapsed    peak
+    pin access               9:46       2.2 GB
+    0           49,271       1:03:59    41.2 GB
+    1            6,952       1:22:28    43.7 GB
+    2            5,319         54:39
+    3              109         26:23
+    4                2          2:34
+    5 to 7       1, 1, 0        0:17
+    all                      3:50:30 (4:04:13 with reading and writing, 44.8 GB)
+    antennas: 0 net and 0 pin violations
+
+The first three iterations reroute every net and take nine tenths of the
+time; the fourth brought 5,319 violations to 109. At 12 threads the first
+iteration took 64 minutes where route-3's took 89 at 8, for the same
+processor time (11.5 hours): the router scales with threads, and its
+memory (41 to 44 GB) does not. The machine has 47 GB, so a swap file of
+32 GB stood by; it held about 1 GB at the peak.
+
+The ECO stage (``flow/scripts/route_eco.tcl``) then ran on the filled
+database, on 14 threads. With its own extraction it read setup -15.8 ps,
+hold +1.1 ps and 82 slew violations; it buffered scan_in[6] and scan_in[7],
+split the 40 tie nets of 202 loads over 400 tie cells, gave six clock
+leaves a twin (all in ``g_port[4]``, 69.8 to 142.1 ps at SS), and repaired:
+
+.. code-block:: text
+
+    repair_design         68 slew violations: 56 buffers on 54 nets, 15 resized
+    repair_timing -setup  46 endpoints: 19 resized, 6 pin swaps; WNS +5.8 ps (estimate)
+    repair_timing -hold   20 endpoints: 33 hold buffers; WNS +5.0 ps
+    729 nets changed and lose their wires
+
+Its detailed routing then did what route-3's route-more did: pin access
+took 6:50, and the first iteration went over every worker at the pace of a
+full route (20% after 9:12, 44.3 GB). Its three full iterations would have
+taken about three hours, so it was stopped, and route-5's final report and
+GDS were made from the routed database without the ECO. The pace and the
+memory show that the router's first iterations work through every worker
+whether or not its nets changed (the source was not read to confirm it), so
+an ECO at this size needs the untouched nets held as fixed wiring while the
+changed ones are routed. Until that is written, the ECO runs only as
+``make route-eco`` and not inside ``make final``.

@@ -252,8 +252,9 @@ utl::info FLW 964 "$changed nets changed and are routed again."
 global_route -end_incremental
 
 # DETAILED ROUTING
-# The router keeps the wires that are there: its first iterations route the
-# changed nets, and the later ones rip up around any violation left.
+# The router starts from the wires that are there, but its first iterations
+# still work through every worker: on route-5 this took the time of a full
+# route.
 # A pin that the router cannot reach again stops it with DRT-1231, also on
 # nets that the ECO left alone: those nets lose their wires too, and the
 # router runs again, up to three times.

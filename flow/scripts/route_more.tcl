@@ -1,11 +1,10 @@
 # MORE DETAILED ROUTING ON A ROUTED DATABASE
 # Run through the flow's environment (make run RUN_SCRIPT=...), after
-# 5_2_route.odb exists. Detailed routing reads the wires that are there: its
-# first three iterations then route only nets without wires, and the later
-# ones rip up and reroute around the violations, so the work left after the
-# first pass is not done again. A snapshot of the database is written after
-# every iteration into ROUTE_MORE_DIR, so a run that is stopped still leaves
-# its last finished iteration; the result is 5_2_route_more.odb.
+# 5_2_route.odb exists. Detailed routing reads the wires that are there, but
+# its first iterations still work through every worker, at the pace of a full
+# route (route-3, route-5). A snapshot of the database is written after every
+# iteration into ROUTE_MORE_DIR, so a run that is stopped still leaves its
+# last finished iteration; the result is 5_2_route_more.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]

@@ -21,35 +21,45 @@ fabric pins on the north edge and the port pins on the south edge.
 
 ## Status
 
-The design is **not signed off**. The first whole `signoff` run on a routed
-database (route-3) ended in SIGNOFF FAIL (`runs/signoff.rst`): its detailed
-routing ran one iteration of the router only, so routing, DRC and LVS fail
-on the router's first-pass violations, and setup misses by 27.5 ps at SS on
-31 endpoints. Everything else that needs no clean routing passes or is
-listed in `signoff/pending`. The figures below come from that run, at
-commit e21897a on route-3's database (flow inputs of f8cf84e with the macro
-track ECO), unless the row says otherwise. Figures that touch the SRAMs rest
-on their typical-only Liberty and stated power, so they are estimates.
+The design is **not signed off**. The last whole `signoff` run on a routed
+database (route-3, at commit e21897a) ended in SIGNOFF FAIL
+(`runs/signoff.rst`); its figures stand in the table below where no later
+run gives one. Since then:
 
-What is open, in order: one RTL change for every register that synthesis
-merges (design review L14 is made, L16 is not), a new pass from synthesis
-with it, a detailed route that converges (the route-more stage continues one
-on a routed database), timing and design repair on the routed database by a
-scripted ECO, the utilization row, better tests for six surviving mutants,
-and the other items of `signoff/pending`.
+- The RTL keeps one register for every pair that synthesis merged (design
+  review L14 and L16). Sign-off's `rtl` check, which failed on route-3,
+  passes on route-6's placement; `gatesim`, `equiv`, `structure` and
+  `crossings` pass on route-6's global route (`runs/route.rst`).
+- route-5 routed route-4's global route with the router's own iterations to
+  zero violations (3 h 50 min on 12 threads, 44.8 GB). The new ECO stage
+  (`flow/scripts/route_eco.tcl`) repaired it after extraction (scan-input
+  buffers, tie nets split, clock-leaf twins, slew, setup to +5.8 ps and hold
+  to +5.0 ps on 729 nets), but its incremental detailed routing went over
+  the whole design at the pace of a full route and was stopped; route-5's
+  final database is the routed one without the ECO. route-5 predates L16
+  and the spare ties of L17, so it is a trial of the flow and not a
+  sign-off candidate.
+- route-6, a new pass from synthesis with all of these changes, has reached
+  global routing without overflow (setup +20.1 ps, hold +5.1 ps). Its
+  detailed routing, the final report and a whole sign-off run are next; at
+  route-5's pace they take about five and a half hours on this machine. An
+  ECO that holds the untouched wiring fixed, so that only changed nets are
+  routed, is still to be written.
+- Four of the six mutants that survived route-3's run are now caught by new
+  bench checks; the two left change no port after any reset the interface
+  allows (`signoff/pending`).
 
-**RTL freeze:** the RTL is frozen at commit 429f7a3. Sign-off's `rtl`
-check on the clock-tree database of cts-2 found the next states of 44
-response-queue registers different from the RTL, because synthesis merged
-`select_q[14]` with `log_read_q[1]`, which the RTL loads from the same
-address bit (design review L14); the RTL now keeps one register for it. That
-is the only RTL change since 77c133d. route-3 and its sign-off run predate
-it; run route-4 (global route) has it. The same check on route-3 found more
-merged pairs (L16: `m2s_valid_q` with `stage_issue_q` in each port unit, five
-`error_report` bits, `u_cfg.log_q[60..62]`), which call for a further RTL
-change that has not been made. A later RTL change needs a reason from a
-report, a review or a failing test; L16 and the open shortfall
-`hold_release_rate` in `signoff/pending` are such reasons.
+What is open: the whole sign-off run on route-6 after its detailed route
+and ECO, utilization (57.5% after the tree and repair against 53 +- 2),
+the hold release rate, the locked cell limit, and the other rows of
+`signoff/pending`.
+
+**RTL freeze:** the RTL is frozen at commit 7819c81, the L16 change. The
+changes since 77c133d are L14 (429f7a3) and L16 (7819c81), both for
+registers that synthesis merged and that sign-off's `rtl` check could not
+match; neither changes behaviour at the ports. A later RTL change needs a
+reason from a report, a review or a failing test; the open shortfall
+`hold_release_rate` in `signoff/pending` is such a reason.
 
 | target (the specification's) | measured | run |
 |---|---|---|
@@ -105,6 +115,7 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 | `make fourstate` | the four-state reset simulation with Icarus |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `place-detail`, `cts`, `groute`, `route`, `final` | the flow stages, each saving its database under `build/flow`; a stage reruns when the content of its inputs changes; `final` streams the GDS too |
+| `make route-eco` | the ECO stage on the routed database (`flow/scripts/route_eco.tcl`: extraction, scan-input buffers, tie split, clock-leaf twins, design, setup and hold repair, incremental routing), then the final report and GDS; never run by the stages above, since its detailed routing reroutes the whole design at this size (route-5) |
 | `make route-more` | continues detailed routing on `5_2_route.odb` (`ROUTE_MORE_END_ITERATION`, default 20), with a snapshot after each iteration; never run by the stages above. On route-3 it stopped with DRT-1231 (`runs/route.rst`) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole `signoff` run, then every own check below; fails if any fails |
 | `make scan-shift` | traces the eight scan chains of the final netlist and flushes a random pattern through them in Verilator |
