@@ -22,12 +22,16 @@ cts-2   f8cf84e               clock tree         +0.12    n/a      -34.57    n/a
 route-2 f8cf84e, track ECO    detailed route     +0.03    0        +10.0     0        n/a      first DRT pass: 50,208 violations; not finished
 route-3 route-2's 5_1_grt.odb GDS, sign-off run  -27.5    -384     +2.1      0        50,208   DRT iteration 0 only; SIGNOFF FAIL (runs/signoff.rst)
 route-4 3f3949e, L14 and L15  global route       +0.16    0        +10.0     0        n/a      135,525 cells; RTL change L14, x12 SRAM clock leaves
+route-5 route-4's 5_1_grt.odb detailed route, GDS -15.8    -82.1    +1.1      0        0        router converged in 3:50; LVS passes; ECO route stopped
+route-6 158ba6f               global route       +20.1    0        +5.1      0        n/a      135,855 cells; L16, L17; rtl, gatesim, equiv pass
 ======= ===================== ================== ======== ======== ========= ======== ======== ===================================================
 
 The records: ``synth-1.rst``, ``place.rst`` (place-0 and place-1),
 ``bench.rst`` (bench-1 and bench-2), ``ci-1.rst``, ``cts.rst`` (the tree
-trials, cts-1 and cts-2), ``route.rst`` (route-1 to route-4) and
-``signoff.rst`` (the whole sign-off run on route-3). From route-3 on, WNS,
+trials, cts-1 and cts-2), ``route.rst`` (route-1 to route-6) and
+``signoff.rst`` (the whole sign-off run on route-3). route-5's WNS, TNS
+and hold are sign-off's (``--only`` some checks, listed in its record), and
+its DRC figure is the router's count. From route-3 on, WNS,
 TNS and hold are sign-off's, after extraction; the rows above it are the
 flow's estimates. Route-3's DRC figure is the router's count after its first
 iteration.

@@ -300,3 +300,24 @@ whether or not its nets changed (the source was not read to confirm it), so
 an ECO at this size needs the untouched nets held as fixed wiring while the
 changed ones are routed. Until that is written, the ECO runs only as
 ``make route-eco`` and not inside ``make final``.
+
+Sign-off on route-5's final database, at commit d68545e, ``--only
+placement,grid,antenna,lvs,parasitics,slack,clocks,electrical`` (-j 6) and
+``--only drc`` in a run of its own; the other checks were not run on it.
+
+.. code-block:: text
+
+    placement    pass   4 of 4
+    grid         pass   7 of 7
+    antenna      n/a    the kit has no antenna rules
+    lvs          pass   every item; only the pending row for route-3's shorts failed, and it is removed
+    parasitics   pass   3 of 3
+    slack        open   setup -15.8 ps at func SS, 23 of 35,523 endpoints, -82.1 ps in all
+    electrical   open   slew over 320 ps at 39 (SS), 25 (TT), 67 (FF) pins; scan_in[6], scan_in[7] unbuffered
+
+    setup WNS (ps)   func SS -15.8   TT +293.0   FF +427.6   shift SS +270.2   TT +447.0   FF +540.6
+    hold WNS (ps)    SS +19.1   TT +11.0   FF +1.1 (both modes)
+
+The worst setup path runs from ``u_hold/engine_stream_q[1]`` to the enable
+of ``u_hold/u_buffer1_gate``, a clock gate, where route-3's ran through a
+101-load net in ``g_port[3].u_tags``.

@@ -49,8 +49,8 @@ run gives one. Since then:
   bench checks; the two left change no port after any reset the interface
   allows (`signoff/pending`).
 
-What is open: the whole sign-off run on route-6 after its detailed route
-and ECO, utilization (57.5% after the tree and repair against 53 +- 2),
+What is open: route-6's detailed route and the whole sign-off run on it,
+an ECO router that holds the untouched wiring, utilization (57.5% after the tree and repair against 53 +- 2),
 the hold release rate, the locked cell limit, and the other rows of
 `signoff/pending`.
 
