@@ -12,9 +12,9 @@ stream have drained on all ports. Packets that must wait are parked in a
 The block is one flat level, `meagre_wot`, with 20 SRAM macros, built for
 ASAP7 at 850 MHz with spare cells for a metal-only A1 stepping.
 
-![Routed layout](runs/route-3/layout.png)
+![Routed layout](runs/route-5/layout.png)
 
-The picture is the routed design of run `route-3` (see `runs/`), drawn with
+The picture is the routed design of run `route-5` (see `runs/`), drawn with
 the supply nets hidden: eight write logs and eight count banks in mirrored
 pairs in the south half, the two hold-buffer banks at the north edge, the
 fabric pins on the north edge and the port pins on the south edge.
@@ -63,13 +63,13 @@ reason from a report, a review or a failing test; the open shortfall
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| main clock 850 MHz at SS, 0.63 V, 100 C | setup WNS -27.5 ps at func SS (31 of 35,523 endpoints, -384 ps in all); TT +255.4, FF +365.2; shift +314.1 at SS | route-3, sign-off |
-| hold at FF, uncertainty 35 ps setup and 8 ps hold | hold +2.1 ps at FF, +9.1 at TT, +16.8 at SS, in both modes | route-3, sign-off |
+| main clock 850 MHz at SS, 0.63 V, 100 C | setup WNS -15.8 ps at func SS (23 of 35,523 endpoints, -82.1 ps in all); TT +293.0, FF +427.6; shift +270.2 at SS | route-5, sign-off slack check |
+| hold at FF, uncertainty 35 ps setup and 8 ps hold | hold +1.1 ps at FF, +11.0 at TT, +19.1 at SS, in both modes | route-5, sign-off slack check |
 | insertion at most 350 ps, port-register skew at most 80 ps | 319.5 ps max (mean 282.9) and 60.3 ps at SS; TT 251.5 / 56.2, FF 217.2 / 56.0, extracted | route-3 (`make clock-targets`) |
 | fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; sign-off's sdc, constrained and exceptions pass | route-3, sign-off |
 | utilization 53% with spares, aspect 1.6 | 53% and 1.601 at the floorplan, 57.5% placed after the tree and repair | route-3 (`scripts/check_floorplan.py`) |
 | fabric north, ports south in order, reference clock and power failure west | held by the floorplan check | route-3, CI |
-| signal routing M1 to M7 | global route without overflow; detailed routing after one iteration: 50,208 violations, 2,713 shorts for LVS, 12 deck rules in the sampled windows | route-3, sign-off |
+| signal routing M1 to M7 | global route without overflow; detailed routing converged to zero router violations in 3 h 50 min; sign-off's lvs passes | route-5 |
 | static IR drop at most 3% a rail | 2.98% (20.8 mV) at 120.4 mW, estimate | route-3, `--only power,ir` at 14740ce |
 | SLVT at most 28% of cells | 2.50% (3,365 of 134,466) | route-3 |
 | spares 2 to 3% of cell area, every point within 30 um of two flops | 2.16%, worst 26.8 um | route-3 |
@@ -80,6 +80,9 @@ reason from a report, a review or a failing test; the open shortfall
 | A1 changes under 30 gates, metal only | sticky flag 9 gates and a spare flop, 477.0 ps at SS, proven; admission 12 gates, 682.4 ps at SS, proven (placement parasitics) | route-3 (`make a1-trial`) |
 | die | core 277.506 x 173.340 um, die 281.826 x 177.660 um | route-3 |
 
+route-5's database was routed from a copy of route-4's flow folder with the
+flow's own stage targets and the configuration of d68545e, and the sign-off
+checks listed in its record were run on it with `-D flow=build/route5`.
 route-3's database was built stage by stage in a flow folder of its own
 (its floorplan predates the current one, see `runs/route.rst`), so
 `make signoff` has not run as one target: the sign-off run, the own checks
