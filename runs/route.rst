@@ -321,3 +321,15 @@ placement,grid,antenna,lvs,parasitics,slack,clocks,electrical`` (-j 6) and
 The worst setup path runs from ``u_hold/engine_stream_q[1]`` to the enable
 of ``u_hold/u_buffer1_gate``, a clock gate, where route-3's ran through a
 101-load net in ``g_port[3].u_tags``.
+
+The two runs gave three more results:
+
+.. code-block:: text
+
+    clocks       open   8 of 10; clock slew at TT up to 138.8 ps (limit 60) on 75 flops of g_port[4]
+    drc          pass   every rule in the 105 sampled windows; only the pending row for route-3 failed, and it is removed
+                        (47,777 markers in 17 rules that stock blocks break too are not judged)
+
+The clock slew misses sit under the six ``g_port[4]`` leaves that the ECO
+stage found over 60 ps at SS (69.8 to 142.1 ps) and gave twins; without
+the ECO's routing they stay. route-3 had two such flops at 62.98 ps.
