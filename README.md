@@ -69,7 +69,8 @@ reason from a report, a review or a failing test; the open shortfall
 | fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; sign-off's sdc, constrained and exceptions pass | route-3, sign-off |
 | utilization 53% with spares, aspect 1.6 | 53% and 1.601 at the floorplan, 57.5% placed after the tree and repair | route-3 (`scripts/check_floorplan.py`) |
 | fabric north, ports south in order, reference clock and power failure west | held by the floorplan check | route-3, CI |
-| signal routing M1 to M7 | global route without overflow; detailed routing converged to zero router violations in 3 h 50 min; sign-off's lvs passes | route-5 |
+| signal routing M1 to M7 | global route without overflow; detailed routing converged to zero router violations in 3 h 50 min; sign-off's lvs passes, and its drc in the 105 sampled windows | route-5 |
+| clock slew at most 60 ps at TT (the specification's limits) | 138.8 ps on 75 flops under six leaves of `g_port[4]`; missed | route-5, sign-off clocks check |
 | static IR drop at most 3% a rail | 2.98% (20.8 mV) at 120.4 mW, estimate | route-3, `--only power,ir` at 14740ce |
 | SLVT at most 28% of cells | 2.50% (3,365 of 134,466) | route-3 |
 | spares 2 to 3% of cell area, every point within 30 um of two flops | 2.16%, worst 26.8 um | route-3 |
@@ -81,7 +82,8 @@ reason from a report, a review or a failing test; the open shortfall
 | die | core 277.506 x 173.340 um, die 281.826 x 177.660 um | route-3 |
 
 route-5's database was routed from a copy of route-4's flow folder with the
-flow's own stage targets and the configuration of d68545e, and the sign-off
+flow's own stage targets (detailed-routing settings as committed in 7819c81,
+final report at d68545e), and the sign-off
 checks listed in its record were run on it with `-D flow=build/route5`.
 route-3's database was built stage by stage in a flow folder of its own
 (its floorplan predates the current one, see `runs/route.rst`), so
