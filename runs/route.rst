@@ -333,3 +333,9 @@ The two runs gave three more results:
 The clock slew misses sit under the six ``g_port[4]`` leaves that the ECO
 stage found over 60 ps at SS (69.8 to 142.1 ps) and gave twins; without
 the ECO's routing they stay. route-3 had two such flops at 62.98 ps.
+
+Own checks on route-5's final database: clock targets pass from its
+extraction (insertion at SS 317.8 ps at most, 287.6 mean, interface skew
+50.4 ps; TT 244.5 and 43.8; FF 208.9 and 42.8), and the floorplan check
+fails on utilization alone (57.5%), with the hold-buffer macros inside the
+core, so the macro_core row is removed.

@@ -65,9 +65,9 @@ reason from a report, a review or a failing test; the open shortfall
 |---|---|---|
 | main clock 850 MHz at SS, 0.63 V, 100 C | setup WNS -15.8 ps at func SS (23 of 35,523 endpoints, -82.1 ps in all); TT +293.0, FF +427.6; shift +270.2 at SS | route-5, sign-off slack check |
 | hold at FF, uncertainty 35 ps setup and 8 ps hold | hold +1.1 ps at FF, +11.0 at TT, +19.1 at SS, in both modes | route-5, sign-off slack check |
-| insertion at most 350 ps, port-register skew at most 80 ps | 319.5 ps max (mean 282.9) and 60.3 ps at SS; TT 251.5 / 56.2, FF 217.2 / 56.0, extracted | route-3 (`make clock-targets`) |
+| insertion at most 350 ps, port-register skew at most 80 ps | 317.8 ps max (mean 287.6) and 50.4 ps at SS; TT 244.5 / 43.8, FF 208.9 / 42.8, extracted | route-5 (`scripts/clock_targets.sh`) |
 | fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; sign-off's sdc, constrained and exceptions pass | route-3, sign-off |
-| utilization 53% with spares, aspect 1.6 | 53% and 1.601 at the floorplan, 57.5% placed after the tree and repair | route-3 (`scripts/check_floorplan.py`) |
+| utilization 53% with spares, aspect 1.6 | 53% and 1.601 at the floorplan, 57.5% placed after the tree and repair; every other floorplan item passes, the hold-buffer macros inside the core included | route-5 (`scripts/check_floorplan.py`) |
 | fabric north, ports south in order, reference clock and power failure west | held by the floorplan check | route-3, CI |
 | signal routing M1 to M7 | global route without overflow; detailed routing converged to zero router violations in 3 h 50 min; sign-off's lvs passes, and its drc in the 105 sampled windows | route-5 |
 | clock slew at most 60 ps at TT (the specification's limits) | 138.8 ps on 75 flops under six leaves of `g_port[4]`; missed | route-5, sign-off clocks check |
