@@ -36,9 +36,11 @@ run gives one. Since then:
   buffers, tie nets split, clock-leaf twins, slew, setup to +5.8 ps and hold
   to +5.0 ps on 729 nets), but its incremental detailed routing went over
   the whole design at the pace of a full route and was stopped; route-5's
-  final database is the routed one without the ECO. route-5 predates L16
-  and the spare ties of L17, so it is a trial of the flow and not a
-  sign-off candidate.
+  final database is the routed one without the ECO. On it, sign-off's lvs
+  and drc (in its sampled windows) pass, setup misses by 15.8 ps at SS,
+  and clock slew reaches 138.8 ps at TT under six leaves of `g_port[4]`.
+  route-5 predates L16 and the spare ties of L17, so it is a trial of the
+  flow and not a sign-off candidate.
 - route-6, a new pass from synthesis with all of these changes, has reached
   global routing without overflow (setup +20.1 ps, hold +5.1 ps). Its
   detailed routing, the final report and a whole sign-off run are next; at
@@ -50,8 +52,9 @@ run gives one. Since then:
   allows (`signoff/pending`).
 
 What is open: route-6's detailed route and the whole sign-off run on it,
-an ECO router that holds the untouched wiring, utilization (57.5% after the tree and repair against 53 +- 2),
-the hold release rate, the locked cell limit, and the other rows of
+an ECO router that holds the untouched wiring, the clock slew under the
+`g_port[4]` leaves, utilization (57.5% after the tree and repair against
+53 +- 2), the hold release rate, the locked cell limit, and the other rows of
 `signoff/pending`.
 
 **RTL freeze:** the RTL is frozen at commit 7819c81, the L16 change. The
