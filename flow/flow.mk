@@ -111,14 +111,20 @@ $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/final
 	$(ORFS) do-finish do-gds
 
 # ECO ON THE ROUTED DATABASE
-# flow/scripts/route_eco.tcl on the filled database, which it rewrites, then
-# the final report and GDS again. Never part of the stages above: its
-# detailed routing reroutes every net at this size (route-5).
+# Three sessions on the filled database: the change and its global routing
+# (flow/scripts/route_eco.tcl; ECO_STEPS picks the changes), detailed routing
+# of the changed nets with every other net held as special wiring in a
+# session read from DEF (route_eco_held.tcl), and the copy of those wires
+# into the changed database (route_eco_splice.tcl), which becomes
+# 6_1_fill.odb; then the final report and GDS again. Not part of the stages
+# above.
 .PHONY: route-eco
 route-eco:
 	test -s $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_held.tcl RUN_LOG_NAME_STEM=6_1_eco_held
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_splice.tcl RUN_LOG_NAME_STEM=6_1_eco_splice
 	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 
 # MORE DETAILED ROUTING

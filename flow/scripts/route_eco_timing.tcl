@@ -1,0 +1,17 @@
+# EXTRACTED PARASITICS AND TIMING STATE FOR THE ECO SESSIONS
+# Sourced by flow/scripts/route_eco.tcl and flow/scripts/route_eco_splice.tcl.
+# Both corners read the one extraction, as sign-off's parasitics do.
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc report_state {when} {
+  utl::info FLW 960 "$when: setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
+    hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps,\
+    slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+}
