@@ -23,12 +23,13 @@ route-2 f8cf84e, track ECO    detailed route     +0.03    0        +10.0     0  
 route-3 route-2's 5_1_grt.odb GDS, sign-off run  -27.5    -384     +2.1      0        50,208   DRT iteration 0 only; SIGNOFF FAIL (runs/signoff.rst)
 route-4 3f3949e, L14 and L15  global route       +0.16    0        +10.0     0        n/a      135,525 cells; RTL change L14, x12 SRAM clock leaves
 route-5 route-4's 5_1_grt.odb detailed route, GDS -15.8    -82.1    +1.1      0        0        router converged in 3:50; LVS passes; ECO route stopped
-route-6 158ba6f               global route       +20.1    0        +5.1      0        n/a      135,855 cells; L16, L17; rtl, gatesim, equiv pass
+route-6 158ba6f, 448c7ee      GDS, sign-off run  +18.1    0        -0.3      0        0        135,855 cells; SIGNOFF FAIL: hold -0.3 ps, IR 3.018%, 2 slews
+eco-1   448c7ee               held ECO routing   -16.1    n/a      -11.5     n/a      0        route-5 copy, scan and clock steps: 47 nets held-routed, no repair
 ======= ===================== ================== ======== ======== ========= ======== ======== ===================================================
 
 The records: ``synth-1.rst``, ``place.rst`` (place-0 and place-1),
 ``bench.rst`` (bench-1 and bench-2), ``ci-1.rst``, ``cts.rst`` (the tree
-trials, cts-1 and cts-2), ``route.rst`` (route-1 to route-6) and
+trials, cts-1 and cts-2), ``route.rst`` (route-1 to route-6, eco-1) and
 ``signoff.rst`` (the whole sign-off run on route-3). route-5's WNS, TNS
 and hold are sign-off's (``--only`` some checks, listed in its record), and
 its DRC figure is the router's count. From route-3 on, WNS,

@@ -248,6 +248,70 @@ tree the estimate of cts-2 (356.4 ps) stood 37 ps above route-3's extracted
 maximum (319.5 ps), so the miss is to be judged after extraction. The A1
 trial fits, both changes proven.
 
+Detailed routing of route-6's global route, in its own flow folder, on 14
+threads with nothing else heavy beside it for most of the run (the eco-1
+trial took 2 threads and 8.5 GB for its first hour), at commit 448c7ee's
+routing settings (unchanged since 7819c81):
+
+.. code-block:: text
+
+    iteration   violations   elapsed    peak
+    pin access               5:38       2.2 GB
+    0           40,623         48:25    39.5 GB
+    1            5,328       1:08:33    42.5 GB
+    2            3,634         35:29
+    3               70         19:03
+    4 to 6      15, 8, 0        5:50
+    all                      2:57:28 (3:05:36 with reading and writing, 43.5 GB)
+
+The first iteration left 18% fewer violations than route-5's (49,271) and
+the third 32% fewer (5,319), which the lower global-route capacity on M2
+and M3 (``flow/scripts/groute_layers.tcl``) was made for; the route took 53
+minutes less than route-5's on two more threads. Fill took 0:29, the final
+report 8:07 (4.8 GB) and the GDS 0:27.
+
+The whole sign-off run on route-6's final database (``signoff run
+signoff/meagre_wot.toml -D flow=<route-6 folder> -j 6 --record``, 51:25,
+15.1 GB, with the pending rows of commit 448c7ee) ended in SIGNOFF FAIL:
+23 checks pass, five fail, and frozen, antenna, rebuilt, levels, faults and
+record are not applicable.
+
+.. code-block:: text
+
+    pass   lock, size, placement, design, structure, grid, bench, crossings, coverage,
+           equiv, lvs, rtl, parasitics, corners, power, macros, gatesim, exceptions,
+           constrained, sdc, drc (0 violations in 258 rules), mutants, goals
+    fail   slack       hold at FF -0.3 ps on one endpoint (scan_in[2] to a scan input of
+                       g_port[6].u_port/u_tags), both modes; setup passes, so its pending row is stale
+    fail   electrical  slew at SS 346.3 ps against 320 on two pins in u_cfg/u_response;
+                       scan inputs buffered, so the port_buffers row is stale
+    fail   ir          VDD 3.018% (21.1 mV) against 3%, at the g_port[1] count bank; VSS 2.82%
+    fail   clocks      every item passes (clock slew 55.1 ps at TT on 17,174 pins, port skew
+                       46.6 ps at SS); only the stale pending row fails
+    fail   routing     every item passes (0 opens, 0 shorts, 0 rule violations); only the stale
+                       pending row fails
+
+    setup WNS (ps)   func SS +18.1   TT +306.0   FF +427.1   shift SS +319.5   TT +542.4   FF +644.1
+    hold WNS (ps)    SS +9.4   TT +7.3   FF -0.3 (both modes)
+    power 120.3 mW at TT on the workload run, 94.5 mW of it in the SRAMs' Liberty figures
+
+The worst setup path runs from ``g_port[2].u_port/u_queue/read_ptr_q[1]``
+to ``g_port[2].u_port/stage_in_use_q``. Utilization after repair is
+57.7% by sign-off's count (57.5% by the floorplan check's), core 277.290
+x 173.340 um, die 281.610 x 177.660 um, 135,855 placed cells, 884,565 um
+of wire.
+
+Own checks on the same database: clock targets pass from its extraction
+(``scripts/clock_targets.sh``; insertion at SS 329.4 ps at most, 280.3
+mean, interface skew 77.4 ps against 80; TT 258.6 and 70.7; FF 223.0 and
+68.0; the same in shift); the floorplan check fails on utilization alone
+(57.5%; SLVT 2.92%, spares 2.17% within 26.9 um, every other item passes);
+the scan shift simulation passes on all eight chains (2,153 cells on the
+longest, 2,217 bits compared each, no mismatch); the four-state reset
+simulation passes; the A1 trial fits (admission 12 gates, credit path
+614.9 ps at SS; sticky flag 9 gates and a spare flop, status path 408.7 ps;
+both proven). The layout picture is ``runs/route-6/layout.png``.
+
 route-5
 -------
 
@@ -339,3 +403,40 @@ extraction (insertion at SS 317.8 ps at most, 287.6 mean, interface skew
 50.4 ps; TT 244.5 and 43.8; FF 208.9 and 42.8), and the floorplan check
 fails on utilization alone (57.5%), with the hold-buffer macros inside the
 core, so the macro_core row is removed.
+
+eco-1: held ECO routing on route-5
+----------------------------------
+
+A trial of the ECO in three sessions (commit 448c7ee) on a copy of
+route-5's filled database, with ``ECO_STEPS="scan clock"`` (the scan-input
+buffers and the clock-leaf twins, no repair), on 2 threads beside route-6's
+detailed routing:
+
+.. code-block:: text
+
+    session                 elapsed   peak     result
+    route_eco.tcl           7:24      6.5 GB   2 scan buffers, 6 clock twins (g_port[4], 69.8 to 142.1 ps at SS);
+                                               8 new or moved cells, 18 nets changed, 29 more with M1/M2 wiring over them
+    route_eco_held.tcl     45:55      8.5 GB   132,747 nets held as 2,683,985 special shapes; 47 nets routed,
+                                               violations by iteration 224, 43, 15, 1, 1, 0
+    route_eco_splice.tcl    5:33      3.8 GB   47 wires copied and checked, fill, extraction:
+                                               setup -16.1 ps, hold -11.5 ps, 81 slew violations
+
+A first attempt held every net but the 18 that the change touched: the
+router ended at six violations (shorts and spacing on M2) that it could not
+remove in eleven iterations, since held wires covered the new cells' pins.
+The change session now also reroutes every net whose M1 or M2 wiring, or a
+via down to them, lies over a new, resized or moved cell. The held session
+reads the DEF, as the router's view of a net made special in a session read
+from the .odb is not safe; the splice reads a patch's offsets from the
+wire's data, since the decoder hands them out only through arguments that
+Tcl cannot receive, and compares every copied wire, decoded, with its
+source.
+
+Each of the router's iterations still goes over the whole die (about 9
+minutes on 2 threads here, with the held shapes in every worker), but it
+routes only the changed nets, so the session ends in minutes of
+processor time per iteration instead of hours. Hold fell to -11.5 ps
+because the twins moved clock arrivals and this trial left out the repair
+step; sign-off was not run on this database, which is route-5's and not a
+candidate.

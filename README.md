@@ -123,7 +123,7 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 | `make fourstate` | the four-state reset simulation with Icarus |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `place-detail`, `cts`, `groute`, `route`, `final` | the flow stages, each saving its database under `build/flow`; a stage reruns when the content of its inputs changes; `final` streams the GDS too |
-| `make route-eco` | the ECO stage on the routed database (`flow/scripts/route_eco.tcl`: extraction, scan-input buffers, tie split, clock-leaf twins, design, setup and hold repair, incremental routing), then the final report and GDS; never run by the stages above, since its detailed routing reroutes the whole design at this size (route-5) |
+| `make route-eco` | the ECO on the routed database in three sessions: the change (`flow/scripts/route_eco.tcl`: extraction, scan-input buffers, tie split, clock-leaf twins, design, setup and hold repair, legalization of the changed cells, global routing of the changed nets and of the nets whose M1/M2 wiring lies over a changed cell), detailed routing of those nets alone with every other net held as special wiring (`route_eco_held.tcl`), and the copy of their wires into the changed database (`route_eco_splice.tcl`); then the final report and GDS. `ECO_STEPS` picks the changes. Not run by the stages above |
 | `make route-more` | continues detailed routing on `5_2_route.odb` (`ROUTE_MORE_END_ITERATION`, default 20), with a snapshot after each iteration; never run by the stages above. On route-3 it stopped with DRT-1231 (`runs/route.rst`) |
 | `make signoff` | the flow to GDS, the hand-off views, the whole `signoff` run, then every own check below; fails if any fails |
 | `make scan-shift` | traces the eight scan chains of the final netlist and flushes a random pattern through them in Verilator |
