@@ -122,6 +122,7 @@ $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/final
 route-eco:
 	test -s $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_extract.tcl RUN_LOG_NAME_STEM=6_1_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_1_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_held.tcl RUN_LOG_NAME_STEM=6_1_eco_held
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_splice.tcl RUN_LOG_NAME_STEM=6_1_eco_splice

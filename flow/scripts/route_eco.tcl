@@ -1,6 +1,7 @@
 # ECO ON THE ROUTED DATABASE, FIRST OF THREE SESSIONS: THE CHANGE
 # Run through the flow's environment (make run RUN_SCRIPT=...) on 6_1_fill.odb;
-# the database before the change is kept as 6_1_fill_pre_eco.odb. This session
+# the database before the change is kept as 6_1_fill_pre_eco.odb, and its
+# parasitics come from route_eco_extract.tcl's 6_1_eco_before.spef. This session
 # makes the change, legalizes it, takes the wires off every net whose pins
 # changed and routes those nets globally. It writes the result as
 # 6_1_eco_placed.odb and .def, the route guides as 6_1_eco.guide and the
@@ -22,7 +23,7 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 source [file join [file dirname [info script]] route_eco_timing.tcl]
-extract 6_1_eco_before
+read_extraction 6_1_eco_before
 report_state "Before the ECO"
 
 # PLACEMENT AND CONNECTIONS BEFORE

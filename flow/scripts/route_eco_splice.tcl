@@ -152,6 +152,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The database is written before extraction, which reorders its wires.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 extract 6_1_eco_after
 report_state "After the ECO"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

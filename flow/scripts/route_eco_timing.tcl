@@ -1,10 +1,19 @@
 # EXTRACTED PARASITICS AND TIMING STATE FOR THE ECO SESSIONS
 # Sourced by flow/scripts/route_eco.tcl and flow/scripts/route_eco_splice.tcl.
 # Both corners read the one extraction, as sign-off's parasitics do.
+# Extraction rewrites the wires of the database in its own order (see
+# route_eco_extract.tcl), so a session extracts only after it has written
+# its database, or reads a SPEF from a session that writes none.
 define_process_corner -ext_model_index 0 X
 proc extract {name} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
+}
+
+proc read_extraction {name} {
   foreach corner [sta::scenes] {
     read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
   }
