@@ -25,14 +25,16 @@ route-4 3f3949e, L14 and L15  global route       +0.16    0        +10.0     0  
 route-5 route-4's 5_1_grt.odb detailed route, GDS -15.8    -82.1    +1.1      0        0        router converged in 3:50; LVS passes; ECO route stopped
 route-6 158ba6f, 448c7ee      GDS, sign-off run  +18.1    0        -0.3      0        0        135,855 cells; SIGNOFF FAIL: hold -0.3 ps, IR 3.018%, 2 slews
 eco-1   448c7ee               held ECO routing   -16.1    n/a      -11.5     n/a      0        route-5 copy, scan and clock steps: 47 nets held-routed, no repair
+route-7 route-6 + ECO, 448c7ee GDS, sign-off run  +18.0    0        +1.5      0        33,233   SIGNOFF FAIL: wire ends lost to extraction (drc, lvs, routing)
+route-8 route-6 + ECO, cb32978 GDS, some checks    +18.0    0        +1.5      0        21       lvs, slack, electrical pass; drc: 21 corner spacings
 ======= ===================== ================== ======== ======== ========= ======== ======== ===================================================
 
 The records: ``synth-1.rst``, ``place.rst`` (place-0 and place-1),
 ``bench.rst`` (bench-1 and bench-2), ``ci-1.rst``, ``cts.rst`` (the tree
-trials, cts-1 and cts-2), ``route.rst`` (route-1 to route-6, eco-1) and
+trials, cts-1 and cts-2), ``route.rst`` (route-1 to route-8, eco-1) and
 ``signoff.rst`` (the whole sign-off run on route-3). route-5's WNS, TNS
 and hold are sign-off's (``--only`` some checks, listed in its record), and
-its DRC figure is the router's count. From route-3 on, WNS,
+its DRC figure is the router's count; route-7's and route-8's DRC figures are sign-off drc's markers in its 105 sampled windows. From route-3 on, WNS,
 TNS and hold are sign-off's, after extraction; the rows above it are the
 flow's estimates. Route-3's DRC figure is the router's count after its first
 iteration.

@@ -440,3 +440,99 @@ processor time per iteration instead of hours. Hold fell to -11.5 ps
 because the twins moved clock arrivals and this trial left out the repair
 step; sign-off was not run on this database, which is route-5's and not a
 candidate.
+
+route-7
+-------
+
+route-6 after the ECO on the routed database (``make route-eco`` at commit
+448c7ee, 6 threads, in a copy of route-6's flow folder): 55:12 in all, 21.3
+GB at its peak in the held routing.
+
+.. code-block:: text
+
+    session                 elapsed   result
+    fill                    0:22
+    route_eco.tcl           6:48      before: setup +18.1 ps, hold 0.0 ps, 2 slew violations (one extraction, both corners)
+                                      clock twin for clkbuf_leaf_109_clk_regs (63.4 ps at SS, 9 of 18 sinks);
+                                      repair_design 31 buffers on 34 nets, 10 resized; no setup violation;
+                                      13 hold buffers on 14 endpoints; 55 new, resized or moved cells,
+                                      201 nets routed again (87 of them for wiring over a changed cell)
+    route_eco_held.tcl     34:11      132,981 nets held; router 23:30, violations 843, 43, 10, 4, 4, 0
+    route_eco_splice.tcl    4:29      201 wires copied; after: setup +18.0 ps, hold +1.5 ps, 0 slew violations
+    final report, GDS       9:20
+
+The whole sign-off run on it (``-j 9 --record``, at commit e759c5e, whose
+pending rows were written for it, 1:01:47, 13.2 GB) ended in SIGNOFF FAIL:
+24 checks pass, routing, drc and lvs fail, ir is open under its pending
+row.
+
+.. code-block:: text
+
+    pass   slack (42 of 42), electrical (13 of 13), clocks (10 of 10: clock slew 41.2 ps at TT,
+           port skew 46.6 ps at SS), and every other check that passed on route-6
+    open   ir          VDD 3.018%, as on route-6
+    fail   lvs, drc    gds/wires: 20 wire ends of the database missing from the GDS
+    fail   drc         in the sampled windows: V1.M2.EN.2 30,422, M3.S.6 2,417, M2.S.6 378,
+                       V1.S.3 12, M4.S.2 4
+    fail   routing     corner spacing on M2 to M6 (1,334, 9,086, 1,974, 87, 4) and 13 end-of-line markers
+
+    setup WNS (ps)   func SS +18.0   TT +305.7   FF +426.7   shift SS +319.1   TT +542.4   FF +644.2
+    hold WNS (ps)    SS +9.7   TT +7.5   FF +1.5 (both modes)
+
+The drc, lvs and routing misses have one cause. The change session
+extracted parasitics before the change and later saved its database;
+extraction rewrites every wire of the database in its own order, joining
+the router's separate segments into one path per branch. In the DEF and
+GDS a path's inner points carry no end extension, so wire ends that the
+router had extended over a via or past a corner came out short. A held net
+of route-6 (``g_port[2].u_port/u_tags/_01413_``) reads ``M3 (74493 27495)
+(* 27657)``, ``M2 (74493 27657) (74670 *)``, ``M2 (74670 27657) (74673 * 0)``
+in route-6's DEF and ``M1 (74493 27495) VIA12 VIA23 (* 27657) VIA23 (74670
+*) (74673 * 0)`` in route-7's, and route-7's GDS lacks the M2 end at 74.676
+um. The ECO now extracts in a session that keeps no database, and the
+splice writes its database before extracting (commit cb32978): route-8.
+Own checks on route-7: clock targets pass (SS 329.4 ps at most, skew 77.6
+ps; TT 258.6 and 70.9; FF 223.1 and 68.1), the floorplan check fails on
+utilization alone (57.5%, SLVT 2.93%, spares 2.17% within 26.9 um), scan
+shift passes on all eight chains, four-state reset passes, the A1 trial
+fits, and ``make views`` wrote GDS, LEF, Liberty at SS, TT and FF (one
+session a corner), netlist, SPEF and SDC.
+
+route-8
+-------
+
+route-7's ECO again from route-6's routed database with the extraction
+fixed (``make route-eco`` at commit cb32978, 6 threads): 55:06 in all,
+21.2 GB at the peak. The change was the same (one clock twin, 31 slew
+buffers, 13 hold buffers, 201 nets), the held routing went through the
+same violation counts (843, 43, 10, 4, 4, 0), and the splice read setup
++18.0 ps, hold +1.5 ps and no slew violation. Its DEF is 170.5 MB, as
+route-6's (170.4 MB), where route-7's was 95.1 MB with the joined paths.
+
+Sign-off on its final database, ``--only routing,lvs,drc,slack,electrical``
+(-j 14, with the pending rows of commit e759c5e):
+
+.. code-block:: text
+
+    lvs          pass   7 of 7: no wire end missing from the GDS, 0 opens, 0 shorts
+    slack        pass   42 of 42
+    electrical   pass   13 of 13
+    drc          fail   in the 105 sampled windows: M2.S.6 4, M3.S.6 17 (corner-to-corner spacing, 20 nm);
+                        no wire end missing from the GDS
+    routing      not finished when this record was written
+
+    setup WNS (ps)   func SS +18.0   TT +305.7   FF +377.4 (output)   shift SS +319.1   TT +542.5   FF +644.2
+    hold WNS (ps)    SS +9.7   TT +7.5   FF +1.5 (both modes)
+
+route-6 had no such marker, so the 21 corner-spacing markers come with
+the ECO. The held session gives the router the untouched nets as special
+wiring, and the router ended at zero violations, so it does not appear to
+check corner spacing between its new wires and those fixed shapes; this is
+read from the counts, not from the router's source, and the markers were
+not yet traced to the changed nets. It is the first item of the next
+ECO round (``signoff/pending``).
+The other checks were not run on route-8. Its change session made the
+same counts of changes as route-7's, whose whole run passed them, but the
+netlists were not compared and its wiring differs, so a whole run on
+route-8, with the own checks, is still to be made. The layout
+picture is ``runs/route-8/layout.png``.
