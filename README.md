@@ -124,7 +124,7 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 | `make clock-targets` | insertion delay and interface-register skew at SS, TT and FF in both modes, one session a corner |
 | `make final-check` | the floorplan, pin, scan, spare and SLVT check on the final database |
 | `make a1-trial` | both A1 changes from spares on the final database: gate count, slack at SS and a proof of the changed cones |
-| `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and SDC in `build/views` (built on route-3) |
+| `make views` | GDS, abstract LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF and SDC in `build/views` (built on route-7) |
 | `make picture-final` | the layout picture of the routed design, drawn by OpenROAD with the supply nets hidden |
 
 `build/` may be a link to a folder outside the checkout. CI runs `.ci/run`,
