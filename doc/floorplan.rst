@@ -116,7 +116,8 @@ M1, M2           0.018    0.54       rows       cell rails
 M5               0.12     5.4        vertical   straps, joined to the macros' M4 pins
 M6               0.288    5.4        horizontal straps
 M7               0.544    21.6       vertical   steps the mesh down to M6
-M8, M9           1.6      21.6       mesh       fed from the block pins on M9
+M8               1.6      21.6       horizontal mesh; 10.8 after the grid ECO (below)
+M9               1.6      21.6       vertical   mesh, fed from the block pins on M9
 ================ ======== ========== ========== =====================================
 
 M7 carries signals as well, so its straps are sparse. The connects from M6 to
@@ -124,6 +125,16 @@ M7 and from M8 to M9 use a cut pitch of 0.078 and 0.114 um, because the
 default via arrays break the deck's cut spacing there. M8 and M9 have no
 resistance in the platform, so ``layer_rc.tcl`` sets it before the final
 report. Signals route on M2 to M7.
+
+With M8 at 21.6 um, sign-off's static drop on route-6 was 3.018% on VDD
+(against 3%), worst at the count banks' SRAMs in the middle rows, and the
+largest currents of the grid ran along M8 between an M9 strap and the next
+M7 strap. Since no signal routes above M7, the routed database takes a
+second M8 strap of each supply halfway between two existing ones, joined to
+every M7 and M9 strap of its net that it crosses by the grid's own via
+arrays (``flow/scripts/pdn_straps_eco.tcl``, run by ``make route-eco``):
+metal only, touching no signal wire, and fit for a metal-only stepping. A
+new pass from the floorplan should draw M8 at 10.8 um in ``pdn.tcl``.
 
 Spares
 ------

@@ -116,9 +116,15 @@ $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/final
 # of the changed nets with every other net held as special wiring in a
 # session read from DEF (route_eco_held.tcl), and the copy of those wires
 # into the changed database (route_eco_splice.tcl), which becomes
-# 6_1_fill.odb; then the final report and GDS again. Not part of the stages
-# above.
-.PHONY: route-eco
+# 6_1_fill.odb. Then route-eco-tail: the router's own check around the nets
+# just routed (route_eco_check.tcl) and, while it names any, a repair round
+# (route_eco_repair.tcl, held routing, splice) for at most
+# ECO_REPAIR_ROUNDS rounds, failing if violations remain; the grid's
+# half-pitch M8 straps (route_eco_grid.tcl); the final report and GDS again.
+# route-eco-tail alone restarts from a spliced 6_1_fill.odb. Not part of the
+# stages above.
+ECO_REPAIR_ROUNDS ?= 4
+.PHONY: route-eco route-eco-tail
 route-eco:
 	test -s $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
@@ -126,6 +132,22 @@ route-eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_1_eco
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_held.tcl RUN_LOG_NAME_STEM=6_1_eco_held
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_splice.tcl RUN_LOG_NAME_STEM=6_1_eco_splice
+	$(MAKE) --no-print-directory route-eco-tail
+
+route-eco-tail:
+	test -s $(FLOW_RESULTS)/6_1_fill.odb
+	test -s $(FLOW_RESULTS)/6_1_eco_nets.txt
+	round=1; while true; do \
+	  ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_check.tcl RUN_LOG_NAME_STEM=6_1_eco_check_$$round || exit 1; \
+	  test -e $(FLOW_RESULTS)/6_1_eco_repair.txt || exit 1; \
+	  test -s $(FLOW_RESULTS)/6_1_eco_repair.txt || break; \
+	  if [ $$round -gt $(ECO_REPAIR_ROUNDS) ]; then echo "Violations remain after $(ECO_REPAIR_ROUNDS) repair rounds."; exit 1; fi; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_repair.tcl RUN_LOG_NAME_STEM=6_1_eco_repair_$$round || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_held.tcl RUN_LOG_NAME_STEM=6_1_eco_held_$$round || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_splice.tcl RUN_LOG_NAME_STEM=6_1_eco_splice_$$round || exit 1; \
+	  round=$$((round + 1)); \
+	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_grid.tcl RUN_LOG_NAME_STEM=6_1_eco_grid
 	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
 
 # MORE DETAILED ROUTING
