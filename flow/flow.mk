@@ -79,7 +79,8 @@ $(STAMPS)/route: FORCE
 	@$(STAMP) $@ "ROUTING|DETAILED ROUTING"
 
 $(STAMPS)/final: FORCE
-	@$(STAMP) $@ "ROUTING|DETAILED ROUTING|FINISHING" flow/scripts/layer_rc.tcl
+	@STAMP_TEXT="$(ECO_REPAIR_ROUNDS)" $(STAMP) $@ "ROUTING|DETAILED ROUTING|FINISHING" flow/scripts/layer_rc.tcl \
+	  $(wildcard flow/scripts/route_eco*.tcl) flow/scripts/pdn_straps_eco.tcl
 
 # STAGES
 $(SYNTH_ODB): $(STAMPS)/synth
@@ -107,8 +108,11 @@ $(GROUTE_ODB): $(CTS_ODB) $(STAMPS)/groute
 $(ROUTE_ODB): $(GROUTE_ODB) $(STAMPS)/route
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The final stage is the ECO on the routed database (route-eco, below): the
+# fill, the timing and slew repair with held routing, the router's check and
+# repair rounds, the grid's M8 straps, then the final report and GDS.
 $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/final
-	$(ORFS) do-finish do-gds
+	$(MAKE) --no-print-directory route-eco
 
 # ECO ON THE ROUTED DATABASE
 # Three sessions on the filled database: the change and its global routing
@@ -121,8 +125,8 @@ $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/final
 # (route_eco_repair.tcl, held routing, splice) for at most
 # ECO_REPAIR_ROUNDS rounds, failing if violations remain; the grid's
 # half-pitch M8 straps (route_eco_grid.tcl); the final report and GDS again.
-# route-eco-tail alone restarts from a spliced 6_1_fill.odb. Not part of the
-# stages above.
+# route-eco-tail alone restarts from a spliced 6_1_fill.odb. route-eco is the
+# final stage above.
 ECO_REPAIR_ROUNDS ?= 4
 .PHONY: route-eco route-eco-tail
 route-eco:

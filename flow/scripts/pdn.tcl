@@ -12,10 +12,6 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # M7 carries signals, so its straps are sparse and serve only to step the mesh down to M6
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch 21.6 -offset 2.7
-# route-6 dropped 3.018% (against 3%) at the count banks' SRAMs with M8 at this
-# pitch; the routed database gets a second M8 strap of each supply between two
-# of these by a metal-only ECO (flow/scripts/pdn_straps_eco.tcl). A new pass from
-# the floorplan should take M8 at a pitch of 10.8 here instead.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 
