@@ -536,3 +536,140 @@ same counts of changes as route-7's, whose whole run passed them, but the
 netlists were not compared and its wiring differs, so a whole run on
 route-8, with the own checks, is still to be made. The layout
 picture is ``runs/route-8/layout.png``.
+
+route-9
+-------
+
+route-8's spliced database restarted at ``make route-eco-tail`` (commit
+4d36478's scripts before the held boxes became STRIPE, 8 threads), to try
+the router's own check after the splice (``flow/scripts/route_eco_check.tcl``).
+Its first round ran ``drt::check_drc`` in 42 tiles of 30 um (with 1 um more
+on each side) around the 201 nets that the ECO had routed, in 18 minutes:
+
+.. code-block:: text
+
+    violations in the tiles                          1,102
+    naming a net that the ECO routed                   171   corner spacing 128, Lef58EolKeepOut 33,
+                                                             Lef58SpacingEndOfLine 7, metal spacing 3
+    nets to route again (both nets of each)            167
+
+Every one of the 21 corner-spacing markers of sign-off's drc on route-8
+(M2.S.6 4, M3.S.6 17) lies on one of those 128 corner spacings. The other
+931 violations name no net of the ECO: the router's checker also marks
+places in route-6's own wiring that sign-off passes (in a 40 um square
+near ``u_cfg/u_response``, 41 on route-6 and the same 41 plus 16 new ones,
+each with a net of the ECO, on route-8), so the check counts only those
+that name a net routed in the round.
+
+Why the held routing had passed them: on route-8's final database the
+router's checker marks the corner spacing between the changed
+``g_port[3].u_port/u_tags/net36540`` and the held
+``g_port[3].u_port/u_tags/_02505_`` at (132.29, 21.42) on M2. With
+``_02505_``'s wire turned into special boxes of shape type NONE, as the
+held session made them, the mark is gone, whether the net is special or
+not; with type STRIPE it stays, and it stays when the changed net is the
+special one. The held session now makes STRIPE boxes (commit 4d36478).
+The first repair round of route-9, still with NONE boxes, was stopped,
+and the ECO was run again from route-6: route-10.
+
+route-10
+--------
+
+route-6's routed database through ``make route-eco`` again, with the held
+nets as STRIPE boxes, the router's check and repair rounds and the grid's
+M8 straps (commits 4d36478 and 94e27bc's scripts, 12 threads, in a copy of
+route-6's flow folder). The change session made the same change as
+route-7's and route-8's (one clock twin, 31 slew buffers, 13 hold buffers,
+55 new, resized or moved cells, 201 nets). The first held session ran with
+the script of commit 4d36478 before its guide filter counted only the
+changed nets' guides (it kept every held shape), and stopped after writing
+its database, on a script that was edited while it ran; the splice and the
+rest were resumed from that database. The committed held script, run again
+on the same inputs at the same thread count (keeping 1,797,347 of 2,509,768
+held shapes), routed all 201 nets to the same shapes, net by net.
+
+.. code-block:: text
+
+    session                 ended   result
+    fill, extraction        03:13
+    route_eco.tcl           03:19   201 nets changed and routed again
+    held routing            03:45   violations 917, 57, 30, 4, 4, 0
+    splice                  03:56   setup +18.0 ps, hold +0.9 ps, no slew violation
+    check, round 1          04:16   42 tiles: 80 violations with a net of the round (corner spacing 37,
+                                    Lef58EolKeepOut 33, Lef58SpacingEndOfLine 7, metal spacing 3): 63 nets
+    repair 1, held, splice  04:39   63 nets; held routing 520, 55, 43, 2, 2, 0
+    check, round 2          04:50   32 tiles: 41 (corner 11, EOL keep-out 22, EOL spacing 5, metal
+                                    spacing 2, min width 1): 23 nets
+    repair 2, held, splice  05:06   23 nets; held routing 229, 29, 29, 2, 2, 0
+    check, round 3          05:14   23 tiles: 3 new (corner spacing 3): 6 nets; 22 found again at the
+                                    places of round 2
+    repair 3, held, splice  05:26   6 nets; held routing 67, 11, 4, 1, 1, 0
+    check, round 4          05:31   12 tiles: none new
+    grid straps             05:32   16 M8 straps and 403 vias
+    final report, GDS       05:44   the flow's own drop analysis: VDD 2.61%, VSS 2.41%
+
+In all 2 h 28 min of processing (34:27 to the end of the held routing,
+5:54 for the resumed splice, 1:47:21 for the rest), 22.4 GB at the peak in
+the first held routing; a held session of a later round took 5 to 16
+minutes, a check 5 to 20.
+
+With STRIPE boxes the first check found 80 violations with a changed net
+where route-8's NONE boxes had left 171, and 37 corner spacings where
+there were 128: the router now sees a held corner near its own wire, but
+still not every case. Three repair rounds removed the rest, except 22
+marks at four places that the held routing rebuilt in the same shape each
+time it routed their nets (the check's second rule, added before round
+3, whose scripts are the committed ones; rounds 1 and 2 ran with commit
+4d36478's check, which the rule's default start at check 3,
+``ECO_CHECK_PERSIST_FROM``, repeats: such a mark is listed in
+``reports/6_1_eco_persistent_<round>.txt`` and left to sign-off's drc, since
+routing the net again brings it back). All
+four are notches or ends of one net's own wire next to its vias, which the
+router passes while routing:
+
+.. code-block:: text
+
+    dump_data[490]                        M4   (117.03, 55.82)    end-of-line keep-out and spacing
+    u_cfg/_0470_                          M4   (166.39, 119.66)   end-of-line keep-out and spacing, metal spacing
+    g_port[5].u_port/u_queue/net18577     M2   (198.87, 103.75)   end-of-line keep-out
+    net21581, g_port[6].u_port/u_queue/_2359_
+                                          M3   (206.46, 119.70)   end-of-line keep-out, min width
+
+Sign-off's drc checks sampled windows; whether its deck marks these four
+places is known only where a window covers them (see below).
+
+The whole sign-off run on route-10's final database (``-j 9 --record``,
+with this commit's ``signoff/pending``, 48:12, 14.2 GB) ended in **SIGNOFF PASS**:
+28 checks pass, and frozen, antenna, rebuilt, levels, faults and record
+have nothing to judge.
+
+.. code-block:: text
+
+    slack        42 of 42     setup WNS (ps)  func SS +18.0  TT +306.3  FF +377.1 (an output)
+                                              shift SS +319.0  TT +542.4  FF +644.1
+                              hold WNS (ps)   SS +9.7  TT +7.6  FF +0.7 (both modes)
+    ir           2 of 2       VDD 2.51% (17.5 mV), VSS 2.35% (16.5 mV), worst at the count bank
+                              SRAM of g_port[1] (40.95, 92.54); route-6: 3.018% and 2.82%
+    drc          3 of 3       0 judged markers in 105 of 522 windows (55,580 in rules that stock
+                              blocks break too); no wire, via or pin of the database missing from the GDS
+    routing      5 of 5       0 opens, 0 shorts, 0 rule violations, nothing above M7
+    lvs          7 of 7
+    electrical   13 of 13     worst slew 290.1 ps at FF (at most 320), worst load 20.55 fF
+    clocks       10 of 10     clock slew 41.2 ps at TT (at most 60); port skew 46.6 ps at SS
+    and lock, design, size, placement, structure, bench, grid, crossings, coverage, equiv,
+    macros, rtl, parasitics, power, corners, gatesim, exceptions, constrained, sdc,
+    mutants, goals
+
+    figures   135,900 placed cells, utilisation 57.7%, 884,438 um of wire, 120.3 mW
+
+The drc windows were drawn by sign-off; no judged marker was found in
+them, and whether they covered the four places above was not determined.
+Own checks on route-10: clock targets pass (SS 329.8 ps at most, mean
+280.8, interface skew 77.7 ps; TT 258.9 and 71.0; FF 223.3 and 68.3; the
+same in shift), the floorplan check fails on utilization alone (57.5%
+against 53 +- 2; SLVT 2.93%, spares 2.17% within 26.9 um), scan shift
+passes on all eight chains, four-state reset passes, the A1 trial fits
+(admission 12 gates, credit path 614.9 ps at SS; sticky flag 9 gates and a
+spare flop, status path 408.7 ps; both proven), and ``make views`` wrote
+GDS, LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF
+and SDC. The layout picture is ``runs/route-10/layout.png``.

@@ -11,11 +11,11 @@ meagre_wot,core_area_um2,48065.4
 meagre_wot,die_area_um2,50030.8
 meagre_wot,excepted_endpoints,34738
 meagre_wot,exceptions,24
-meagre_wot,hold_slack_ns,0.001459
+meagre_wot,hold_slack_ns,0.000735
 meagre_wot,max_delays_ns,11.176
 meagre_wot,period_ns,1.176
-meagre_wot,power_mw,120.336
-meagre_wot,setup_slack_ns,0.018041
+meagre_wot,power_mw,120.34
+meagre_wot,setup_slack_ns,0.018001
 meagre_wot,synth_cells,128641
 meagre_wot,timed_endpoints,72316
-meagre_wot,wire_length_um,884425
+meagre_wot,wire_length_um,884438

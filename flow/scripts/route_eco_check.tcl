@@ -89,66 +89,115 @@ file delete -force $::env(REPORTS_DIR)/6_1_eco_check_part.rpt
 # Violations: a 'violation type:' line, its 'srcs:' line naming nets and
 # other objects, and its 'bbox' line. Every line is one of those or a box
 # header; anything else stops the session.
+proc read_violations {report} {
+  set found {}
+  set type ""
+  set sources ""
+  set stream [open $report r]
+  while {[gets $stream line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string match "# box *" $line]} {
+      continue
+    }
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set sources ""
+      continue
+    }
+    if {[string match "srcs:*" $line] && $type ne ""} {
+      set sources $line
+      continue
+    }
+    if {[string match "bbox = *" $line] && $type ne "" && $sources ne ""} {
+      lappend found [list $type $sources $line]
+      set type ""
+      set sources ""
+      continue
+    }
+    error "Unparsed line in $report: $line"
+  }
+  close $stream
+  return $found
+}
+
 set routed [dict create]
 set stream [open $::env(RESULTS_DIR)/6_1_eco_nets.txt r]
 while {[gets $stream name] >= 0} {
   dict set routed $name 1
 }
 close $stream
+
+# A violation that the last round's check found at the same place, of the
+# same type and between the same nets, although the round routed those nets
+# again, is one that the held routing rebuilds as it was (route-10: the same
+# end-of-line marks on dump_data[490] at (117.03, 55.82) on M4 and on
+# u_cfg/_0470_ at (166.39, 119.66) on M4 in rounds 1 and 2). Routing it again
+# cannot remove it, so it is listed in 6_1_eco_persistent_<round>.txt and
+# left to sign-off's drc, and not routed again. The rule holds from check
+# ECO_CHECK_PERSIST_FROM on (default 3): a mark gets at least one repair
+# round first. route-10 ran its checks 1 and 2 without the rule and its
+# checks 3 and 4 with it, which the default repeats.
+set previous [dict create]
+set persist_from [expr {[info exists ::env(ECO_CHECK_PERSIST_FROM)] ? $::env(ECO_CHECK_PERSIST_FROM) : 3}]
+set last $::env(REPORTS_DIR)/6_1_eco_check_[expr {$round - 1}].rpt
+if {$round >= max(2, $persist_from)} {
+  if {![file exists $last]} {
+    error "Round $round: the last round's report $last is missing."
+  }
+  foreach violation [read_violations $last] {
+    dict set previous $violation 1
+  }
+}
+
 set repair [dict create]
 set violations 0
 set counted 0
 set types [dict create]
-set stream [open $report r]
-while {[gets $stream line] >= 0} {
-  set line [string trim $line]
-  if {$line eq "" || [string match "# box *" $line]} {
-    continue
-  }
-  if {[regexp {^violation type: (.*)$} $line -> type]} {
-    incr violations
-    continue
-  }
-  if {[string match "srcs:*" $line]} {
-    set nets {}
-    set new 0
-    foreach source [lrange [split $line] 1 end] {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        # The report gives the database's names as they are, escapes included.
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          error "Violation source $source is not a net of 6_1_fill.odb."
-        }
-        if {![$net isSpecial]} {
-          lappend nets [$net getName]
-        }
-        if {[dict exists $routed [$net getName]]} {
-          set new 1
-        }
+set persistent {}
+foreach violation [read_violations $report] {
+  lassign $violation type sources
+  incr violations
+  set nets {}
+  set new 0
+  foreach source [lrange [split $sources] 1 end] {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      # The report gives the database's names as they are, escapes included.
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "Violation source $source is not a net of 6_1_fill.odb."
+      }
+      if {![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+      if {[dict exists $routed [$net getName]]} {
+        set new 1
       }
     }
-    # The routed database already has violations of the router's own rules
-    # that sign-off passes (route-6, in a 40 um square near u_cfg/u_response:
-    # 41, none with a net of the ECO). Only those that name a net routed in
-    # this round are the round's.
-    if {$new} {
-      incr counted
-      dict incr types $type
-      foreach name $nets {
-        dict set repair $name 1
-      }
-    }
+  }
+  # The routed database already has violations of the router's own rules
+  # that sign-off passes (route-6, in a 40 um square near u_cfg/u_response:
+  # 41, none with a net of the ECO). Only those that name a net routed in
+  # this round are the round's.
+  if {!$new} {
     continue
   }
-  if {[string match "bbox = *" $line]} {
+  if {[dict exists $previous $violation]} {
+    lappend persistent $violation
     continue
   }
-  error "Unparsed line in $report: $line"
+  incr counted
+  dict incr types $type
+  foreach name $nets {
+    dict set repair $name 1
+  }
 }
-close $stream
 set stream [open $::env(RESULTS_DIR)/6_1_eco_repair.txt w]
 foreach name [dict keys $repair] {
   puts $stream $name
 }
 close $stream
-utl::info FLW 975 "Round $round: the router's check found $violations violations in [llength $boxes] boxes, $counted of them with a net routed in the round ([join [lmap {t n} $types {format "%s %d" $t $n}] {, }]); [dict size $repair] signal nets to route again."
+set stream [open $::env(REPORTS_DIR)/6_1_eco_persistent_$round.txt w]
+foreach violation $persistent {
+  puts $stream [join $violation " | "]
+}
+close $stream
+utl::info FLW 975 "Round $round: the router's check found $violations violations in [llength $boxes] boxes, $counted new ones with a net routed in the round ([join [lmap {t n} $types {format "%s %d" $t $n}] {, }]); [dict size $repair] signal nets to route again; [llength $persistent] found again where the last round had them (6_1_eco_persistent_$round.txt)."
