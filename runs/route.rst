@@ -639,7 +639,7 @@ Sign-off's drc checks sampled windows; whether its deck marks these four
 places is known only where a window covers them (see below).
 
 The whole sign-off run on route-10's final database (``-j 9 --record``,
-with this commit's ``signoff/pending``, 48:12, 14.2 GB) ended in **SIGNOFF PASS**:
+at commit 94e27bc with the pending rows of 399028e, 48:12, 14.2 GB) ended in **SIGNOFF PASS**:
 28 checks pass, and frozen, antenna, rebuilt, levels, faults and record
 have nothing to judge.
 
@@ -661,6 +661,9 @@ have nothing to judge.
     mutants, goals
 
     figures   135,900 placed cells, utilisation 57.7%, 884,438 um of wire, 120.3 mW
+
+    worst setup, func SS   +18.0 ps  g_port[2].u_port/u_queue/read_ptr_q[1] QN -> g_port[2].u_port/stage_in_use_q D
+    worst hold, FF         +0.7 ps   g_port[6].u_port/m2s_addr[0] QN -> g_port[6].u_port/u_tags/in_use_q[44] SI (scan, both modes)
 
 The drc windows were drawn by sign-off; no judged marker was found in
 them, and whether they covered the four places above was not determined.

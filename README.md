@@ -22,7 +22,8 @@ fabric pins on the north edge and the port pins on the south edge.
 ## Status
 
 The design is **signed off: SIGNOFF PASS** on route-10 (`runs/route.rst`),
-a whole `signoff run signoff/meagre_wot.toml` at commit COMMIT_SO on the
+a whole `signoff run signoff/meagre_wot.toml` at commit 94e27bc, with the
+pending rows of 399028e, on the
 database that `make route-eco` built from route-6's routed database: 28
 checks pass, and frozen, antenna, rebuilt, levels, faults and record have
 nothing to judge. The project's own targets that it does not meet are
