@@ -36,11 +36,11 @@ include ci.mk
 
 # WHOLE SIGN-OFF
 # Once A0's final database is built, two lines run side by side on 8 and 7
-# cores, each part even if an earlier one fails: A0's sign-off and own
-# checks, and A1 (the stepping, its sign-off and checks) followed by the
-# views of both revisions. Each line writes its own log under
-# build/signoff-lines.
-OWN_CHECKS = scan-shift fourstate clock-targets final-check a1-trial
+# cores, each part even if an earlier one fails: A0's sign-off, its own
+# checks (the router's whole-die check first) and A0's views with their
+# check; and A1 (the stepping, its sign-off and checks) followed by A1's
+# views. Each line writes its own log under build/signoff-lines.
+OWN_CHECKS = route-check scan-shift fourstate clock-targets final-check a1-trial
 A1_CHECKS = a1-slack a1-scan-shift a1-fourstate a1-clock-targets
 SIGNOFF_CORES = 8
 SIGNOFF_A1_CORES = 7
@@ -62,7 +62,8 @@ signoff: $(FINAL_ODB)
 signoff-a0:
 	@status=0; { \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || { status=1; echo "FAILED: A0 sign-off"; }; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -j1 $$check || { status=1; echo "FAILED: $$check"; }; done; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -j1 FLOW_NUM_CORES=$(SIGNOFF_CORES) $$check || { status=1; echo "FAILED: $$check"; }; done; \
+	$(MAKE) --no-print-directory -j1 views-a0 views-check || { status=1; echo "FAILED: A0 views"; }; \
 	} > $(SIGNOFF_LINES)/a0.log 2>&1; exit $$status
 
 signoff-a1:
@@ -70,7 +71,7 @@ signoff-a1:
 	$(MAKE) --no-print-directory -j1 a1 A1_NUM_CORES=$(SIGNOFF_A1_CORES) || { status=1; echo "FAILED: a1"; }; \
 	signoff run signoff/meagre_wot_a1.toml -j $(SIGNOFF_A1_CORES) --out build/signoff/a1 || { status=1; echo "FAILED: A1 sign-off"; }; \
 	for check in $(A1_CHECKS); do $(MAKE) --no-print-directory -j1 $$check || { status=1; echo "FAILED: $$check"; }; done; \
-	$(MAKE) --no-print-directory -j1 views views-check || { status=1; echo "FAILED: views"; }; \
+	$(MAKE) --no-print-directory -j1 views-a1 || { status=1; echo "FAILED: A1 views"; }; \
 	} > $(SIGNOFF_LINES)/a1.log 2>&1; exit $$status
 
 # LAYOUT PICTURE OF THE DETAILED PLACEMENT

@@ -81,7 +81,7 @@ $(STAMPS)/route: FORCE
 
 $(STAMPS)/final: FORCE
 	@STAMP_TEXT="$(ECO_REPAIR_ROUNDS)" $(STAMP) $@ "ROUTING|DETAILED ROUTING|FINISHING" flow/scripts/layer_rc.tcl \
-	  $(wildcard flow/scripts/route_eco*.tcl) flow/scripts/route_check_full.tcl scripts/route_marks.py
+	  $(wildcard flow/scripts/route_eco*.tcl)
 
 # STAGES
 $(SYNTH_ODB): $(STAMPS)/synth
@@ -128,11 +128,14 @@ $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/final
 # nets just routed (route_eco_check.tcl) and, while it names any, a repair
 # round (route_eco_repair.tcl, held routing, splice) for at most
 # ECO_REPAIR_ROUNDS rounds, failing if violations remain. route-eco-finish
-# writes the final report and GDS, then runs the router's check over the
-# whole final database in tiles (route_check_full.tcl). The check also marks
-# places where it does not merge a net's wire with its own via enclosures,
-# so scripts/route_marks.py judges every mark against the GDS and fails on
-# any that the drawn metal does not clear.
+# writes the final report and GDS.
+#
+# ROUTER'S WHOLE-DIE CHECK
+# route-check runs the router's check over the whole final database in tiles
+# (route_check_full.tcl), as one of the own checks of make signoff, beside
+# the A1 line. The check also marks places where it does not merge a net's
+# wire with its own via enclosures, so scripts/route_marks.py judges every
+# mark against the GDS and fails on any that the drawn metal does not clear.
 ECO_REPAIR_ROUNDS ?= 4
 .PHONY: route-eco route-eco-tail route-eco-finish route-check
 route-eco:
@@ -166,7 +169,6 @@ route-eco-tail:
 route-eco-finish:
 	test -s $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
-	$(MAKE) --no-print-directory route-check
 
 route-check:
 	test -s $(FLOW_RESULTS)/6_final.odb

@@ -154,11 +154,11 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 | `make fourstate` | the four-state reset simulation with Icarus: every register known after the first edge of its clock under reset |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `place-detail`, `cts`, `groute`, `route`, `final` | the flow stages, each saving its database under `build/flow`; a stage reruns when the content of its inputs changes; `final` is `make route-eco` and streams the GDS too |
-| `make route-eco` | the ECO on the routed database, which `make final` runs: extraction in a session that keeps no database (`flow/scripts/route_eco_extract.tcl`), the change (`route_eco.tcl`: scan-input buffers, tie split, clock-leaf twins, design, setup and hold repair, legalization, global routing of the changed nets and of the nets whose M1/M2 wiring lies over a changed cell), which keeps the database unchanged when extraction shows nothing to repair; otherwise detailed routing of the changed nets alone with every other net held as STRIPE special boxes (`route_eco_held.tcl`), the copy of their wires into the changed database (`route_eco_splice.tcl`) and `route-eco-tail`, the router's check around the nets just routed with repair rounds (`route_eco_check.tcl`, `route_eco_repair.tcl`, at most `ECO_REPAIR_ROUNDS`, default 4); then `route-eco-finish`: the final report, GDS and `make route-check`. `ECO_STEPS` picks the changes |
-| `make route-check` | the router's check over the whole final database in tiles (`flow/scripts/route_check_full.tcl`), each mark judged against the GDS by `scripts/route_marks.py`; fails on any mark the drawn metal does not clear |
+| `make route-eco` | the ECO on the routed database, which `make final` runs: extraction in a session that keeps no database (`flow/scripts/route_eco_extract.tcl`), the change (`route_eco.tcl`: scan-input buffers, tie split, clock-leaf twins, design, setup and hold repair, legalization, global routing of the changed nets and of the nets whose M1/M2 wiring lies over a changed cell), which keeps the database unchanged when extraction shows nothing to repair; otherwise detailed routing of the changed nets alone with every other net held as STRIPE special boxes (`route_eco_held.tcl`), the copy of their wires into the changed database (`route_eco_splice.tcl`) and `route-eco-tail`, the router's check around the nets just routed with repair rounds (`route_eco_check.tcl`, `route_eco_repair.tcl`, at most `ECO_REPAIR_ROUNDS`, default 4); then `route-eco-finish`: the final report and GDS. `ECO_STEPS` picks the changes |
+| `make route-check` | the router's check over the whole final database in tiles (`flow/scripts/route_check_full.tcl`), each mark judged against the GDS by `scripts/route_marks.py`; fails on any mark the drawn metal does not clear. `make signoff` runs it as the first own check of A0 |
 | `make ir-placed` | the tool's static drop analysis on the placed database, to judge the grid before routing |
 | `make route-more` | continues detailed routing on `5_2_route.odb` (`ROUTE_MORE_END_ITERATION`, default 20), with a snapshot after each iteration; never run by the stages above. On route-3 it stopped with DRT-1231 (`runs/route.rst`) |
-| `make signoff` | A0 to its final database, then two lines side by side (8 and 7 cores): the whole `signoff` run on A0 and every own check below; and A1 (`make a1`), its own sign-off (`signoff/meagre_wot_a1.toml`), its own checks and the views of both revisions with their check; each line's log is in `build/signoff-lines`; fails if any part fails |
+| `make signoff` | A0 to its final database, then two lines side by side (8 and 7 cores): the whole `signoff` run on A0, every own check below (the router's whole-die check first), A0's views and their check; and A1 (`make a1`), its own sign-off (`signoff/meagre_wot_a1.toml`), its own checks and A1's views; each line's log is in `build/signoff-lines`; fails if any part fails |
 | `make a1` | the A1 stepping on A0's final database (`A1_ODB`): the patched RTL copy and its synthesis, both changes from spares by connection only (`eco/a1_change.tcl`), the changed nets routed with every other wire held and the router's check with repair rounds, then the final report and GDS in `build/a1`; `a1-slack`, `a1-scan-shift`, `a1-fourstate` and `a1-clock-targets` check it |
 | `make scan-shift` | traces the eight scan chains of the final netlist and flushes a random pattern through them in Verilator |
 | `make clock-targets` | insertion delay and interface-register skew at SS, TT and FF in both modes, one session a corner |
