@@ -40,7 +40,7 @@ include ci.mk
 # checks (the router's whole-die check first) and A0's views with their
 # check; and A1 (the stepping, its sign-off and checks) followed by A1's
 # views. Each line writes its own log under build/signoff-lines.
-OWN_CHECKS = route-check scan-shift fourstate clock-targets final-check a1-trial
+OWN_CHECKS = route-check bench fourstate scan-shift clock-targets final-check a1-trial
 A1_CHECKS = a1-slack a1-scan-shift a1-fourstate a1-clock-targets
 SIGNOFF_CORES = 8
 SIGNOFF_A1_CORES = 7

@@ -38,8 +38,11 @@ echo "$$line" >> $(CI_LOGS)/parts.txt; \
 exit $$status
 endef
 
+# The function groups of sign-off, then the two own tests that observe the
+# mutants sign-off's two-state bench cannot: the gate check bound into the
+# clock gates (make bench) and the four-state reset check (make fourstate).
 ci-design:
-	$(call ci_part,design,$(DESIGN_RUN))
+	$(call ci_part,design,$(DESIGN_RUN) && $(MAKE) --no-print-directory -j1 bench fourstate)
 
 # The flow's makes take several stages as goals at once, so they must run with
 # -j1 and never take a slot of this make's jobserver.

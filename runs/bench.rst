@@ -133,3 +133,42 @@ and config runs fail (47 of 84 admission cases, 26 of 41 flag cases).
 Not covered: the parked-count test reaches bit 6 of each count but not bits
 7 and 8, since no list holds 128 packets, and the skid test uses one port
 and one phase of the credit return. The gate-level runs were not repeated.
+
+bench-4
+-------
+
+The two mutants that sign-off's bench still does not catch (18 of 20 in
+control logic, bench-3) were applied again by hand, each to a fresh clone
+of commit 0e35a87, and the two own tests were run on them:
+
+- ``rtl/wot_admit.sv:435``, stream 1's clock enable held open
+  (``~rst_n`` stuck at 1 for ``s == 1``). ``make bench`` fails all twelve
+  runs on the gate check that ``tb/meagre_wot_assert.sv`` binds into the
+  clock gates:
+
+  .. code-block:: text
+
+      [25000] %Error: meagre_wot_assert.sv:177: Assertion failed in meagre_wot_tb.u_gate_check.unnamedblk5:
+      BENCH FAIL gate check: stream 1 admission state clocked in cycle 21 with no packet of the stream in the block
+
+- ``rtl/wot_cfg.sv:349``, the reset of ``tick_seen_q`` lost (the register
+  takes ``tick_toggle`` in every cycle, reset or not). ``make fourstate``
+  fails, and all twelve runs of ``make bench`` pass, as they do in
+  sign-off's two-state simulation:
+
+  .. code-block:: text
+
+      FOURSTATE FAIL register u_cfg.tick_seen_q unknown after the first reset edge of its clock
+      FOURSTATE FAIL: 1 registers unknown after the first reset edge
+
+A different edit of the same register, one that holds its old value during
+reset, fails the resets run of the bench itself (four misses, "issue stamp
+3 shortly after rst_n"); that is not the mutant that sign-off draws.
+
+Both tests pass on the unchanged RTL (``make bench`` 12 of 12, ``make
+fourstate`` with 17,133 registers on ``clk`` and 10 on ``ref_clk``
+checked). Sign-off cannot run either test: its design check fails a bench
+that binds into the design, and its bench runs in two states. Both now run
+in CI (the design part, after sign-off's function groups) and in ``make
+signoff`` among the own checks, so the row that listed the two survivors is
+removed from ``signoff/pending``; sign-off's own count stays 18 of 20.

@@ -42,7 +42,7 @@ bench: $(BENCH_BIN)
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -n 1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$name.log; then result=pass; \
 	  else result=FAIL; failed=1; fi; \
-	  printf '%-28s %-5s %6.1f s\n' "$$name" "$$result" $$(echo "$$end - $$start" | bc); \
+	  printf '%-28s %-5s %6.1f s\n' "$$name" "$$result" $$(awk -v a="$$start" -v b="$$end" 'BEGIN { print b - a }'); \
 	done; \
 	grep -h '^FIGURE' $(BENCH_DIR)/*.log; \
 	exit $$failed

@@ -51,8 +51,11 @@ Closed at this commit:
   parked, OCCUPANCY at most 50 and 89 over 20,000-cycle windows, and the
   parking run fails below the rate (`runs/parking.rst`).
 - Mutants: sign-off catches 30 of 30 and 18 of 20 in control logic
-  (`runs/bench.rst`, bench-3). The two survivors have tests of our own that
-  sign-off cannot run (`signoff/pending`).
+  (`runs/bench.rst`, bench-3). The two survivors, stream 1's clock enable
+  held open and the lost reset of `tick_seen_q`, are caught by tests of our
+  own that sign-off cannot run (a gate check bound into the clock gates in
+  `make bench`, and `make fourstate`), which CI and `make signoff` run
+  (bench-4).
 - The floorplan: on the frozen RTL (trial-11, `runs/trial-11.rst`) the core
   is 288.738 x 180.360 um, the die 54,122 um2, and the placed design projects
   to 53.2%. Global routing has no overflow, and setup and hold are at
@@ -149,7 +152,7 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in two phases that each use the 15 cores: `signoff run --only lock,design,bench,coverage,mutants` beside the flow through global placement, then `signoff run --early` on the placed database beside the floorplan and scan check (utilization projected for the tree and repair); each part's log is in `build/ci` |
+| `make ci` | the test command, in two phases that each use the 15 cores: `signoff run --only lock,design,bench,coverage,mutants` followed by `make bench` and `make fourstate`, beside the flow through global placement, then `signoff run --early` on the placed database beside the floorplan and scan check (utilization projected for the tree and repair); each part's log is in `build/ci` |
 | `make bench` | the twelve testbench runs with Verilator, with the clock-gate check bound into the design (`tb/meagre_wot_assert.sv`), which sign-off's bench leaves out |
 | `make fourstate` | the four-state reset simulation with Icarus: every register known after the first edge of its clock under reset |
 | `make model` | the two Murphi models (outside CI) |
