@@ -40,6 +40,8 @@ include ci.mk
 # checks (the router's whole-die check first) and A0's views with their
 # check; and A1 (the stepping, its sign-off and checks) followed by A1's
 # views. Each line writes its own log under build/signoff-lines.
+# Both sign-off runs write their main figures into runs/signoff.csv
+# (--record), which CI and a release compare with; commit it after the run.
 OWN_CHECKS = route-check bench fourstate scan-shift clock-targets final-check a1-trial
 A1_CHECKS = a1-slack a1-scan-shift a1-fourstate a1-clock-targets
 SIGNOFF_CORES = 8
@@ -61,7 +63,7 @@ signoff: $(FINAL_ODB)
 
 signoff-a0:
 	@status=0; { \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || { status=1; echo "FAILED: A0 sign-off"; }; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record --out build/signoff/full || { status=1; echo "FAILED: A0 sign-off"; }; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -j1 FLOW_NUM_CORES=$(SIGNOFF_CORES) $$check || { status=1; echo "FAILED: $$check"; }; done; \
 	$(MAKE) --no-print-directory -j1 views-a0 views-check || { status=1; echo "FAILED: A0 views"; }; \
 	} > $(SIGNOFF_LINES)/a0.log 2>&1; exit $$status
@@ -69,7 +71,7 @@ signoff-a0:
 signoff-a1:
 	@status=0; { \
 	$(MAKE) --no-print-directory -j1 a1 A1_NUM_CORES=$(SIGNOFF_A1_CORES) || { status=1; echo "FAILED: a1"; }; \
-	signoff run signoff/meagre_wot_a1.toml -j $(SIGNOFF_A1_CORES) --out build/signoff/a1 || { status=1; echo "FAILED: A1 sign-off"; }; \
+	signoff run signoff/meagre_wot_a1.toml -j $(SIGNOFF_A1_CORES) --record --out build/signoff/a1 || { status=1; echo "FAILED: A1 sign-off"; }; \
 	for check in $(A1_CHECKS); do $(MAKE) --no-print-directory -j1 $$check || { status=1; echo "FAILED: $$check"; }; done; \
 	$(MAKE) --no-print-directory -j1 views-a1 || { status=1; echo "FAILED: A1 views"; }; \
 	} > $(SIGNOFF_LINES)/a1.log 2>&1; exit $$status
