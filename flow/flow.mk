@@ -81,7 +81,7 @@ $(STAMPS)/route: FORCE
 
 $(STAMPS)/final: FORCE
 	@STAMP_TEXT="$(ECO_REPAIR_ROUNDS)" $(STAMP) $@ "ROUTING|DETAILED ROUTING|FINISHING" flow/scripts/layer_rc.tcl \
-	  $(wildcard flow/scripts/route_eco*.tcl)
+	  $(wildcard flow/scripts/route_eco*.tcl) flow/scripts/route_check_full.tcl scripts/route_marks.py
 
 # STAGES
 $(SYNTH_ODB): $(STAMPS)/synth
@@ -131,6 +131,8 @@ $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/final
 # writes the final report and GDS.
 #
 # ROUTER'S WHOLE-DIE CHECK
+# The check's scripts stay among the final stage's inputs (above), as they
+# were while the check ran inside the stage.
 # route-check runs the router's check over the whole final database in tiles
 # (route_check_full.tcl), as one of the own checks of make signoff, beside
 # the A1 line. The check also marks places where it does not merge a net's
