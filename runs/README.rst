@@ -16,6 +16,7 @@ place-1  77c133d, flow aa76d11  detailed placement  +7.7     0        +0.84     
 bench-1  2efe075                testbench           n/a      n/a      n/a       n/a      n/a    8 of 12 runs pass
 bench-2  bd55f8f                testbench, mutants  n/a      n/a      n/a       n/a      n/a    12 of 12 runs, mutants 2 of 2
 bench-3  9250bb0                testbench, mutants  n/a      n/a      n/a       n/a      n/a    12 of 12 runs, mutants 30 of 30 and 18 of 20
+bench-4  0e35a87                own tests, mutants  n/a      n/a      n/a       n/a      n/a    both survivors of sign-off's bench fail an own test: make bench's gate check, make fourstate
 parking  9fe0865                testbench           n/a      n/a      n/a       n/a      n/a    20,000-cycle parked windows: RwD 1.967 and 1.966 a cycle, OCCUPANCY at most 50 and 89
 ci-1     0e643e2                global placement    0 (est.) n/a      n/a       n/a      n/a    core 277.5 x 173.3 um, 54.1%
 ci-2     1bddeb6                global placement    n/a      n/a      n/a       n/a      n/a    CI in two phases: 39:56 on a shared machine; core 289.6 x 180.9 um, 53.4% projected
@@ -38,7 +39,7 @@ route-12 9fe0865, 2c58923       global route        +17.3    0        +10.0     
 ======== ====================== =================== ======== ======== ========= ======== ====== ===================================================================
 
 The records: ``synth-1.rst``, ``place.rst`` (place-0 and place-1),
-``bench.rst`` (bench-1 to bench-3), ``parking.rst``, ``ci-1.rst`` (ci-1 to ci-3), ``cts.rst`` (the tree
+``bench.rst`` (bench-1 to bench-4), ``parking.rst``, ``ci-1.rst`` (ci-1 to ci-3), ``cts.rst`` (the tree
 trials, cts-1 and cts-2), ``route.rst`` (route-1 to route-10, eco-1), ``trial-11.rst``, ``route-12.rst`` (in progress) and
 ``signoff.rst`` (the whole sign-off run on route-3). route-5's WNS, TNS
 and hold are sign-off's (``--only`` some checks, listed in its record), and
