@@ -138,7 +138,12 @@ $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/final
 # the A1 line. The check also marks places where it does not merge a net's
 # wire with its own via enclosures, so scripts/route_marks.py judges every
 # mark against the GDS and fails on any that the drawn metal does not clear.
-ECO_REPAIR_ROUNDS ?= 4
+# route-12's tail moved one held-wire corner from neighbour to neighbour
+# (new marks 15, 5, 2, 1, 2 in rounds 1 to 5), so the limit is 8 rounds.
+# ECO_FIRST_ROUND resumes a stopped tail at the check of that round, on the
+# spliced database that the stopped round left.
+ECO_REPAIR_ROUNDS ?= 8
+ECO_FIRST_ROUND ?= 1
 .PHONY: route-eco route-eco-tail route-eco-finish route-check
 route-eco:
 	test -s $(FLOW_RESULTS)/5_route.odb
@@ -157,7 +162,7 @@ route-eco:
 route-eco-tail:
 	test -s $(FLOW_RESULTS)/6_1_fill.odb
 	test -s $(FLOW_RESULTS)/6_1_eco_nets.txt
-	round=1; while true; do \
+	round=$(ECO_FIRST_ROUND); while true; do \
 	  ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_check.tcl RUN_LOG_NAME_STEM=6_1_eco_check_$$round || exit 1; \
 	  test -e $(FLOW_RESULTS)/6_1_eco_repair.txt || exit 1; \
 	  test -s $(FLOW_RESULTS)/6_1_eco_repair.txt || break; \

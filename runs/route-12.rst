@@ -50,17 +50,36 @@ match the changed RTL.
 
 Detailed routing started at once and was stopped in its second iteration,
 after 64 minutes, because it could not finish before the machine had to be
-released. Its first iteration matched route-6's, so the stage needs about
-three hours on 12 threads and has to start first when the run resumes:
+released. The saved global-route database was kept, and ``make signoff``
+was started again in the same clone (same ``FLOW_NUM_CORES=12``, empty
+HOME) after pulling commit e827230; it resumed at detailed routing. Before
+the final stage began, commits up to 38ff265 were pulled too: they move the
+router's whole-die check from the final stage into the sign-off lines, add
+``make bench`` to the own checks, make both sign-off runs record their
+figures, and leave every stage input as it was (the final stage's stamp
+names the same files as before, so it was not rebuilt later).
+
+Detailed routing
+----------------
+
+The resumed stage repeated the first iteration exactly (41,501 violations,
+as in the stopped one, at the same thread count) and converged in seven
+iterations with no violation left:
 
 .. code-block:: text
 
-    [INFO DRT-0199]   Number of violations = 41501.
-    [INFO DRT-0267] cpu time = 08:41:40, elapsed time = 00:46:27, memory = 41351.07 (MB), peak = 44214.84 (MB)
+    pin access               9:49       2.3 GB
+    0           41,501         51:39    43.5 GB
+    1            5,276       1:24:10    47.7 GB
+    2            3,668         52:27
+    3               81         23:15
+    4 to 6      11, 11, 0       2:29
+    all                      3:34:09 (3:46:56 with reading and writing, 48.8 GB peak)
 
-route-6's first iteration took 48:25 on 14 threads and left 40,623
-violations. The saved global-route database is kept, and ``make signoff``
-in the same clone resumes there.
+The peak of 47.7 GB in the second iteration is above route-6's 42.5 GB on
+14 threads; the machine has 47 GB and 32 GB of swap, and nothing else ran
+beside the stage after its first half hour (the A1 trial below and two
+short bench runs ran in the first). Fill took 0:27.
 
 Clock targets with placement estimates on the tree database
 (``scripts/clock_targets.sh --estimate``, func):
@@ -77,3 +96,24 @@ Route-6 extracted 30 ps below its estimate of insertion and 6 ps above its
 estimate of skew (329.8 and 77.7 ps at SS). On that relation route-12 comes
 to about 318 ps and 55 ps, margins of 32 and 25 ps against route-10's 20.2
 and 2.3 ps. The extracted figures decide.
+
+A1 trial on the global-route database
+-------------------------------------
+
+``eco/a1_trial.sh`` on route-12's ``5_1_grt.odb`` with its spare list, run
+beside detailed routing (9:50, 1.9 GB), before any A1 work on the final
+database:
+
+.. code-block:: text
+
+    case       gates flops farthest credit before  credit after status before  status after    flag D  proof
+    admission     12     0     19.4         858.0         362.3         483.1         483.1         -  admission proven
+    sticky         9     1     20.3         858.0         858.0         483.1         383.3     544.1  sticky proven
+    both          21     1     20.3         858.0         362.3         483.1         383.3     544.1  admission proven; sticky proven
+    A1 TRIAL: FITS
+
+Both changes fit from spares with the same gate counts as on route-10
+(12, and 9 with a spare flop). The credit path through the admission
+change reads +362.3 ps at SS with placement parasitics, against +614.9 ps on
+route-10; the difference is not yet explained, and the A1 build's figure
+after extraction decides.

@@ -157,7 +157,7 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 | `make fourstate` | the four-state reset simulation with Icarus: every register known after the first edge of its clock under reset |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `place-detail`, `cts`, `groute`, `route`, `final` | the flow stages, each saving its database under `build/flow`; a stage reruns when the content of its inputs changes; `final` is `make route-eco` and streams the GDS too |
-| `make route-eco` | the ECO on the routed database, which `make final` runs: extraction in a session that keeps no database (`flow/scripts/route_eco_extract.tcl`), the change (`route_eco.tcl`: scan-input buffers, tie split, clock-leaf twins, design, setup and hold repair, legalization, global routing of the changed nets and of the nets whose M1/M2 wiring lies over a changed cell), which keeps the database unchanged when extraction shows nothing to repair; otherwise detailed routing of the changed nets alone with every other net held as STRIPE special boxes (`route_eco_held.tcl`), the copy of their wires into the changed database (`route_eco_splice.tcl`) and `route-eco-tail`, the router's check around the nets just routed with repair rounds (`route_eco_check.tcl`, `route_eco_repair.tcl`, at most `ECO_REPAIR_ROUNDS`, default 4); then `route-eco-finish`: the final report and GDS. `ECO_STEPS` picks the changes |
+| `make route-eco` | the ECO on the routed database, which `make final` runs: extraction in a session that keeps no database (`flow/scripts/route_eco_extract.tcl`), the change (`route_eco.tcl`: scan-input buffers, tie split, clock-leaf twins, design, setup and hold repair, legalization, global routing of the changed nets and of the nets whose M1/M2 wiring lies over a changed cell), which keeps the database unchanged when extraction shows nothing to repair; otherwise detailed routing of the changed nets alone with every other net held as STRIPE special boxes (`route_eco_held.tcl`), the copy of their wires into the changed database (`route_eco_splice.tcl`) and `route-eco-tail`, the router's check around the nets just routed with repair rounds (`route_eco_check.tcl`, `route_eco_repair.tcl`, at most `ECO_REPAIR_ROUNDS`, default 8; `ECO_FIRST_ROUND` resumes a stopped tail at that round's check); then `route-eco-finish`: the final report and GDS. `ECO_STEPS` picks the changes |
 | `make route-check` | the router's check over the whole final database in tiles (`flow/scripts/route_check_full.tcl`), each mark judged against the GDS by `scripts/route_marks.py`; fails on any mark the drawn metal does not clear. `make signoff` runs it as the first own check of A0 |
 | `make ir-placed` | the tool's static drop analysis on the placed database, to judge the grid before routing |
 | `make route-more` | continues detailed routing on `5_2_route.odb` (`ROUTE_MORE_END_ITERATION`, default 20), with a snapshot after each iteration; never run by the stages above. On route-3 it stopped with DRT-1231 (`runs/route.rst`) |
