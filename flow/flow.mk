@@ -147,7 +147,7 @@ ECO_FIRST_ROUND ?= 1
 .PHONY: route-eco route-eco-tail route-eco-finish route-check
 route-eco:
 	test -s $(FLOW_RESULTS)/5_route.odb
-	rm -f $(FLOW_RESULTS)/6_1_eco_nets.txt
+	rm -f $(FLOW_RESULTS)/6_1_eco_nets.txt $(FLOW_RESULTS)/6_1_eco_repair_*.txt
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_extract.tcl RUN_LOG_NAME_STEM=6_1_eco_extract
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_1_eco

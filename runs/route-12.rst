@@ -97,6 +97,64 @@ estimate of skew (329.8 and 77.7 ps at SS). On that relation route-12 comes
 to about 318 ps and 55 ps, margins of 32 and 25 ps against route-10's 20.2
 and 2.3 ps. The extracted figures decide.
 
+ECO on the routed database
+--------------------------
+
+Extraction of the filled database (``route_eco_extract.tcl``, both corners)
+left something to repair, so the stage did not keep the database unchanged:
+
+.. code-block:: text
+
+    [INFO FLW-0960] Before the ECO: setup 1.1 ps, hold 3.5 ps, slew violations 0, capacitance violations 0
+    [INFO RSZ-0034] Found 8 slew violations.            (against the 35% margin: 1 resized, 6 buffers)
+    [INFO RSZ-0094] Found 2 endpoints with setup violations.
+           0* | ... |    1.136 | ... | u_admit/g_stream\[0\].u_stream_gate/u_icg/ENA
+        final | ... |   13.340 | ... | u_admit/g_stream\[0\].u_stream_gate/u_icg/ENA   (1 Vt swap)
+    [INFO RSZ-0046] Found 5 endpoints with hold violations.   (u_hold/g_bank[1].u_header/u_macro/wd_in[23], 3.495 ps)
+    [INFO RSZ-0032] Inserted 7 hold buffers.
+    [INFO FLW-0968] 15 new, resized or moved cells; 17 nets with wires over them are routed again.
+    [INFO FLW-0964] 47 nets changed and are routed again.
+    [INFO FLW-0960] After the ECO: setup 13.3 ps, hold 5.2 ps, slew violations 0, capacitance violations 0
+
+The setup endpoint below the 20 ps repair margin after extraction is the
+gating check of stream 0's clock gate in ``u_admit`` (+1.1 ps), not the
+hold-buffer link macro that global routing had at +17.3 ps. The 47 nets were
+routed with every other net held (146, 7, 6, 0 violations in the held
+session, 8 minutes), and their wires copied into the changed database.
+
+The router's check around the nets of each round then found new marks
+between a net routed in the round and a held neighbour, and each repair
+round routed both nets again:
+
+.. code-block:: text
+
+    Round 1: 409 violations in 17 boxes, 15 new (Corner Spacing 5, Metal Spacing 2, Lef58SpacingEndOfLine 2, Lef58EolKeepOut 6); 12 nets
+    Round 2: 226 violations in 11 boxes,  5 new (Corner Spacing 5); 6 nets
+    Round 3: 255 violations in  9 boxes,  2 new (Corner Spacing 2); 3 nets
+    Round 4:  29 violations in  1 box,    1 new (Corner Spacing 1); 2 nets
+    Round 5:  30 violations in  1 box,    2 new (Corner Spacing 2); 3 nets
+
+The other violations in the boxes are marks that were there before the
+round and touch no net routed in it. From round 3 on every new mark is a
+corner spacing on M2 in one box of the hold-buffer bank at (119 to 151,
+149 to 181) um, and from round 4 on it is one net, ``u_hold/net24896``,
+against a different held neighbour each time (``_10890_``, then
+``_16290_`` and ``_16552_``): the held routing does not see every corner of
+a held wire (as on route-10), so each repair moves the corner to the next
+neighbour. With ``ECO_REPAIR_ROUNDS`` at 4 the tail stopped after round 5's
+check (``make signoff`` exit 2, 4:56:48 after the resume, at 19:30), with
+that check's three nets listed for repair and no database written.
+
+The limit was raised to 8 rounds in commit 1fa643a, which also added
+``ECO_FIRST_ROUND`` to resume a stopped tail at a round's check. In the same
+clone, after pulling that commit and writing the final stage's new stamp,
+``make route-eco-tail ECO_FIRST_ROUND=5`` resumed on the database that round
+4 had spliced, then ``make route-eco-finish`` wrote the final report and
+GDS, and ``make signoff`` started the two lines on that final database. A
+clean run of the committed flow would go through rounds 1 to 5 as above
+(the stages repeat exactly at a fixed thread count) and continue the same
+way.
+
 A1 trial on the global-route database
 -------------------------------------
 

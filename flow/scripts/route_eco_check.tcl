@@ -190,11 +190,43 @@ foreach violation [read_violations $report] {
     dict set repair $name 1
   }
 }
-set stream [open $::env(RESULTS_DIR)/6_1_eco_repair.txt w]
-foreach name [dict keys $repair] {
-  puts $stream $name
+# Nets carried over. route-12's rounds 4 to 6 routed u_hold/net24896 with one
+# held neighbour, and each time the new corner was with the other held
+# neighbour (_10890_ in rounds 4 and 6, _16290_ and _16552_ in round 5):
+# held routing does not see every corner of a held wire. From check
+# ECO_REPAIR_CARRY_FROM on (default 6), a round that names nets to route
+# again also routes the nets of the last round's list, so that the neighbours
+# of both rounds are wires to the router at once. Each round's list is kept
+# as 6_1_eco_repair_<round>.txt for the next.
+set carry_from [expr {[info exists ::env(ECO_REPAIR_CARRY_FROM)] ? $::env(ECO_REPAIR_CARRY_FROM) : 6}]
+set carried 0
+if {[dict size $repair] > 0 && $round >= max(2, $carry_from)} {
+  set last_list $::env(RESULTS_DIR)/6_1_eco_repair_[expr {$round - 1}].txt
+  if {![file exists $last_list]} {
+    error "Round $round: the last round's repair list $last_list is missing."
+  }
+  set stream [open $last_list r]
+  while {[gets $stream name] >= 0} {
+    if {$name eq "" || [dict exists $repair $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      error "Net $name of $last_list is not a signal net of 6_1_fill.odb."
+    }
+    dict set repair $name 1
+    incr carried
+  }
+  close $stream
+  utl::info FLW 977 "Round $round: $carried nets of the last round's list carried over."
 }
-close $stream
+foreach file [list $::env(RESULTS_DIR)/6_1_eco_repair.txt $::env(RESULTS_DIR)/6_1_eco_repair_$round.txt] {
+  set stream [open $file w]
+  foreach name [dict keys $repair] {
+    puts $stream $name
+  }
+  close $stream
+}
 set stream [open $::env(REPORTS_DIR)/6_1_eco_persistent_$round.txt w]
 foreach violation $persistent {
   puts $stream [join $violation " | "]
