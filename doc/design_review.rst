@@ -289,7 +289,8 @@ rows are added as they are found.
      - The core is sized for the grown area (``PLACE_GROWTH_PCT`` = 14 in
        the floorplan settings). The placed check projects the growth, and
        the final check judges the routed design at 53 +- 2.
-     - ``scripts/check_floorplan.py`` on the closing run's final database;
+     - ``scripts/check_floorplan.py`` on route-12's final database: 54.4%,
+       aspect 1.601, die 54,440 um2 (sign-off counts 54.5%);
        ``--projected`` on every CI placement
    * - C2
      - After route-10's ECO the router's own checker still marked 22 places
@@ -306,15 +307,19 @@ rows are added as they are found.
        against the GDS (``scripts/route_marks.py``) and the stage fails on
        any that the drawn metal does not clear.
      - ``make route-check`` on route-10 (1,404 marks, 1,401 cleared, 3
-       two-net M2 line ends counted) and on the closing run's final
-       database
+       two-net M2 line ends counted); on route-12's final database it runs
+       in the A0 line of ``make signoff`` and had not finished when route-12
+       was recorded, so C2 is open
    * - C3
      - Route-10 was built outside ``make signoff``, in a copy of a flow
        folder, with a held session resumed after its script was edited under
        it, so no one command rebuilds the signed-off database.
      - major
      - ``make signoff`` builds, checks and signs off from a clean checkout.
-     - the closing run of ``make signoff`` in a fresh clone
+     - route-12, ``make signoff`` in a fresh clone with an empty build
+       folder: A0 SIGNOFF PASS, but the run was stopped and resumed at
+       detailed routing and twice in its ECO tail, so one uninterrupted run
+       is still open
    * - C4
      - Hold at FF was +0.7 ps on a scan input (``g_port[6]`` ``m2s_addr[0]``
        to the SI of ``in_use_q[44]``), and clock insertion (329.8 ps) and
@@ -325,7 +330,9 @@ rows are added as they are found.
        leaves over 50 ps of slew at SS get a twin in the tree step, the
        repair after global routing aims 35% under the slew limit, and clock
        nets route on M4 to M7.
-     - ``scripts/clock_targets.sh`` and sign-off slack on the closing run
+     - route-12: hold +5.2 ps at FF; insertion 315.3 ps and interface skew
+       43.6 ps at SS after extraction (``scripts/clock_targets.sh``); setup
+       at func SS fell to +13.3 ps (``signoff/pending``)
    * - C5
      - The SDC in the hand-off views was the project's own, which sources a
        script of the sign-off tool to place port delays at the mean clock
@@ -344,5 +351,7 @@ rows are added as they are found.
        cut, and A0 keeps the credit path's slack for it.
      - ``make a1-slack`` on A1 built from route-10: the credit path through
        the change goes from +857.5 ps to +603.6 ps at SS, the worst credit
-       register stays at +275.6 ps; A1's whole sign-off on the closing A0 is
-       still to run
+       register stays at +275.6 ps; the trial on route-12's global-route
+       database reads +362.3 ps with placement parasitics; A1's build and
+       sign-off on route-12's final database had not finished when route-12
+       was recorded

@@ -1,5 +1,5 @@
-route-12: the closing run, in progress
-======================================
+route-12: the closing run
+=========================
 
 route-12 is ``make signoff`` in a fresh clone of commit 9fe0865 (the RTL with
 the release-engine change), with ``build/`` linked to an empty folder under
@@ -7,8 +7,8 @@ the release-engine change), with ``build/`` linked to an empty folder under
 scan-input margin by clock leaf) was pulled into the clone before the tree
 stage started; no stage before it had an input that changed. The stage
 stamps rerun a stage whose inputs changed, so a later pull can only rerun
-stages, never leave one older than its inputs. The record is to be
-completed when the run has finished.
+stages, never leave one older than its inputs. This record was
+written while the run's last parts were still running (below).
 
 Stages so far
 -------------
@@ -148,12 +148,32 @@ that check's three nets listed for repair and no database written.
 The limit was raised to 8 rounds in commit 1fa643a, which also added
 ``ECO_FIRST_ROUND`` to resume a stopped tail at a round's check. In the same
 clone, after pulling that commit and writing the final stage's new stamp,
-``make route-eco-tail ECO_FIRST_ROUND=5`` resumed on the database that round
-4 had spliced, then ``make route-eco-finish`` wrote the final report and
-GDS, and ``make signoff`` started the two lines on that final database. A
-clean run of the committed flow would go through rounds 1 to 5 as above
-(the stages repeat exactly at a fixed thread count) and continue the same
-way.
+``make route-eco-tail ECO_FIRST_ROUND=5`` repeated round 5's check (the same
+marks and nets) and its repair, and round 6's check found what round 4's
+had found: ``u_hold/net24896`` against ``_10890_`` at (134.285, 168.372) on
+M2. The tail alternated between two states and could not end, so it was
+stopped during round 6's held routing, before its splice.
+
+Commit e3749c9 makes a round's list carry the last round's nets from check
+6 on (``ECO_REPAIR_CARRY_FROM``), so that the net and the neighbours of
+both states are routed as wires together, and keeps each round's list as
+``6_1_eco_repair_<round>.txt``. The list of round 5 was copied from the
+stopped tail's ``6_1_eco_repair.txt`` into ``6_1_eco_repair_5.txt``, the
+file that the committed check writes in round 5, and the tail resumed at
+round 6:
+
+.. code-block:: text
+
+    [INFO FLW-0977] Round 6: 2 nets of the last round's list carried over.
+    Round 6:  29 violations in 1 box, 1 new (Corner Spacing 1); 4 nets   (held routing 11, 0)
+    Round 7:  28 violations in 1 box, 0 new; 0 nets
+
+``make route-eco-finish`` then wrote the final report and GDS, and ``make
+signoff`` started the two lines on that final database. A clean run of the
+committed flow goes through rounds 1 to 5 as above (the stages repeat
+exactly at a fixed thread count, and the carry starts at round 6) and then
+through rounds 6 and 7 as here. The whole ECO stage, from fill to round 7's
+check, took about 100 minutes of running time over the three starts.
 
 A1 trial on the global-route database
 -------------------------------------
@@ -175,3 +195,93 @@ Both changes fit from spares with the same gate counts as on route-10
 change reads +362.3 ps at SS with placement parasitics, against +614.9 ps on
 route-10; the difference is not yet explained, and the A1 build's figure
 after extraction decides.
+
+Sign-off of A0
+--------------
+
+The A0 line of ``make signoff`` ran ``signoff run signoff/meagre_wot.toml
+-j 8 --record`` on the final database (commit e3749c9 in the clone), 50
+minutes beside the A1 line:
+
+.. code-block:: text
+
+    SIGNOFF PASS meagre_wot: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+    slack        42 of 42     setup WNS (ps)  func SS +13.3  TT +294.5  FF +412.9
+                                              shift SS +277.9  TT +537.1  FF +647.8
+                              hold WNS (ps)   SS +18.9  TT +13.6  FF +5.2 (both modes)
+    ir           2 of 2       VDD 2.57% (18.0 mV), VSS 2.35% (16.5 mV), at the count bank SRAM of g_port[0]
+    drc          3 of 3       0 judged markers in 114 of 570 windows (56,509 in rules that stock blocks break too);
+                              no wire, via or pin of the database missing from the GDS
+    routing      5 of 5       0 of 142,335 signal nets open, 0 shorts, 0 rule violations, nothing above M7
+    electrical   13 of 13     worst slew 263.5 ps at FF (at most 320), worst load 16.82 fF
+    clocks       10 of 10     clock slew 48.1 ps at TT (at most 60); port skew 22.0 ps at SS (at most 58.8)
+    record       n/a          26 figures written to runs/signoff.csv
+    figures   145,032 placed cells, utilisation 54.5%, die 54,440 um2, 945,493 um of wire, 120.9 mW
+
+    worst setup, func SS   +13.3 ps   u_ingress/lane_packet[197] QN -> u_admit/g_stream[0].u_stream_gate/u_icg/ENA
+    worst hold, FF         +5.2 ps    u_hold/g_queue[1].g_entry[2].queue_entry_q[26] QN -> u_hold/g_bank[1].u_header/u_macro/wd_in[12]
+
+``lock`` has nothing to judge in the clone, which has no lock folder beside
+it; ``signoff lock`` passes in the repository at the same commit. The
+longest checks were routing (2,801 s), mutants (2,652 s), drc (2,598 s) and
+the timing group (2,361 s).
+
+Own checks on the final database, run beside the lines from the same
+clone (``scripts/check_floorplan.py`` and ``scripts/clock_targets.sh`` with
+their own output folder; the A0 line runs both again later):
+
+.. code-block:: text
+
+    PASS core aspect 1.601 within 0.02 of 1.6
+    PASS utilization 54.4% within 2.0 points of 53.0%
+         core 289.602 x 180.900 um, die 293.922 x 185.220 um
+    PASS SLVT 4408 of 143360 standard cells, 3.07% (at most 28.0%)
+    PASS spares 2.06% of cell area
+    PASS every core point within 30.0 um of a cluster with two flops (worst 27.1 um)
+    0 failed
+
+    mode   corner  insertion min/mean/max (ps)   interface skew (ps)   global skew (ps)
+    func   SS      254.3 / 287.4 / 315.3         43.6                  61.0
+    func   TT      190.4 / 217.6 / 248.1         42.6                  57.7
+    func   FF      155.7 / 181.4 / 214.1         43.2                  58.4
+    (shift the same)
+    CLOCK TARGETS PASS: 6 sessions
+
+The extracted insertion is 32.7 ps below the tree's estimate (348.0 ps)
+and the interface skew 5.8 ps below it (49.4 ps), so route-6's relation
+held for insertion and not for skew, which came out better. Against the
+limits of 350 and 80 ps the margins are 34.7 and 36.4 ps (route-10: 20.2
+and 2.3 ps). Setup at func SS is 4.7 ps below route-10's +18.0 ps
+(``signoff/pending``, ``setup_margin``); hold at FF is 4.5 ps above
+route-10's +0.7 ps.
+
+Not finished when this record was committed: the A0 line's router's
+whole-die check, bench, four-state, scan shift, the A1 trial on the final
+database and A0's views; and the whole A1 line (``make a1`` was in its
+repair rounds: round 1 with 10 new marks and 7 nets, round 2 with 7 and 3).
+They are not judged here.
+
+Stage times and memory
+----------------------
+
+================ ============ ========= =========================================
+stage            elapsed      peak      result
+================ ============ ========= =========================================
+synthesis        6:46         0.6 GB    130,072 cells
+floorplan        3:04         1.4 GB    core 289.602 x 180.900 um, die 54,440 um2
+global place     25:44        2.5 GB    50.3%, 53.4% projected
+resize, detail   16:42        1.6 GB    setup WNS 0 ps with ideal clocks
+clock tree       44:37        2.9 GB    setup +19.7 ps, hold +2.4 ps (estimates)
+global route     39:55        4.7 GB    no overflow; setup +17.3 ps, hold +10.0 ps
+detailed route   3:46:56      48.8 GB   0 violations after 7 iterations
+fill             0:27         1.4 GB
+ECO and tail     about 1:35   not read  setup +13.3 ps, hold +5.2 ps (flow's extraction); 7 rounds
+final report     about 0:11   not read  report, images and GDS
+A0 sign-off      50:00        -         SIGNOFF PASS (-j 8, beside the A1 line)
+================ ============ ========= =========================================
+
+The ECO's time is summed over its three starts (18:18 to 19:30 and 19:31
+to about 19:43 in the clone's logs, the second stopped by hand, then
+rounds 6 and 7 from about 19:45); the peaks of the ECO and the final
+report were not read.

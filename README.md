@@ -12,124 +12,103 @@ stream have drained on all ports. Packets that must wait are parked in a
 The block is one flat level, `meagre_wot`, with 20 SRAM macros, built for
 ASAP7 at 850 MHz with spare cells for a metal-only A1 stepping.
 
-![Routed layout](runs/route-10/layout.png)
+![Routed layout](runs/route-12/layout.png)
 
-The picture is the routed design of run `route-10` (see `runs/`), drawn with
-the supply nets hidden: eight write logs and eight count banks in mirrored
-pairs in the south half, the two hold-buffer banks at the north edge, the
-fabric pins on the north edge and the port pins on the south edge.
+The picture is the routed design of run `route-12` (`runs/route-12.rst`),
+drawn with the supply nets hidden: eight write logs in the south half with
+the count banks between them, the two hold-buffer banks at the north edge,
+the fabric pins on the north edge and the port pins on the south edge.
 
 ## Status
 
-The design at this commit is **not signed off**. The RTL changed after the
-freeze (commit 9fe0865, the release engine, for the failing parking run) and
-the flow changed (the core sized for 53% after the tree and repair, M8 at
-10.8 um, leaf twins and scan-input hold buffers in the tree stage, clock nets
-on M4 to M7, a 35% slew margin after global routing, the router's whole-die
-check judged against the GDS). No database of this RTL and flow has been
-routed yet. The closing run, route-12 (`runs/route-12.rst`), is
-`make signoff` in a fresh clone with an empty build folder, started at
-9fe0865 with commit 2c58923 pulled before its tree stage. It reached global
-routing without overflow, at +17.3 ps setup and +10.0 ps hold by the
-router's estimates, and 54.1% after the tree. Its detailed routing was
-stopped in the second iteration (the first took 46 minutes on 12 threads,
-as on route-6), so detailed routing, the ECO stage, the whole-die router
-check, both sign-offs and the own checks are still to run from the saved
-global-route database.
+**A0 at commit e3749c9: SIGNOFF PASS** (27 checks pass; lock, frozen,
+antenna, rebuilt, levels, faults and record have nothing to judge: the
+clone has no lock folder beside it, and `signoff lock` passes in the
+repository; the run wrote its figures into `runs/signoff.csv`). The run is
+route-12: `make signoff` in a fresh clone with an empty build folder and an
+empty HOME, `FLOW_NUM_CORES=12`, started at 9fe0865 and stopped and resumed
+on the way, with commits up to e3749c9 pulled before the stages that they
+touch (`runs/route-12.rst` lists every start, pull and stop, including the
+ECO tail that was resumed twice by hand). It is not yet one uninterrupted
+`make signoff`.
 
-The last signed-off database is route-10: SIGNOFF PASS, a whole
-`signoff run signoff/meagre_wot.toml` at commit 94e27bc on the frozen RTL
-(7819c81), built from route-6 by `make route-eco` in a copy of route-6's flow
-folder. The table below gives route-10's figures. They describe that earlier
-design, not this commit's.
+**The design is not released, and A1 is not signed off.** The A1 line of
+route-12 (`make a1` on this final database, A1's sign-off and checks, A1's
+views) and the last own checks of A0 were still running when this commit
+was made; their results are not in this README. Open items are listed in
+`signoff/pending` and below.
+
+Figures of route-12 alone (sign-off's run on the final database unless a
+row names an own script):
+
+| target (the specification's) | measured | run |
+|---|---|---|
+| main clock 850 MHz at SS, 0.63 V, 100 C | setup WNS +13.3 ps at func SS (`u_ingress` lane_packet[197] to the enable of stream 0's clock gate in `u_admit`); TT +294.5, FF +412.9; shift +277.9 at SS, +537.1 at TT, +647.8 at FF | route-12, sign-off slack |
+| hold at FF, uncertainty 35 ps setup and 8 ps hold | hold +5.2 ps at FF (a hold-buffer queue register to the header SRAM's wd_in[12]), +13.6 at TT, +18.9 at SS, in both modes | route-12, sign-off slack |
+| insertion at most 350 ps, port-register skew at most 80 ps | 315.3 ps max (mean 287.4) and 43.6 ps at SS; TT 248.1 / 42.6, FF 214.1 / 43.2, extracted, the same in shift; sign-off's port skew 22.0 ps at SS | route-12 (`scripts/clock_targets.sh`), sign-off clocks |
+| fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; sign-off's sdc, constrained and exceptions pass | route-12, sign-off |
+| utilization 53% +- 2 with spares, aspect 1.6 | 54.4% on the final database (sign-off counts 54.5%), aspect 1.601 | route-12 (`scripts/check_floorplan.py`) |
+| die area 52,400 to 56,500 um2 | core 289.602 x 180.900 um, die 293.922 x 185.220 um (54,440 um2) | route-12, sign-off goals |
+| fabric north, ports south in order, reference clock and power failure west | held by the floorplan check, which passes every item | route-12 |
+| signal routing M1 to M7 | global route without overflow; detailed routing to zero violations in 3 h 34 min on 12 threads; sign-off's routing (0 opens, shorts or rule violations, nothing above M7), lvs and drc (114 of 570 windows, 0 judged markers) pass | route-12 |
+| clock slew at most 60 ps at TT | 48.1 ps at TT | route-12, sign-off clocks |
+| static IR drop at most 3% a rail | VDD 2.57% (18.0 mV), VSS 2.35%, at 120.9 mW | route-12, sign-off ir |
+| SLVT at most 28% of cells | 3.07% (4,408 of 143,360) | route-12 (`scripts/check_floorplan.py`) |
+| spares 2 to 3% of cell area, every point within 30 um of two flops | 2.06%, worst 27.1 um | route-12 (`scripts/check_floorplan.py`) |
+| full scan, eight chains | 17,207 scan flops, every one stitched, 8 of 8 scan inputs driving a chain (floorplan check); the shift simulation on route-12 had not run at this commit | route-12 |
+| two writes a cycle, 108.8 GB/s | 108.80 GB/s; 1.967 and 1.966 writes a cycle with 25% and 50% parked | route-12, sign-off bench |
+| NDR to flush response at most 8 cycles | 7 cycles | route-12, sign-off bench |
+| about 108,000 cells (size check's count), at most 216,000 | 130,072 in the synthesized netlist (109,142 by sign-off's size count), 145,032 placed and routed | route-12, sign-off size and placement |
+| A1 changes under 30 gates, metal only | on route-12's global-route database: admission 12 gates (credit path +362.3 ps at SS), sticky flag 9 gates and a spare flop, both proven (placement parasitics); the A1 build on the final database had not finished | route-12 (`eco/a1_trial.sh`) |
 
 Closed at this commit:
 
 - The locked limits: 216,000 cells (planned size 108,000, in the
   specification) and the die-area goal of 52,400 to 56,500 um2.
-- The hold release rate: two writes a cycle are sustained with 25% and 50%
-  parked, OCCUPANCY at most 50 and 89 over 20,000-cycle windows, and the
-  parking run fails below the rate (`runs/parking.rst`).
-- Mutants: sign-off catches 30 of 30 and 18 of 20 in control logic
-  (`runs/bench.rst`, bench-3). The two survivors, stream 1's clock enable
-  held open and the lost reset of `tick_seen_q`, are caught by tests of our
-  own that sign-off cannot run (a gate check bound into the clock gates in
-  `make bench`, and `make fourstate`), which CI and `make signoff` run
-  (bench-4).
-- The floorplan: on the frozen RTL (trial-11, `runs/trial-11.rst`) the core
-  is 288.738 x 180.360 um, the die 54,122 um2, and the placed design projects
-  to 53.2%. Global routing has no overflow, and setup and hold are at
-  +20.2 and +10.0 ps with its estimates. The closing run's core is
-  289.602 x 180.900 um (die 54,440 um2), projected at 53.4%.
-- Static drop judged before routing (`make ir-placed`): the worst VDD drop
-  falls from 131 to 102 mV with M8 at 10.8 um, at the tool's vectorless power.
-- Hand-off views of A0 and A1 with an integration SDC per mode and the spare
-  maps (`make views`, `make views-check`), built on route-10.
-- The router's whole-die check with its marks judged against the GDS
-  (`make route-check`): on route-10, 1,401 of 1,404 marks are places where
-  the checker does not merge a net's wire with its own via enclosures, and 3
-  two-net M2 line ends facing each other remain counted.
+- The hold release rate (`runs/parking.rst`), and on route-12's sign-off
+  bench.
+- The outline: 54.4% on the routed design, inside 53 +- 2, die inside the
+  goal; the `utilization` row is removed from `signoff/pending`.
+- Clock insertion and interface skew after extraction: margins of 34.7 and
+  36.4 ps at SS, against route-10's 20.2 and 2.3 ps.
+- Hold at FF: +5.2 ps against route-10's +0.7 ps.
+- Mutants: sign-off catches 30 of 30 and 18 of 20 in control logic. The two
+  survivors, stream 1's clock enable held open and the lost reset of
+  `tick_seen_q`, are caught by tests of our own that sign-off cannot run (a
+  gate check bound into the clock gates in `make bench`, and `make
+  fourstate`), which CI and `make signoff` run (bench-4); the `mutants` row
+  is removed.
+- The fixes of route-6's ECO moved ahead of detailed routing (M8 at 10.8 um,
+  scan-input hold buffers and leaf twins in the tree stage, the 35% slew
+  margin, clock nets on M4 to M7); route-12's ECO on the routed database
+  repaired 2 setup endpoints, 8 slews and 5 hold endpoints (one Vt swap, one
+  resize, 13 buffers).
 - CI in two phases side by side (`ci.mk`).
-- A1 as a make target on A0's final database (`make a1`), its sign-off
-  configuration (`signoff/meagre_wot_a1.toml`), the A1 behaviour in the
-  specification and a bench patch that keeps A0's twelve runs.
 
 Open:
 
-- No routed database of the present RTL and flow, and `make signoff` has not
-  finished as one target from a clean checkout.
-- Utilization (`signoff/pending`): route-10 reached 57.5%. The new core is to
-  be judged on the closing run's final database.
-- Clock insertion and skew after extraction: route-12's tree reads 348.0 ps
-  and 49.4 ps at SS with placement estimates, which on route-6's relation
-  between estimate and extraction comes to about 318 and 55 ps (margins of 32
-  and 25 ps, against route-10's 20.2 and 2.3 ps). Only the extracted figures
-  decide.
-- A1: `make a1` was run on route-10 (12 and 9 spare gates plus a spare flop,
-  nothing added, moved or resized, frozen passes with the grid layers held,
-  credit path +603.6 ps at SS), but its whole sign-off did not finish and A1
-  has to be built on route-12's final database (`runs/a1.rst`). Release 1.0
-  is not declared.
-- CI takes 28:59 in a fresh clone on a quiet machine (ci-3, against 43:32
-  serially; the aim is 20), bounded by synthesis and the timing-driven
-  rounds of global placement.
+- Setup margin (`signoff/pending`, `setup_margin`): +13.3 ps at func SS
+  against route-10's +18.0 ps.
+- The router's whole-die check (`make route-check`) on route-12's final
+  database, the scan shift simulation, the four-state check, the A1 trial on
+  the final database and A0's views were still running in route-12's A0
+  line at this commit; the whole-die count is not yet recorded.
+- A1 on route-12 (`make a1`, A1's sign-off with `[frozen]`, its own checks
+  and views): running at this commit, no verdict. Release 1.0 is not
+  declared, and `signoff run --release` has not run.
+- `make signoff` has not run uninterrupted from a clean checkout: route-12
+  was stopped and resumed at detailed routing, and its ECO tail twice (the
+  round limit, then a tail that alternated between two states; the flow
+  now carries a round's nets into the next from round 6).
+- CI takes 28:59 in a fresh clone on a quiet machine (ci-3; the aim is 20),
+  bounded by synthesis and the timing-driven rounds of global placement.
 
 **RTL freeze:** the RTL was frozen at commit 7819c81. One change has come
-since: 9fe0865, in `wot_hold`, for the failing parking run that
-`signoff/pending` listed as `hold_release_rate`.
+since: 9fe0865, in `wot_hold`, for the failing parking run.
 
-Route-10's figures, on the frozen RTL:
-
-| target (the specification's) | measured | run |
-|---|---|---|
-| main clock 850 MHz at SS, 0.63 V, 100 C | setup WNS +18.0 ps at func SS; TT +306.3, FF +377.1 (an output); shift +319.0 at SS, +542.4 at TT, +644.1 at FF | route-10, sign-off slack check |
-| hold at FF, uncertainty 35 ps setup and 8 ps hold | hold +0.7 ps at FF, +7.6 at TT, +9.7 at SS, in both modes (route-6 before the ECO: -0.3 ps at FF on one scan input) | route-10, sign-off slack check |
-| insertion at most 350 ps, port-register skew at most 80 ps | 329.8 ps max (mean 280.8) and 77.7 ps at SS; TT 258.9 / 71.0, FF 223.3 / 68.3, extracted, the same in shift; sign-off's port skew 46.6 ps at SS | route-10 (`scripts/clock_targets.sh`) |
-| fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; sign-off's sdc, constrained and exceptions pass | route-10, sign-off |
-| utilization 53% with spares, aspect 1.6 | 53% and 1.601 at the floorplan, 57.5% placed after the tree and repair (sign-off counts 57.7%): missed; every other floorplan item passes | route-10 (`scripts/check_floorplan.py`) |
-| fabric north, ports south in order, reference clock and power failure west | held by the floorplan check | route-10, CI |
-| signal routing M1 to M7 | global route without overflow; detailed routing to zero router violations in 2 h 57 min on 14 threads (route-6); after the ECO and its repair rounds sign-off's routing, lvs and drc (105 of 522 windows, 0 judged markers) pass | route-6, route-10 |
-| clock slew at most 60 ps at TT (the specification's limits) | 41.2 ps at TT (55.1 ps on route-6 before the ECO's clock twin) | route-10, sign-off clocks check |
-| static IR drop at most 3% a rail | VDD 2.51% (17.5 mV), VSS 2.35%, at 120.3 mW, with the ECO's half-pitch M8 straps (route-6: VDD 3.018%) | route-10, sign-off ir check |
-| SLVT at most 28% of cells | 2.93% (3,937 of 134,228) | route-10 |
-| spares 2 to 3% of cell area, every point within 30 um of two flops | 2.17%, worst 26.9 um | route-10 |
-| full scan, eight chains | eight chains of 2,144 to 2,153 cells, chain 7 through ref_clk behind two lockup latches; the shift simulation passes on the final netlist | route-10 (`scripts/scan_shift.sh`) |
-| two writes a cycle, 108.8 GB/s | 108.80 GB/s | route-10, sign-off bench |
-| NDR to flush response at most 8 cycles | 7 cycles | route-10, sign-off bench |
-| about 108,000 cells (size check's count), at most 216,000 | 128,641 in the synthesized netlist at 24 streams (107,711 without buffers and ties, sign-off's size count), 135,900 placed and routed | route-10 |
-| A1 changes under 30 gates, metal only | sticky flag 9 gates and a spare flop, status path 408.7 ps at SS, proven; admission 12 gates, credit path 614.9 ps at SS, proven (placement parasitics) | route-10 (`eco/a1_trial.sh`) |
-| die area 52,400 to 56,500 um2 | core 277.290 x 173.340 um, die 281.610 x 177.660 um (50,031 um2): below the goal | route-6 |
-
-route-6 was built with the flow's own stage targets in a flow folder of its
-own at 158ba6f (routing settings unchanged since 7819c81); route-10 is
-route-6's routed database through `make route-eco` in a copy of that
-folder (resumed once after its first held session, see `runs/route.rst`),
-and the sign-off run and own checks were run on it with `-D flow=<folder>`
-and the scripts' own options, so `make signoff` has not run as one target.
-The present `make final` runs that ECO only for what extraction of the
-routed database shows, then the router's whole-die check.
-
-Open items are listed, with their figures, in `signoff/pending`.
+The previous signed-off database, route-10 (SIGNOFF PASS on the frozen RTL,
+built by hand from route-6's folder), is recorded in `runs/route.rst`; its
+figures are not this design's.
 
 ## Documents
 
