@@ -307,9 +307,9 @@ rows are added as they are found.
        against the GDS (``scripts/route_marks.py``) and the stage fails on
        any that the drawn metal does not clear.
      - ``make route-check`` on route-10 (1,404 marks, 1,401 cleared, 3
-       two-net M2 line ends counted); on route-12's final database it runs
-       in the A0 line of ``make signoff`` and had not finished when route-12
-       was recorded, so C2 is open
+       two-net M2 line ends counted); on route-12's final database 1,398
+       marks, 1,396 cleared and 2 two-net M2 end-of-line keep-outs counted,
+       so the check fails and C2 is open
    * - C3
      - Route-10 was built outside ``make signoff``, in a copy of a flow
        folder, with a held session resumed after its script was edited under

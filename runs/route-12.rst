@@ -256,9 +256,28 @@ and 2.3 ps). Setup at func SS is 4.7 ps below route-10's +18.0 ps
 (``signoff/pending``, ``setup_margin``); hold at FF is 4.5 ps above
 route-10's +0.7 ps.
 
-Not finished when this record was committed: the A0 line's router's
-whole-die check, bench, four-state, scan shift, the A1 trial on the final
-database and A0's views; and the whole A1 line (``make a1`` was in its
+The router's whole-die check, the A0 line's first own check, fails:
+
+.. code-block:: text
+
+    [INFO FLW-0985] The router's check over 40 tiles of the final database marked 1398 places (Metal Spacing 202,
+                    Lef58EolKeepOut 931, Lef58SpacingEndOfLine 97, Corner Spacing 126, Min Width 42).
+    counted  Lef58EolKeepOut  M2  (39.9110, 73.2960) - (39.9110, 73.3140)  net:g_port\[0\].u_port/u_tags/_03938_ net:g_port\[0\].u_port/u_tags/net22761
+    counted  Lef58EolKeepOut  M2  (171.5620, 134.8920) - (171.5620, 134.9100)  net:u_cfg/_0520_ net:u_cfg/_0521_
+    1398 marks (69 repeated in tile overlaps and read once), 1396 artifacts, 2 counted
+    FAILED: route-check
+
+Both counted marks are zero-width end-of-line keep-out boxes between the
+line ends of two nets on neighbouring M2 tracks, the kind that route-10
+left three of. Neither net was routed by the ECO. The router's last
+iteration and sign-off's routing check count no violation there, and
+sign-off's drc windows did not cover them; whether the drawn metal breaks
+the rule was not settled in this session, so the check stays failed and
+C2 open.
+
+Not finished when this record was committed: the A0 line's bench,
+four-state, scan shift, the A1 trial on the final database and A0's
+views; and the whole A1 line (``make a1`` was in its
 repair rounds: round 1 with 10 new marks and 7 nets, round 2 with 7 and 3).
 They are not judged here.
 

@@ -32,7 +32,8 @@ touch (`runs/route-12.rst` lists every start, pull and stop, including the
 ECO tail that was resumed twice by hand). It is not yet one uninterrupted
 `make signoff`.
 
-**The design is not released, and A1 is not signed off.** The A1 line of
+**The design is not signed off as a whole and not released**: the router's
+whole-die check counts 2 marks on A0 (below), and A1 has no verdict. The A1 line of
 route-12 (`make a1` on this final database, A1's sign-off and checks, A1's
 views) and the last own checks of A0 were still running when this commit
 was made; their results are not in this README. Open items are listed in
@@ -90,9 +91,18 @@ Open:
 - Setup margin (`signoff/pending`, `setup_margin`): +13.3 ps at func SS
   against route-10's +18.0 ps.
 - The router's whole-die check (`make route-check`) on route-12's final
-  database, the scan shift simulation, the four-state check, the A1 trial on
-  the final database and A0's views were still running in route-12's A0
-  line at this commit; the whole-die count is not yet recorded.
+  database **fails**: it marked 1,398 places, of which
+  `scripts/route_marks.py` clears 1,396 against the GDS and counts 2, both
+  end-of-line keep-outs between the line ends of two nets on M2 with a
+  zero-width box, at (39.911, 73.296) (`g_port[0]` tags, `_03938_` and
+  `net22761`) and (171.562, 134.892) (`u_cfg`, `_0520_` and `_0521_`), of the
+  same kind as route-10's 3. The router's last iteration and sign-off's
+  routing check count 0 violations there, and sign-off's drc windows did
+  not cover these places; whether the drawn metal breaks the rule was not
+  settled. So `make signoff` as a whole fails at this commit.
+- The scan shift simulation, the four-state check, the A1 trial on the
+  final database and A0's views were still running in route-12's A0 line at
+  this commit.
 - A1 on route-12 (`make a1`, A1's sign-off with `[frozen]`, its own checks
   and views): running at this commit, no verdict. Release 1.0 is not
   declared, and `signoff run --release` has not run.
