@@ -99,7 +99,8 @@ Open:
   same kind as route-10's 3. The router's last iteration and sign-off's
   routing check count 0 violations there, and sign-off's drc windows did
   not cover these places; whether the drawn metal breaks the rule was not
-  settled. So `make signoff` as a whole fails at this commit.
+  settled (`signoff/pending`, `route_check`). So `make signoff` as a whole
+  fails at this commit.
 - The scan shift simulation, the four-state check, the A1 trial on the
   final database and A0's views were still running in route-12's A0 line at
   this commit.
