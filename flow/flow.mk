@@ -80,8 +80,8 @@ $(STAMPS)/route: FORCE
 	@$(STAMP) $@ "ROUTING|DETAILED ROUTING"
 
 $(STAMPS)/final: FORCE
-	@STAMP_TEXT="$(ECO_REPAIR_ROUNDS)" $(STAMP) $@ "ROUTING|DETAILED ROUTING|FINISHING" flow/scripts/layer_rc.tcl \
-	  $(wildcard flow/scripts/route_eco*.tcl) flow/scripts/route_check_full.tcl scripts/route_marks.py
+	@STAMP_TEXT="$(ECO_REPAIR_ROUNDS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)" $(STAMP) $@ "ROUTING|DETAILED ROUTING|FINISHING" \
+	  flow/scripts/layer_rc.tcl $(wildcard flow/scripts/route_eco*.tcl)
 
 # STAGES
 $(SYNTH_ODB): $(STAMPS)/synth
@@ -130,9 +130,20 @@ $(FINAL_ODB): $(ROUTE_ODB) $(STAMPS)/final
 # ECO_REPAIR_ROUNDS rounds, failing if violations remain. route-eco-finish
 # writes the final report and GDS.
 #
+# The repair margins after extraction: route-12's first ECO repaired setup to
+# 5 ps and closed at +13.3 ps at func SS against route-10's +18.0 ps, so setup
+# is repaired to the 20 ps that placement and global routing keep
+# (SETUP_SLACK_MARGIN in flow/config.mk). Hold keeps 5 ps: route-12 closed at
+# +5.2 ps at FF against route-10's +0.7 ps, and each hold buffer is a new cell
+# whose nets are routed again.
+ECO_SETUP_MARGIN_PS ?= 20
+ECO_HOLD_MARGIN_PS ?= 5
+export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
+#
 # ROUTER'S WHOLE-DIE CHECK
-# The check's scripts stay among the final stage's inputs (above), as they
-# were while the check ran inside the stage.
+# The check reads the final database and writes nothing into it, so its
+# scripts are not among the final stage's inputs; route-check runs again
+# whenever it is made.
 # route-check runs the router's check over the whole final database in tiles
 # (route_check_full.tcl), as one of the own checks of make signoff, beside
 # the A1 line. The check also marks places where it does not merge a net's

@@ -221,10 +221,18 @@ if {"clock" in $eco_steps} {
 global_connect
 
 # REPAIR
+# Setup is repaired to ECO_SETUP_MARGIN_PS and hold to ECO_HOLD_MARGIN_PS
+# (flow/flow.mk) on the extracted parasitics.
 if {"repair" in $eco_steps} {
+  foreach name {ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS} {
+    if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+      error "$name is not set to a number."
+    }
+  }
+  utl::info FLW 978 "Repair margins: setup $::env(ECO_SETUP_MARGIN_PS) ps, hold $::env(ECO_HOLD_MARGIN_PS) ps."
   repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin 5 -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -verbose
 }
 
 # LEGALIZATION
