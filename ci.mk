@@ -52,5 +52,6 @@ ci-place:
 ci-early:
 	$(call ci_part,early,$(EARLY_RUN))
 
+# The floorplan check, then the test of the router-mark judge, on one core.
 ci-floorplan-check:
-	$(call ci_part,floorplan-check,$(FLOORPLAN_CHECK_RUN))
+	$(call ci_part,floorplan-check,$(FLOORPLAN_CHECK_RUN) && $(MAKE) --no-print-directory route-marks-test)

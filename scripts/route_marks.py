@@ -148,15 +148,40 @@ def read_technology(path):
                 line_ends += [float(value) for value in re.findall(r"EOLKEEPOUT\s+([0-9.]+)", value_text)]
             elif key == "LEF58_SPACING":
                 line_ends += [float(value) for value in re.findall(r"ENDOFLINE\s+([0-9.]+)", value_text)]
+        keep_outs = []
+        for key, value_text in properties:
+            if key == "LEF58_EOLKEEPOUT":
+                keep_outs += read_keep_outs(path, name, value_text)
         rules[name] = {
             "width": sizes.get("MINWIDTH", sizes.get("WIDTH")),
             "line_end": max(line_ends) if line_ends else None,
+            "keep_outs": keep_outs,
         }
 
     for name in METALS:
         if name not in rules or rules[name]["width"] is None:
             raise Stop(f"{path}: no WIDTH for routing layer {name}")
     return rules
+
+
+# An end-of-line keep-out: EOLKEEPOUT eolWidth EXTENSION backward side forward
+# [CORNERONLY]. Any other form stops the check, since it would be read wrongly.
+KEEP_OUT = re.compile(r"^EOLKEEPOUT ([0-9.]+) EXTENSION ([0-9.]+) ([0-9.]+) ([0-9.]+)( CORNERONLY)?$")
+
+
+def read_keep_outs(path, layer, text):
+    keep_outs = []
+    for statement in text.split(";"):
+        words = " ".join(statement.split())
+        if not words:
+            continue
+        found = KEEP_OUT.match(words)
+        if not found:
+            raise Stop(f"{path}: layer {layer}: unparsed LEF58_EOLKEEPOUT statement: {words}")
+        width, backward, side, forward = (float(value) for value in found.groups()[:4])
+        keep_outs.append({"eol_width": width, "backward": backward, "side": side, "forward": forward,
+                          "corner_only": bool(found.group(5))})
+    return keep_outs
 
 
 # GDS
@@ -212,6 +237,11 @@ class Metal:
     @staticmethod
     def filled(region, box):
         return not (db.Region(box) & region).is_empty()
+
+    def quadrants(self, region, x, y):
+        return sum(self.filled(region, quadrant) for quadrant in (
+            db.Box(x - 1, y - 1, x, y), db.Box(x, y - 1, x + 1, y),
+            db.Box(x, y, x + 1, y + 1), db.Box(x - 1, y, x, y + 1)))
 
     def is_vertex(self, region, x, y):
         quadrants = [
@@ -352,6 +382,71 @@ def judge_keep_out_gap(metal, key, region, box):
     return ("artifact", f"gap between two runs of merged {layer}, no edge at the box shorter than {line_end}")
 
 
+# A zero-area end-of-line keep-out box holds no metal, so the mark stands or
+# falls by the rule itself. Every line end of the merged metal whose keep-out
+# window comes within one minimum width of the box is found (an edge shorter than the rule's end-of-line
+# width with a convex corner at each end), and the mark is an artifact when no
+# other merged metal lies with any area inside any of those windows. The window
+# is taken whole (backward, side and forward extensions), also for a rule with
+# CORNERONLY, whose corners are only part of it, so that a doubtful place counts.
+def judge_keep_out_rule(metal, key):
+    kind, names, corners, layer = key
+    keep_outs = metal.rules[layer]["keep_outs"]
+    if kind != "Lef58EolKeepOut" or not is_degenerate(corners) or not keep_outs:
+        return None
+    box = metal.box(corners)
+    width = metal.size(metal.rules[layer]["width"])
+    reach = max(metal.size(max(rule["backward"], rule["forward"]) + rule["side"]) for rule in keep_outs)
+    region = metal.merged(layer, box, reach + 2 * width)
+
+    line_ends = []
+    for polygon in region.each():
+        own = db.Region(polygon)
+        others = region - own
+        for edge in polygon.each_edge():
+            for rule in keep_outs:
+                if edge.length() >= metal.size(rule["eol_width"]):
+                    continue
+                if metal.quadrants(own, edge.p1.x, edge.p1.y) != 1 or metal.quadrants(own, edge.p2.x, edge.p2.y) != 1:
+                    continue
+                window = keep_out_window(metal, own, edge, rule)
+                if window is None or not window.touches(box.enlarged(width, width)):
+                    continue
+                line_ends.append(edge)
+                inside = db.Region(window) & others
+                if not inside.is_empty():
+                    place = inside.bbox()
+                    return ("counted", f"metal at {format_box((place.left * metal.dbu, place.bottom * metal.dbu, place.right * metal.dbu, place.top * metal.dbu))} "
+                                       f"inside the keep-out of the {layer} line end {format_edge(metal, edge)}")
+    if not line_ends:
+        return None
+    return ("artifact", f"zero-area box; no other {layer} inside the whole keep-out of the "
+                        f"{len(line_ends)} line ends near it")
+
+
+def keep_out_window(metal, own, edge, rule):
+    backward = metal.size(rule["backward"])
+    side = metal.size(rule["side"])
+    forward = metal.size(rule["forward"])
+    x0, x1 = sorted((edge.p1.x, edge.p2.x))
+    y0, y1 = sorted((edge.p1.y, edge.p2.y))
+    if x0 == x1:
+        middle = (y0 + y1) // 2
+        outward = -1 if metal.filled(own, db.Box(x0, middle, x0 + 1, middle + 1)) else 1
+        near, far = sorted((x0 - outward * backward, x0 + outward * forward))
+        return db.Box(near, y0 - side, far, y1 + side)
+    if y0 == y1:
+        middle = (x0 + x1) // 2
+        outward = -1 if metal.filled(own, db.Box(middle, y0, middle + 1, y0 + 1)) else 1
+        near, far = sorted((y0 - outward * backward, y0 + outward * forward))
+        return db.Box(x0 - side, near, x1 + side, far)
+    return None
+
+
+def format_edge(metal, edge):
+    return f"({edge.p1.x * metal.dbu:.4f}, {edge.p1.y * metal.dbu:.4f}) - ({edge.p2.x * metal.dbu:.4f}, {edge.p2.y * metal.dbu:.4f})"
+
+
 # The router measures from a via pad buried in a cell's pin to the pin's own
 # rectangles. A one-net M1 Metal Spacing box is an artifact when it sits empty in
 # a concave corner of one cell instance's drawn M1, open on its two far sides,
@@ -444,6 +539,7 @@ def classify(marks, metal):
             verdicts[key] = ("artifact", f"on the edge of the {parent[0]} mark {format_box(parent[2])}")
         else:
             verdicts[key] = (judge_stub_side(metal, key, stubs)
+                             or judge_keep_out_rule(metal, key)
                              or ("counted", "degenerate box on no artifact mark of its sources"))
     return verdicts
 
