@@ -318,8 +318,11 @@ rows are added as they are found.
      - ``make signoff`` builds, checks and signs off from a clean checkout.
      - route-12, ``make signoff`` in a fresh clone with an empty build
        folder: A0 SIGNOFF PASS, but the run was stopped and resumed at
-       detailed routing and twice in its ECO tail, so one uninterrupted run
-       is still open
+       detailed routing and twice in its first ECO tail, and its final stage
+       was rebuilt after a change to the ECO's margin (the second tail ran
+       through in one start), so one uninterrupted run is still open: the
+       stages from synthesis to both sign-offs take about 10 hours, longer than
+       the machine is held at a time
    * - C4
      - Hold at FF was +0.7 ps on a scan input (``g_port[6]`` ``m2s_addr[0]``
        to the SI of ``in_use_q[44]``), and clock insertion (329.8 ps) and
@@ -331,8 +334,9 @@ rows are added as they are found.
        repair after global routing aims 35% under the slew limit, and clock
        nets route on M4 to M7.
      - route-12: hold +5.2 ps at FF; insertion 315.3 ps and interface skew
-       43.6 ps at SS after extraction (``scripts/clock_targets.sh``); setup
-       at func SS fell to +13.3 ps (``signoff/pending``)
+       43.6 ps at SS after extraction (``scripts/clock_targets.sh``, first
+       final database); setup at func SS +21.7 ps after the ECO's repair
+       margin was raised to 20 ps (it was +13.3 ps with 5 ps)
    * - C5
      - The SDC in the hand-off views was the project's own, which sources a
        script of the sign-off tool to place port delays at the mean clock
@@ -341,8 +345,9 @@ rows are added as they are found.
      - ``make views`` writes an integration SDC per mode with every port
        delay resolved to a number at the final database's mean clock
        arrival, and sources nothing.
-     - ``make views-check``: on route-10's views, 22 func and 16 shift port
-       slacks equal the project's constraints within 0.001 ps
+     - ``make views-check``: on route-10's views and on route-12's A0
+       views, 22 func and 16 shift port slacks equal the project's
+       constraints within 0.001 ps
    * - C6
      - A1's admission change adds gates from spares up to 30 um away to the
        credit loop, which must still close in one cycle at SS.

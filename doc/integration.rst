@@ -6,8 +6,9 @@ ports, two per processor. Its north edge faces the mesh stop, two rows away,
 and its south edge abuts the eight CXL controllers in port order. These notes
 give what the chip has to provide around the block. Port definitions and
 behaviour are in *Interface specification*, and the floorplan and clocking in
-*Meagre-WOT specification*. The figures are from route-10, the database that
-the views are built from for now, and will be replaced by the closing run's.
+*Meagre-WOT specification*. The figures are from the views of route-12's
+final database, the closing run (see the run records), unless a passage
+names another run.
 
 Clocks and resets
 -----------------
@@ -115,26 +116,27 @@ Clock latency
 ~~~~~~~~~~~~~
 
 The chip tree must allow for the latency from our ``clk`` pin to our
-registers. We read it from the route-10 views in two ways. The Liberty models
+registers. We read it from route-12's A0 views in two ways. The Liberty models
 carry a clock tree path for ``clk``, which is what a chip tool reads. The
 arrival sessions of ``make views`` time the final database with the
 project's func constraints (a ``BUFx2`` driver on ``clk``, 5% derates) and
-give the rise arrival at all 17,163 register clock pins and the 20 macro
+give the rise arrival at all 17,206 register clock pins and the 20 macro
 clock pins.
 
 ====== ============== ============== ============ ============ ============
 corner model min (ps) model max (ps) earliest     mean         latest
 ====== ============== ============== ============ ============ ============
-SS     188.6          281.6          229.2        280.8        354.5
-TT     149.1          231.6          not run      not run      not run
-FF     128.5          206.9          141.3        177.1        239.5
+SS     194.3          267.3          234.8        287.4        339.5
+TT     154.8          221.1          not run      not run      not run
+FF     133.1          198.3          145.1        181.4        229.8
 ====== ============== ============== ============ ============ ============
 
 The earliest figure is the smallest early arrival and the latest the largest
 late arrival, both with derates, while the mean is taken over the midpoints
-of early and late, as the clock-target check counts it (280.8 ps at SS there
-too). The macro clock pins lie inside the same spread, with a mean of
-282.4 ps at SS and 181.0 ps at FF. The model's figures are lower than the
+of early and late, as the clock-target check counts it (287.4 ps at SS on
+route-12's first final database; the final stage that followed changed no
+clock net). The macro clock pins lie inside the same spread, with a mean of
+280.2 ps at SS and 178.7 ps at FF. The model's figures are lower than the
 register spread, and we have not established which sinks
 ``write_timing_model`` counts, so we recommend that the chip tree is balanced
 on the mean arrival. That mean is also the reference of the port budgets
@@ -162,28 +164,29 @@ The ``-max`` delays use the late arrival at SS and the ``-min`` delays the
 early arrival at FF. The files therefore reproduce the project's
 constraints for setup at SS and for hold at FF, the corners that bind. For
 any other check (TT, setup at FF, hold at SS) they do not, and the arrivals
-of that corner must be used instead. On route-10 they hold these delays:
+of that corner must be used instead. On route-12 they hold these delays:
 
 =============== ======= =========== =========== ============ ============
 interface       mode    input -max  input -min  output -max  output -min
 =============== ======= =========== =========== ============ ============
-``fab_*``       func    831.635     164.405     228.365      -164.405
-``port_*``      func    771.635     164.405     168.365      -164.405
-scan            func    772.035     164.405     168.765      -164.405
-``fab_*``       shift   833.648     169.353     226.352      -169.353
-``port_*``      shift   773.648     169.353     166.352      -169.353
-scan            shift   4303.648    169.353     3696.352     -169.353
+``fab_*``       func    838.873     168.676     221.127      -168.676
+``port_*``      func    778.873     168.676     161.127      -168.676
+scan            func    779.273     168.676     161.527      -168.676
+``fab_*``       shift   835.774     170.197     224.226      -170.197
+``port_*``      shift   775.774     170.197     164.226      -170.197
+scan            shift   4305.774    170.197     3694.226     -170.197
 =============== ======= =========== =========== ============ ============
 
-The reference arrival was 301.635 ps (late, SS) and 164.405 ps (early, FF) in
-func, and 303.648 ps and 169.353 ps in shift.
+The reference arrival was 308.873 ps (late, SS) and 168.676 ps (early, FF) in
+func, and 305.774 ps and 170.197 ps in shift.
 
 ``make views-check`` reads each integration SDC into OpenSTA (``sta``) with
 the A0 netlist, SPEF and Liberty, and compares the slack through eleven
 sample ports with the slack under the project's SDC in the arrival sessions,
 setup at SS and hold at FF. It fails when any slack differs by more than
 0.1 ps, when a path exists in one session only, or when fewer than four
-slacks could be compared. On route-10:
+slacks could be compared. On route-12's A0 views (the same figures as on
+route-10's):
 
 ====== ========================= =================================
 mode   slacks compared           largest difference
@@ -195,14 +198,14 @@ shift  16 (3 ports have no path) 0.001 ps
 Pins
 ----
 
-Signal pins sit on the edges of the 281.610 x 177.660 um outline, as the
+Signal pins sit on the edges of the 293.922 x 185.220 um outline, as the
 floorplan places them (*Floorplan*, section "Pins").
 
 ====== ===== ===== ====================================================================
 edge   pins  layer pins
 ====== ===== ===== ====================================================================
-north  291   M5    fabric request, response and credit pins between x = 101 and 193 um,
-                   ``clk`` (x = 141.23 um) and ``rst_n`` (x = 141.32 um)
+north  291   M5    fabric request, response and credit pins between x = 119 and 202 um,
+                   ``clk`` (x = 147.47 um) and ``rst_n`` (x = 146.41 um)
 south  672   M5    port pins, 84 a port, each port in its own slot of one eighth of the
                    core width, port 0 at the west end
 west   4     M4    ``ref_clk``, ``ref_rst_n``, ``pwr_fail``, ``pwr_fail_done``
@@ -215,7 +218,7 @@ Supplies and grid
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.7 V
 (TT) and 0.77 V (FF). Its power pins are the M9 straps of the grid: 14 for
 each net, 1.6 um wide, vertical over the core height (y = 2.151 to
-175.509 um), at a pitch of 21.6 um for each net. The chip grid connects to
+183.069 um), at a pitch of 21.6 um for each net. The chip grid connects to
 these straps.
 
 ====== ======== ========== ========== ======================================
@@ -285,9 +288,9 @@ by default). Each is read for ``6_final.odb`` and ``6_final.gds``, and A0's
   FF), and a Tcl script writes the integration SDC from them.
 * The spare map comes from one session on the revision's database.
 
-On route-10 a session took 2 to 5 minutes and at most 2.3 GB, and the views
-of one revision took about 30 minutes on two threads. ``make views-check``
-took 6 minutes.
+On route-10 a session took 2 to 5 minutes and at most 2.3 GB. Route-12's A0
+views took 30 minutes with ``make -j2 views-a0`` (two sessions of two
+threads at a time), beside the A0 sign-off and the A1 build.
 
 Spare map
 ~~~~~~~~~
@@ -325,21 +328,21 @@ after the unit of its loads. The map fails when a group is driven from neither
 unit or from both, when a listed spare is missing from the database, when the
 database holds a spare that is not listed, and on A0 when any spare is used.
 
-Route-10 has 3,720 spare cells in 40 clusters:
+Route-12 has 3,696 spare cells in 44 clusters:
 
 ========================= ======
 master                    cells
 ========================= ======
-``SDFHx1_ASAP7_75t_L``    80
+``SDFHx1_ASAP7_75t_L``    88
 ``TIELOx1_ASAP7_75t_R``   440
-``NAND2x1_ASAP7_75t_R``   400
-``NOR2x1_ASAP7_75t_R``    400
-``INVx1_ASAP7_75t_R``     400
-``INVx2_ASAP7_75t_R``     400
-``AOI22x1_ASAP7_75t_R``   400
-``OAI22x1_ASAP7_75t_R``   400
-``XOR2x1_ASAP7_75t_R``    400
-``AO22x1_ASAP7_75t_R``    400
+``NAND2x1_ASAP7_75t_R``   396
+``NOR2x1_ASAP7_75t_R``    396
+``INVx1_ASAP7_75t_R``     396
+``INVx2_ASAP7_75t_R``     396
+``AOI22x1_ASAP7_75t_R``   396
+``OAI22x1_ASAP7_75t_R``   396
+``XOR2x1_ASAP7_75t_R``    396
+``AO22x1_ASAP7_75t_R``    396
 ========================= ======
 
 All 3,720 are free in A0's map, and in the A1 map built from A0's database.

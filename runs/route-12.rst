@@ -196,8 +196,8 @@ change reads +362.3 ps at SS with placement parasitics, against +614.9 ps on
 route-10; the difference is not yet explained, and the A1 build's figure
 after extraction decides.
 
-Sign-off of A0
---------------
+Sign-off of A0 on the first final database
+------------------------------------------
 
 The A0 line of ``make signoff`` ran ``signoff run signoff/meagre_wot.toml
 -j 8 --record`` on the final database (commit e3749c9 in the clone), 50
@@ -275,11 +275,130 @@ sign-off's drc windows did not cover them; whether the drawn metal breaks
 the rule was not settled in this session, so the check stays failed and
 C2 open.
 
+Both boxes have zero area, so they hold no metal, and the rule is the
+ASAP7 M2 end-of-line keep-out (``EOLKEEPOUT 0.025 EXTENSION 0.0 0.0125
+0.031 CORNERONLY``: 31 nm ahead of a line end narrower than 25 nm, 12.5 nm
+to each side). The final GDS at the first place has net ``_03938_``'s M2
+from x = 39.910 um on the track at y = 73.278 to 73.296 um and net
+``net22761``'s M2 up to x = 39.911 um on the next track, y = 73.314 to
+73.332 um: the line ends overlap by 1 nm in x, and the wires are 18 nm
+apart, beyond the 12.5 nm side extension of either end. The second place
+is the same with the tracks at y = 134.874 and 134.910 um. Commit 18ceb97
+therefore judges a zero-area keep-out box by the rule: the mark counts
+unless no other merged metal lies with any area inside the whole keep-out
+window (backward, side and forward, CORNERONLY taken as the whole window)
+of every line end within one minimum width of the box. Run on route-12's
+first final database and its check report, the judge clears both marks
+(3 and 2 line ends examined) and all 1,398, and its own test (``make
+route-marks-test``, in CI) counts the same metal with the upper wire moved
+8 nm down into the keep-out. The final stage was built again after this
+(below), so the check's verdict on the database that is signed off is
+the one in the next section.
+
 Not finished when this record was committed: the A0 line's bench,
 four-state, scan shift, the A1 trial on the final database and A0's
 views; and the whole A1 line (``make a1`` was in its
 repair rounds: round 1 with 10 new marks and 7 nets, round 2 with 7 and 3).
 They are not judged here.
+
+The final stage again, with a 20 ps setup margin
+------------------------------------------------
+
+The ECO had repaired setup to a margin of 5 ps after extraction
+(``repair_timing -setup_margin 5``), below the 20 ps that placement and
+global routing keep, and route-10 had closed at +18.0 ps. Commit 11811b2
+sets the ECO's margins in the flow (``ECO_SETUP_MARGIN_PS`` = 20,
+``ECO_HOLD_MARGIN_PS`` = 5, in the final stage's stamp) and takes the
+whole-die check's scripts out of the stage's inputs, since the check no
+longer runs inside it. The repair margin is the cause: the first ECO's
+own timing after the change (+13.3 ps) equalled sign-off's.
+
+In the same clone, after pulling 11811b2 and before the stage began, the
+clone's ``runs/signoff.csv`` (written by the first A0 sign-off) was reset to
+the committed copy, and ``make signoff FLOW_NUM_CORES=8`` with an empty
+HOME was started at 22:01. The final stage's stamp changed, so make
+rebuilt the stage from the routed database (fill, extraction, the ECO, its
+tail and the final report), and then started both lines on the new final
+database at 23:57. Commit 18ceb97 (the router-mark judge, above) was
+pulled at 22:06, during the fill; it touches no input of the stage.
+
+.. code-block:: text
+
+    [INFO FLW-0960] Before the ECO: setup 1.1 ps, hold 3.5 ps, slew violations 0, capacitance violations 0
+    [INFO FLW-0978] Repair margins: setup 20 ps, hold 5 ps.
+    [INFO RSZ-0034] Found 8 slew violations.                    (1 resized, 6 buffers in 7 nets)
+    [INFO RSZ-0094] Found 16 endpoints with setup violations.   (below the 20 ps margin)
+        final | ... |   21.915 | ... | u_admit/g_stream\[0\].u_stream_gate/u_icg/ENA   (3 resized: 1 up, 2 Vt)
+    [INFO RSZ-0046] Found 5 endpoints with hold violations.     (7 hold buffers, worst 5.180 ps)
+    [INFO FLW-0968] 17 new, resized or moved cells; 21 nets with wires over them are routed again.
+    [INFO FLW-0964] 55 nets changed and are routed again.
+    held routing of the 55 nets: 182, 9, 8, 0 violations (6:18 on 8 threads, 10.7 GB peak)
+    [INFO FLW-0960] After the ECO: setup 21.7 ps, hold 5.2 ps, slew violations 0, capacitance violations 0
+
+The tail's rounds (the router's check around each round's nets, then
+held routing of the nets it names):
+
+.. code-block:: text
+
+    Round 1: 435 violations in 18 boxes, 22 new (Corner Spacing 7, Lef58EolKeepOut 9, Metal Spacing 3,
+             Lef58SpacingEndOfLine 3); 18 nets                  (held routing 93, 15, 7, 0)
+    Round 2: 295 violations in 14 boxes,  6 new (Corner Spacing 6); 8 nets   (24, 0)
+    Round 3: 323 violations in 12 boxes,  2 new (Corner Spacing 2); 3 nets   (10, 0)
+    Round 4:  29 violations in  1 box,    1 new (Corner Spacing 1); 2 nets   (13, 0)
+    Round 5:  30 violations in  1 box,    2 new (Corner Spacing 2); 3 nets   (10, 0)
+    Round 6:  2 nets of the last round's list carried over;
+              29 violations in  1 box,    1 new (Corner Spacing 1); 4 nets   (11, 0)
+    Round 7:  28 violations in  1 box,    0 new
+
+Rounds 4 to 7 repeat the first ECO's: ``u_hold/net24896`` against
+``_10890_`` in round 4 and against ``_16290_`` and ``_16552_`` in round 5,
+and the carry of round 6 ends it. This time the tail ran through in one
+start, from the fill at 22:02 to round 7's check at 23:45, with the final
+report and GDS at 23:57.
+
+Sign-off of A0 on the final database
+------------------------------------
+
+The A0 line ran ``signoff run signoff/meagre_wot.toml -j 8 --record`` on the
+new final database (commit 18ceb97 in the clone), from 23:57 to 00:57
+beside the A1 line and the A0 views:
+
+.. code-block:: text
+
+    SIGNOFF PASS meagre_wot: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+    slack        42 of 42     setup WNS (ps)  func SS +21.7  TT +294.5  FF +413.2
+                                              shift SS +277.9  TT +537.1  FF +647.8
+                              hold WNS (ps)   SS +18.9  TT +13.5  FF +5.2 (both modes)
+    ir           2 of 2       VDD 2.57% (18.0 mV), VSS 2.35% (16.5 mV), at the count bank SRAM of g_port[0]
+    drc          3 of 3       0 judged markers in 114 of 570 windows (56,514 in rules that stock blocks break too);
+                              no wire, via or pin of the database missing from the GDS
+    routing      5 of 5       0 of 142,335 signal nets open, 0 shorts, 0 rule violations, nothing above M7
+    electrical   13 of 13     worst slew 263.5 ps at FF (at most 320), worst load 16.82 fF
+    clocks       10 of 10     clock slew 48.1 ps at TT (at most 60); port skew 22.0 ps at SS, 27.0 ps at FF (at most 58.8)
+    figures   145,032 placed cells, utilisation 54.5%, die 54,440 um2, 945,505 um of wire, 120.9 mW
+
+    worst setup, func SS   +21.7 ps   u_ingress/lane_packet[197] QN -> u_admit/g_stream[0].u_stream_gate/u_icg/ENA
+    worst hold, FF         +5.2 ps    u_hold/g_queue[1].g_entry[2].queue_entry_q[26] QN -> u_hold/g_bank[1].u_header/u_macro/wd_in[12]
+
+Setup at func SS is 3.7 ps above route-10's +18.0 ps and hold at FF 4.5 ps
+above route-10's +0.7 ps; the ``setup_margin`` row is removed. The
+longest checks were routing (3,209 s), mutants (3,113 s) and drc
+(3,048 s). The run wrote its figures into the clone's ``runs/signoff.csv``,
+which is committed from it.
+
+A1 on the first final database
+------------------------------
+
+Beside the new final stage, the A1 line ran on a copy of the first final
+database (commit 6ed1737 in a clone of its own, ``make signoff-a1`` with
+``A1_ODB`` naming the copy, 7 threads): 62 nets changed by the two
+changes, three repair rounds (10, 7 and 0 new marks), the 4 marks found
+again all cleared against the GDS, and A1's sign-off gave **SIGNOFF PASS**
+(28 passed; ``frozen``: 0 cells added, removed, resized or moved, 66 nets
+rerouted, V7 to V9 unchanged; setup +13.4 ps at func SS, hold +4.8 ps at FF). The line was
+stopped before A1's own checks and views, since that database is no
+longer the one signed off; A1's figures below are those on the new one.
 
 Stage times and memory
 ----------------------

@@ -17,11 +17,11 @@ meagre_wot,core_area_um2,52389
 meagre_wot,die_area_um2,54440.2
 meagre_wot,excepted_endpoints,34808
 meagre_wot,exceptions,24
-meagre_wot,hold_slack_ns,0.005226
+meagre_wot,hold_slack_ns,0.005227
 meagre_wot,max_delays_ns,11.176
 meagre_wot,period_ns,1.176
-meagre_wot,power_mw,120.879
-meagre_wot,setup_slack_ns,0.013346
+meagre_wot,power_mw,120.88
+meagre_wot,setup_slack_ns,0.021746
 meagre_wot,synth_cells,130072
 meagre_wot,timed_endpoints,72472
-meagre_wot,wire_length_um,945493
+meagre_wot,wire_length_um,945505

@@ -21,46 +21,45 @@ the fabric pins on the north edge and the port pins on the south edge.
 
 ## Status
 
-**A0 at commit e3749c9: SIGNOFF PASS** (27 checks pass; lock, frozen,
-antenna, rebuilt, levels, faults and record have nothing to judge: the
-clone has no lock folder beside it, and `signoff lock` passes in the
-repository; the run wrote its figures into `runs/signoff.csv`). The run is
-route-12: `make signoff` in a fresh clone with an empty build folder and an
-empty HOME, `FLOW_NUM_CORES=12`, started at 9fe0865 and stopped and resumed
-on the way, with commits up to e3749c9 pulled before the stages that they
-touch (`runs/route-12.rst` lists every start, pull and stop, including the
-ECO tail that was resumed twice by hand). It is not yet one uninterrupted
-`make signoff`.
+**A0: SIGNOFF PASS** on route-12's final database, built at commit 18ceb97
+(27 checks pass; lock, frozen, antenna, rebuilt, levels, faults and record
+have nothing to judge in the clone, which has no lock folder beside it;
+`signoff lock` passes in the repository). Route-12 is `make signoff` in a
+fresh clone with an empty build folder and an empty HOME, started at
+9fe0865; it was stopped and resumed at detailed routing and twice in its
+first ECO tail, and its final stage was rebuilt once more after commit
+11811b2 raised the ECO's setup repair margin from 5 to 20 ps
+(`runs/route-12.rst` lists every start, pull and stop). It is not one
+uninterrupted `make signoff`.
 
-**The design is not signed off as a whole and not released**: the router's
-whole-die check counts 2 marks on A0 (below), and A1 has no verdict. The A1 line of
-route-12 (`make a1` on this final database, A1's sign-off and checks, A1's
-views) and the last own checks of A0 were still running when this commit
-was made; their results are not in this README. Open items are listed in
-`signoff/pending` and below.
+**The design is not signed off as a whole and not released.** A1's line
+(`make a1` on this final database, A1's sign-off, checks and views) and
+A0's own checks were still running when this commit was made, and their
+results are not in this README. Open items are in `signoff/pending` and
+below.
 
-Figures of route-12 alone (sign-off's run on the final database unless a
-row names an own script):
+Figures of route-12's final database alone (sign-off's A0 run unless a row
+names an own script):
 
 | target (the specification's) | measured | run |
 |---|---|---|
-| main clock 850 MHz at SS, 0.63 V, 100 C | setup WNS +13.3 ps at func SS (`u_ingress` lane_packet[197] to the enable of stream 0's clock gate in `u_admit`); TT +294.5, FF +412.9; shift +277.9 at SS, +537.1 at TT, +647.8 at FF | route-12, sign-off slack |
-| hold at FF, uncertainty 35 ps setup and 8 ps hold | hold +5.2 ps at FF (a hold-buffer queue register to the header SRAM's wd_in[12]), +13.6 at TT, +18.9 at SS, in both modes | route-12, sign-off slack |
-| insertion at most 350 ps, port-register skew at most 80 ps | 315.3 ps max (mean 287.4) and 43.6 ps at SS; TT 248.1 / 42.6, FF 214.1 / 43.2, extracted, the same in shift; sign-off's port skew 22.0 ps at SS | route-12 (`scripts/clock_targets.sh`), sign-off clocks |
-| fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; sign-off's sdc, constrained and exceptions pass | route-12, sign-off |
-| utilization 53% +- 2 with spares, aspect 1.6 | 54.4% on the final database (sign-off counts 54.5%), aspect 1.601 | route-12 (`scripts/check_floorplan.py`) |
+| main clock 850 MHz at SS, 0.63 V, 100 C | setup WNS +21.7 ps at func SS (`u_ingress` lane_packet[197] to the enable of stream 0's clock gate in `u_admit`); TT +294.5, FF +413.2; shift +277.9 at SS, +537.1 at TT, +647.8 at FF | route-12, sign-off slack |
+| hold at FF, uncertainty 35 ps setup and 8 ps hold | hold +5.2 ps at FF (a hold-buffer queue register to the header SRAM's wd_in[12]), +13.5 at TT, +18.9 at SS, in both modes | route-12, sign-off slack |
+| insertion at most 350 ps, port-register skew at most 80 ps | mean arrival 287.4 ps at SS; sign-off's port skew 22.0 ps at SS, 24.8 at TT, 27.0 at FF; `scripts/clock_targets.sh` on the first final database (no clock net changed since): 315.3 ps max and 43.6 ps interface skew at SS, TT 248.1 / 42.6, FF 214.1 / 43.2 | route-12, sign-off clocks |
+| fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; sign-off's sdc, constrained and exceptions pass; the integration SDCs match the project's constraints through 22 func and 16 shift port slacks within 0.001 ps | route-12, sign-off; `make views-check` |
+| utilization 53% +- 2 with spares, aspect 1.6 | sign-off counts 54.5%; 54.4% and aspect 1.601 by `scripts/check_floorplan.py` on the first final database | route-12 |
 | die area 52,400 to 56,500 um2 | core 289.602 x 180.900 um, die 293.922 x 185.220 um (54,440 um2) | route-12, sign-off goals |
-| fabric north, ports south in order, reference clock and power failure west | held by the floorplan check, which passes every item | route-12 |
+| fabric north, ports south in order, reference clock and power failure west | held by the floorplan check; pins by edge in `doc/integration.rst` | route-12 |
 | signal routing M1 to M7 | global route without overflow; detailed routing to zero violations in 3 h 34 min on 12 threads; sign-off's routing (0 opens, shorts or rule violations, nothing above M7), lvs and drc (114 of 570 windows, 0 judged markers) pass | route-12 |
 | clock slew at most 60 ps at TT | 48.1 ps at TT | route-12, sign-off clocks |
 | static IR drop at most 3% a rail | VDD 2.57% (18.0 mV), VSS 2.35%, at 120.9 mW | route-12, sign-off ir |
-| SLVT at most 28% of cells | 3.07% (4,408 of 143,360) | route-12 (`scripts/check_floorplan.py`) |
-| spares 2 to 3% of cell area, every point within 30 um of two flops | 2.06%, worst 27.1 um | route-12 (`scripts/check_floorplan.py`) |
-| full scan, eight chains | 17,207 scan flops, every one stitched, 8 of 8 scan inputs driving a chain (floorplan check); the shift simulation on route-12 had not run at this commit | route-12 |
+| SLVT at most 28% of cells | 3.07% (4,408 of 143,360) on the first final database | route-12 (`scripts/check_floorplan.py`) |
+| spares 2 to 3% of cell area, every point within 30 um of two flops | 2.06%, worst 27.1 um on the first final database; 3,696 spares in 44 clusters, all free in A0's spare map | route-12 (`scripts/check_floorplan.py`, `make views`) |
+| full scan, eight chains | 17,207 scan flops, every one stitched, 8 of 8 scan inputs driving a chain (floorplan check) | route-12 |
 | two writes a cycle, 108.8 GB/s | 108.80 GB/s; 1.967 and 1.966 writes a cycle with 25% and 50% parked | route-12, sign-off bench |
 | NDR to flush response at most 8 cycles | 7 cycles | route-12, sign-off bench |
 | about 108,000 cells (size check's count), at most 216,000 | 130,072 in the synthesized netlist (109,142 by sign-off's size count), 145,032 placed and routed | route-12, sign-off size and placement |
-| A1 changes under 30 gates, metal only | on route-12's global-route database: admission 12 gates (credit path +362.3 ps at SS), sticky flag 9 gates and a spare flop, both proven (placement parasitics); the A1 build on the final database had not finished | route-12 (`eco/a1_trial.sh`) |
+| A1 changes under 30 gates, metal only | on route-12's first final database: A1 SIGNOFF PASS with `[frozen]` (0 cells added, removed, resized or moved; 66 nets rerouted); on the final database: running | route-12 |
 
 Closed at this commit:
 
@@ -68,51 +67,45 @@ Closed at this commit:
   specification) and the die-area goal of 52,400 to 56,500 um2.
 - The hold release rate (`runs/parking.rst`), and on route-12's sign-off
   bench.
-- The outline: 54.4% on the routed design, inside 53 +- 2, die inside the
-  goal; the `utilization` row is removed from `signoff/pending`.
-- Clock insertion and interface skew after extraction: margins of 34.7 and
-  36.4 ps at SS, against route-10's 20.2 and 2.3 ps.
-- Hold at FF: +5.2 ps against route-10's +0.7 ps.
+- The outline: inside 53 +- 2 on the routed design, die inside the goal.
+- Setup margin: +21.7 ps at func SS against route-10's +18.0 ps, after the
+  ECO repairs setup to 20 ps after extraction (commit 11811b2; with 5 ps
+  it closed at +13.3 ps). The `setup_margin` row is removed.
+- Hold at FF: +5.2 ps against route-10's +0.7 ps. Clock insertion and
+  interface skew after extraction: margins of 34.7 and 36.4 ps at SS,
+  against route-10's 20.2 and 2.3 ps.
 - Mutants: sign-off catches 30 of 30 and 18 of 20 in control logic. The two
   survivors, stream 1's clock enable held open and the lost reset of
   `tick_seen_q`, are caught by tests of our own that sign-off cannot run (a
   gate check bound into the clock gates in `make bench`, and `make
-  fourstate`), which CI and `make signoff` run (bench-4); the `mutants` row
-  is removed.
+  fourstate`), which CI and `make signoff` run (bench-4).
 - The fixes of route-6's ECO moved ahead of detailed routing (M8 at 10.8 um,
   scan-input hold buffers and leaf twins in the tree stage, the 35% slew
-  margin, clock nets on M4 to M7); route-12's ECO on the routed database
-  repaired 2 setup endpoints, 8 slews and 5 hold endpoints (one Vt swap, one
-  resize, 13 buffers).
+  margin, clock nets on M4 to M7); the ECO on the routed database repaired
+  16 setup endpoints to the 20 ps margin, 8 slews and 5 hold endpoints.
+- A0's views on route-12's final database (`make views-a0`, and `make
+  views-check` passing), with `doc/integration.rst` taking its figures
+  from them.
 - CI in two phases side by side (`ci.mk`).
 
 Open:
 
-- Setup margin (`signoff/pending`, `setup_margin`): +13.3 ps at func SS
-  against route-10's +18.0 ps.
-- The router's whole-die check (`make route-check`) on route-12's final
-  database **fails**: it marked 1,398 places, of which
-  `scripts/route_marks.py` clears 1,396 against the GDS and counts 2, both
-  end-of-line keep-outs between the line ends of two nets on M2 with a
-  zero-width box, at (39.911, 73.296) (`g_port[0]` tags, `_03938_` and
-  `net22761`) and (171.562, 134.892) (`u_cfg`, `_0520_` and `_0521_`), of the
-  same kind as route-10's 3. The router's last iteration and sign-off's
-  routing check count 0 violations there, and sign-off's drc windows did
-  not cover these places; whether the drawn metal breaks the rule was not
-  settled (`signoff/pending`, `route_check`). So `make signoff` as a whole
-  fails at this commit.
-- The scan shift simulation, the four-state check, the A1 trial on the
-  final database and A0's views were still running in route-12's A0 line at
-  this commit.
-- A1 on route-12 (`make a1`, A1's sign-off with `[frozen]`, its own checks
-  and views): running at this commit, no verdict. Release 1.0 is not
-  declared, and `signoff run --release` has not run.
-- `make signoff` has not run uninterrupted from a clean checkout: route-12
-  was stopped and resumed at detailed routing, and its ECO tail twice (the
-  round limit, then a tail that alternated between two states; the flow
-  now carries a round's nets into the next from round 6).
-- CI takes 28:59 in a fresh clone on a quiet machine (ci-3; the aim is 20),
-  bounded by synthesis and the timing-driven rounds of global placement.
+- The router's whole-die check (`make route-check`) on the final database
+  was running at this commit. On the first final database it counted 2 of
+  1,398 marks, zero-area end-of-line keep-out boxes between wires on
+  neighbouring M2 tracks; commit 18ceb97 judges such a box by the rule
+  (no other metal inside the keep-out of any line end near it), which
+  clears both there, and its own test counts the same metal with a wire
+  moved into the keep-out (`signoff/pending`, `route_check`, until the
+  check passes on the final database).
+- A1 on the final database (`make a1`, A1's sign-off with `[frozen]`, its
+  own checks and views): running at this commit, no verdict.
+- Release 1.0 is not declared, and `signoff run --release` has not run.
+- `make signoff` has not run uninterrupted from a clean checkout; its stages
+  take about 10 hours, longer than the machine is held at a time.
+- CI took 32:41 at the last landing (1961 s; ci-3 took 28:59 on a quiet
+  machine); the aim is 20 minutes, bounded by synthesis and the
+  timing-driven rounds of global placement.
 
 **RTL freeze:** the RTL was frozen at commit 7819c81. One change has come
 since: 9fe0865, in `wot_hold`, for the failing parking run.
@@ -147,8 +140,9 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 | `make fourstate` | the four-state reset simulation with Icarus: every register known after the first edge of its clock under reset |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `place-detail`, `cts`, `groute`, `route`, `final` | the flow stages, each saving its database under `build/flow`; a stage reruns when the content of its inputs changes; `final` is `make route-eco` and streams the GDS too |
-| `make route-eco` | the ECO on the routed database, which `make final` runs: extraction in a session that keeps no database (`flow/scripts/route_eco_extract.tcl`), the change (`route_eco.tcl`: scan-input buffers, tie split, clock-leaf twins, design, setup and hold repair, legalization, global routing of the changed nets and of the nets whose M1/M2 wiring lies over a changed cell), which keeps the database unchanged when extraction shows nothing to repair; otherwise detailed routing of the changed nets alone with every other net held as STRIPE special boxes (`route_eco_held.tcl`), the copy of their wires into the changed database (`route_eco_splice.tcl`) and `route-eco-tail`, the router's check around the nets just routed with repair rounds (`route_eco_check.tcl`, `route_eco_repair.tcl`, at most `ECO_REPAIR_ROUNDS`, default 8; `ECO_FIRST_ROUND` resumes a stopped tail at that round's check); then `route-eco-finish`: the final report and GDS. `ECO_STEPS` picks the changes |
+| `make route-eco` | the ECO on the routed database, which `make final` runs: extraction in a session that keeps no database (`flow/scripts/route_eco_extract.tcl`), the change (`route_eco.tcl`: scan-input buffers, tie split, clock-leaf twins, design, setup and hold repair, legalization, global routing of the changed nets and of the nets whose M1/M2 wiring lies over a changed cell), which keeps the database unchanged when extraction shows nothing to repair; otherwise detailed routing of the changed nets alone with every other net held as STRIPE special boxes (`route_eco_held.tcl`), the copy of their wires into the changed database (`route_eco_splice.tcl`) and `route-eco-tail`, the router's check around the nets just routed with repair rounds (`route_eco_check.tcl`, `route_eco_repair.tcl`, at most `ECO_REPAIR_ROUNDS`, default 8; `ECO_FIRST_ROUND` resumes a stopped tail at that round's check); then `route-eco-finish`: the final report and GDS. `ECO_STEPS` picks the changes; setup is repaired to `ECO_SETUP_MARGIN_PS` (20) and hold to `ECO_HOLD_MARGIN_PS` (5) |
 | `make route-check` | the router's check over the whole final database in tiles (`flow/scripts/route_check_full.tcl`), each mark judged against the GDS by `scripts/route_marks.py`; fails on any mark the drawn metal does not clear. `make signoff` runs it as the first own check of A0 |
+| `make route-marks-test` | the judge's own test (`scripts/route_marks_test.py`, in CI): route-12's metal at a zero-area keep-out mark must clear it, the same metal with a wire moved into the keep-out must count it, a missing report must stop it |
 | `make ir-placed` | the tool's static drop analysis on the placed database, to judge the grid before routing |
 | `make route-more` | continues detailed routing on `5_2_route.odb` (`ROUTE_MORE_END_ITERATION`, default 20), with a snapshot after each iteration; never run by the stages above. On route-3 it stopped with DRT-1231 (`runs/route.rst`) |
 | `make signoff` | A0 to its final database, then two lines side by side (8 and 7 cores): the whole `signoff` run on A0, every own check below (the router's whole-die check first), A0's views and their check; and A1 (`make a1`), its own sign-off (`signoff/meagre_wot_a1.toml`), its own checks and A1's views; each line's log is in `build/signoff-lines`; fails if any part fails |
@@ -157,7 +151,7 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 | `make clock-targets` | insertion delay and interface-register skew at SS, TT and FF in both modes, one session a corner |
 | `make final-check` | the floorplan, pin, scan, spare and SLVT check on the final database |
 | `make a1-trial` | both A1 changes from spares on the final database: gate count, slack at SS and a proof of the changed cones |
-| `make views` | GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF (one session a corner), an integration SDC of each mode with port delays as numbers, and the spare map, for A0 in `build/views/a0` and A1 in `build/views/a1` (built on route-10) |
+| `make views` | GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF (one session a corner), an integration SDC of each mode with port delays as numbers, and the spare map, for A0 in `build/views/a0` and A1 in `build/views/a1` |
 | `make views-check` | reads the A0 integration SDCs into OpenSTA and compares port slacks with the project's constraints |
 | `make picture-final` | the layout picture of the routed design, drawn by OpenROAD with the supply nets hidden |
 
