@@ -83,6 +83,14 @@ Closed at this commit:
   scan-input hold buffers and leaf twins in the tree stage, the 35% slew
   margin, clock nets on M4 to M7); the ECO on the routed database repaired
   16 setup endpoints to the 20 ps margin, 8 slews and 5 hold endpoints.
+- The router's whole-die check (`make route-check`) on the final database
+  passes: 1,398 marks, all cleared against the GDS. The two that the
+  first final database's check counted, zero-area end-of-line keep-out
+  boxes between wires on neighbouring M2 tracks, are judged by the rule
+  since commit 18ceb97 (no other metal inside the keep-out of any line end
+  near them), and the judge's own test counts the same metal with a wire
+  moved into the keep-out. The `route_check` row is removed, and
+  `signoff/pending` is empty.
 - A0's views on route-12's final database (`make views-a0`, and `make
   views-check` passing), with `doc/integration.rst` taking its figures
   from them.
@@ -90,14 +98,6 @@ Closed at this commit:
 
 Open:
 
-- The router's whole-die check (`make route-check`) on the final database
-  was running at this commit. On the first final database it counted 2 of
-  1,398 marks, zero-area end-of-line keep-out boxes between wires on
-  neighbouring M2 tracks; commit 18ceb97 judges such a box by the rule
-  (no other metal inside the keep-out of any line end near it), which
-  clears both there, and its own test counts the same metal with a wire
-  moved into the keep-out (`signoff/pending`, `route_check`, until the
-  check passes on the final database).
 - A1 on the final database (`make a1`, A1's sign-off with `[frozen]`, its
   own checks and views): running at this commit, no verdict.
 - Release 1.0 is not declared, and `signoff run --release` has not run.
