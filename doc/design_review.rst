@@ -357,6 +357,7 @@ rows are added as they are found.
      - ``make a1-slack`` on A1 built from route-10: the credit path through
        the change goes from +857.5 ps to +603.6 ps at SS, the worst credit
        register stays at +275.6 ps; the trial on route-12's global-route
-       database reads +362.3 ps with placement parasitics; A1's build and
-       sign-off on route-12's final database had not finished when route-12
-       was recorded
+       database reads +362.3 ps with placement parasitics; on A1 built from
+       route-12's final database the credit path through the change goes
+       from +846.1 ps to +346.8 ps at SS after extraction, and is then the
+       worst credit register

@@ -233,7 +233,7 @@ M9     1.6      21.6       vertical   mesh and block power pins
 ====== ======== ========== ========== ======================================
 
 The grid is described in *Floorplan*, section "Power grid". Sign-off's static
-drop on route-10 was 2.51% on ``VDD`` and 2.35% on ``VSS`` at 120.3 mW.
+drop on route-12 was 2.57% on ``VDD`` and 2.35% on ``VSS`` at 120.9 mW.
 
 Signals use M1 to M7, but M8 and M9 carry the grid over the whole block, and
 the abstract LEF obstructs every layer from M1 to M9 over the whole outline.
@@ -345,35 +345,40 @@ master                    cells
 ``AO22x1_ASAP7_75t_R``    396
 ========================= ======
 
-All 3,720 are free in A0's map, and in the A1 map built from A0's database.
-On a copy of that database to which the A1 trial script applied both changes
-by connection only, the A1 map marked 12 spares for admission and 10 for the
-sticky flag (9 gates and a flop), the same cells that the trial chose.
+All 3,696 are free in A0's map. In A1's map, built from the A1 database,
+12 are used by the admission change and 10 by the sticky flag (9 gates and
+a flop), the same cells that ``make a1`` connected (``6_1_a1.map`` in the
+A1 results).
 
 A0 and A1
 ---------
 
 A1 changes metal and via layers only. No cell is added, moved or resized, and
 the clock tree is unchanged, so A1 keeps A0's outline, pins, obstruction,
-power pins and cell list. The views differ as follows:
+power pins and cell list. Sign-off's frozen check holds A1 to A0's ports,
+placement, clock tree, pins, pin order, outline and the layers V7 to V9.
+Between route-12's A0 and A1 views (``make views``, both revisions):
 
 * GDS: the metal and via shapes of the changed nets.
-* Netlist and SPEF: the spares that the two changes use, the cut nets and
-  their new wiring.
-* Liberty: the arcs whose paths run through the changed logic. Both changes
-  sit behind registers (the credit path ends at ``fab_crd_return`` registers
-  and the sticky flag is read through the response queue), so we expect the
-  boundary arcs to stay as they are.
-* Integration SDC: the same constraints. The numbers move only if the mean
-  clock arrival moves, which an unchanged tree should not do.
-* Spare map: the spares of each change are marked ``used`` with the change's
-  name.
-
-These A1 differences are expectations. The A1 views have so far been built
-only from A0's database, as a test of the build. Their netlist, LEF, Liberty
-models, integration SDCs and resolved delays came out the same as A0's, and
-their spare map is all free. The figures for A1 will come from the A1
-database.
+* LEF: identical.
+* Netlist: the same 145,032 cell instances; 21 more wires, and the
+  connections of the 22 spares that the changes use and of the cut nets
+  (192 lines differ).
+* SPEF: the changed nets, and the coupling of the nets around them, since
+  the extraction runs again on the whole block.
+* Liberty: every model carries the re-extracted delays. Most figures move
+  by hundredths of a picosecond; the largest change is the clock to
+  output of ``fab_crd_return[1]``, 5.2 ps later at SS (444.7 to 449.8 ps
+  in the first table entry), 3.4 ps at TT and 2.6 ps at FF, since the
+  admission change feeds the credit-return registers. The chip must time
+  A1 with A1's models.
+* Integration SDC: the reference register nearest the mean arrival differs,
+  and every delay moves by less than 0.5 ps (func: 308.873 to 309.049 ps
+  late at SS, 168.676 to 168.734 ps early at FF; shift: 305.774 to
+  305.342 ps and 170.197 to 170.493 ps).
+* Spare map: 12 spares are marked ``used`` by ``admission`` and 10 by
+  ``sticky`` (9 gates and the flop ``spare_40_flop1``); the other 3,674
+  stay free.
 
 Figures on typical SRAM models
 ------------------------------

@@ -387,6 +387,39 @@ longest checks were routing (3,209 s), mutants (3,113 s) and drc
 (3,048 s). The run wrote its figures into the clone's ``runs/signoff.csv``,
 which is committed from it.
 
+Own checks and views of A0 on the final database
+------------------------------------------------
+
+The A0 line's own checks after its sign-off, from 00:57, with
+``FLOW_NUM_CORES=8``:
+
+.. code-block:: text
+
+    route-check    [INFO FLW-0985] The router's check over 40 tiles of the final database marked 1398 places
+                   (Metal Spacing 202, Lef58EolKeepOut 931, Lef58SpacingEndOfLine 97, Corner Spacing 126, Min Width 42).
+                   1398 marks (69 repeated in tile overlaps and read once), 1398 artifacts, 0 counted
+    bench          12 of 12 runs pass (the clock-gate check bound in); flush latency 7 cycles,
+                   1.967 and 1.966 writes a cycle with 25% and 50% parked
+    fourstate      FOURSTATE PASS (17,133 flops on clk and 10 on ref_clk)
+    scan-shift     scan chains: 8 passed, 0 failed
+    clock-targets  CLOCK TARGETS PASS: 6 sessions
+                   func and shift, SS 254.3 / 287.4 / 315.3 ps (min / mean / max), interface skew 43.6 ps
+                                   TT 190.4 / 217.6 / 248.1 ps, 42.6 ps; FF 155.7 / 181.4 / 214.1 ps, 43.2 ps
+    final-check    0 failed: aspect 1.601, utilization 54.4%, SLVT 3.07%, spares 2.06%, worst 27.1 um to two flops
+
+The router's check marked the same 1,398 places as on the first final
+database, and the judge of commit 18ceb97 clears all of them, the two
+zero-area keep-out boxes by the rule (3 and 2 line ends examined, no other
+metal inside their keep-outs). The check passes, so C2 is closed and the
+``route_check`` row is removed. The clock figures equal the first final
+database's: the ECO changed no clock net.
+
+A0's views were built separately in the same clone as soon as the final
+database was written (``make -j2 views-a0``, 00:00 to 00:30, two sessions of
+two threads at a time), and ``make views-check`` passed on them at 00:44
+(22 func and 16 shift port slacks within 0.001 ps; 3 shift ports have no
+path). The A0 line then finds the views up to date.
+
 A1 on the first final database
 ------------------------------
 
@@ -399,6 +432,41 @@ again all cleared against the GDS, and A1's sign-off gave **SIGNOFF PASS**
 rerouted, V7 to V9 unchanged; setup +13.4 ps at func SS, hold +4.8 ps at FF). The line was
 stopped before A1's own checks and views, since that database is no
 longer the one signed off; A1's figures below are those on the new one.
+
+A1 on the final database
+------------------------
+
+The A1 line of ``make signoff`` (7 threads) ran ``make a1`` on the final
+database from 23:58. A1's synthesis of the patched RTL was kept from the
+first A1 line (its inputs had not changed). The change session connected
+the two changes from spares by connection only:
+
+.. code-block:: text
+
+    [INFO FLW-0980] A1 admission: 12 spare cells.      8 AO22x1, 2 INVx1, NAND2x1, NOR2x1; clusters 29, 42, 43; farthest 19.4 um
+    [INFO FLW-0980] A1 sticky: 10 spare cells.         3 AO22x1, 3 NOR2x1, 2 NAND2x1, INVx1 and the flop spare_40_flop1
+                                                       (SDFHx1); clusters 18 and 40; farthest 20.3 um
+    [INFO FLW-0987] 62 nets changed and are routed again.
+    Round 1: 153 violations in 9 boxes, 10 new (Corner Spacing 2, Lef58SpacingEndOfLine 2, Lef58EolKeepOut 6); 7 nets
+    Round 2: 128 violations in 7 boxes,  4 new (Lef58SpacingEndOfLine 1, Lef58EolKeepOut 3); 1 net
+    Round 3:  36 violations in 2 boxes,  0 new; 4 found again where the last round had them
+    4 marks (0 repeated in tile overlaps and read once), 4 artifacts, 0 counted   (the 4 found again, against the GDS)
+
+The final report and GDS were written at 00:59 (61 minutes; held routing
+peaked at 6.6 GB). The slack of the changed paths at SS after extraction
+(``make a1-slack``, A0 through the nets that A1 cuts, A1 through the nets
+that replace them):
+
+.. code-block:: text
+
+    path                A0 (ps)   A1 (ps)
+    credit registers    +395.7    +346.8
+    credit path         +846.1    +346.8    (through the admission change to the fab_crd_return registers)
+    status registers    +318.2    +318.3
+    status path         +494.3    +403.9    (through the sticky change to bit 4 of the response entries)
+
+The admission compare and the credit return stay in one cycle with
+346.8 ps in hand at SS.
 
 Stage times and memory
 ----------------------
