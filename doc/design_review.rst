@@ -299,17 +299,20 @@ rows are added as they are found.
        be left unseen.
      - major
      - The fixes move into the flow ahead of detailed routing, so the ECO
-       has little or nothing to route, and the final stage runs the
-       router's check over the whole die in tiles
+       has little or nothing to route, and ``make signoff`` runs the
+       router's check over the whole final database in tiles
        (``flow/scripts/route_check_full.tcl``). The standalone check does
        not merge a net's wire with its own via enclosures, and all four
        places are such artifacts in route-10's GDS, so every mark is judged
-       against the GDS (``scripts/route_marks.py``) and the stage fails on
+       against the GDS (``scripts/route_marks.py``) and the check fails on
        any that the drawn metal does not clear.
      - ``make route-check`` on route-10 (1,404 marks, 1,401 cleared, 3
-       two-net M2 line ends counted); on route-12's final database 1,398
-       marks, 1,396 cleared and 2 two-net M2 end-of-line keep-outs counted,
-       so the check fails and C2 is open
+       two-net M2 line ends counted); on route-12's first final database
+       1,398 marks, 1,396 cleared and 2 zero-area M2 end-of-line keep-out
+       boxes counted; since commit 18ceb97 such a box is judged by the rule
+       (no other metal inside the whole keep-out of any line end near it,
+       with its own test in CI), and on route-12's final database all
+       1,398 marks are cleared and the check passes
    * - C3
      - Route-10 was built outside ``make signoff``, in a copy of a flow
        folder, with a held session resumed after its script was edited under
@@ -360,4 +363,5 @@ rows are added as they are found.
        database reads +362.3 ps with placement parasitics; on A1 built from
        route-12's final database the credit path through the change goes
        from +846.1 ps to +346.8 ps at SS after extraction, and is then the
-       worst credit register
+       worst credit register; A1's sign-off passes with setup +21.4 ps at
+       func SS

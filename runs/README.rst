@@ -43,7 +43,7 @@ The records: ``synth-1.rst``, ``place.rst`` (place-0 and place-1),
 trials, cts-1 and cts-2), ``route.rst`` (route-1 to route-10, eco-1), ``trial-11.rst``, ``route-12.rst`` and
 ``signoff.rst`` (the whole sign-off run on route-3). route-5's WNS, TNS
 and hold are sign-off's (``--only`` some checks, listed in its record), and
-its DRC figure is the router's count; route-7's, route-8's, route-10's and route-12's DRC figures are sign-off drc's judged markers in its 105 sampled windows. From route-3 on, WNS,
+its DRC figure is the router's count; route-7's, route-8's and route-10's DRC figures are sign-off drc's judged markers in its 105 sampled windows, and route-12's in 114 of 570 windows. From route-3 on, WNS,
 TNS and hold are sign-off's, after extraction; the rows above it are the
 flow's estimates. Route-3's DRC figure is the router's count after its first
 iteration.

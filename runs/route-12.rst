@@ -7,8 +7,9 @@ the release-engine change), with ``build/`` linked to an empty folder under
 scan-input margin by clock leaf) was pulled into the clone before the tree
 stage started; no stage before it had an input that changed. The stage
 stamps rerun a stage whose inputs changed, so a later pull can only rerun
-stages, never leave one older than its inputs. This record was
-written while the run's last parts were still running (below).
+stages, never leave one older than its inputs. The run was stopped and
+resumed (below), and its final stage was built twice; the figures of the
+README come from the second final database and the runs on it.
 
 Stages so far
 -------------
@@ -468,6 +469,50 @@ that replace them):
 The admission compare and the credit return stay in one cycle with
 346.8 ps in hand at SS.
 
+A1's sign-off (``signoff run signoff/meagre_wot_a1.toml -j 7 --record``,
+01:03 to 02:03, beside A0's own checks and the A0 release run below):
+
+.. code-block:: text
+
+    SIGNOFF PASS meagre_wot_a1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+    frozen       12 of 12     ports, placement, base layers, clock tree, pins, pin order, outline, V7 to V9: 0 changes;
+                              cells added 0, removed 0, resized 0, moved 0; nets rerouted 65
+    rtl, equiv   6 and 6      the routed A1 netlist against the patched RTL and against its own synthesis
+    slack        42 of 42     setup WNS (ps)  func SS +21.4  TT +294.5  FF +413.3; shift SS +275.8
+                              hold WNS (ps)   SS +18.9  TT +13.6  FF +5.0
+    ir           2 of 2       VDD 2.57% (18.0 mV), VSS 2.35%
+    drc          3 of 3       0 judged markers in 114 of 570 windows
+    routing      5 of 5       0 opens, shorts or rule violations
+    clocks       10 of 10     clock slew 48.3 ps at TT; port skew 22.0 ps at SS
+    figures   128,992 cells in A1's synthesized netlist, 145,032 placed cells, 946,649 um of wire, 120.9 mW
+
+    worst setup, func SS   +21.4 ps   u_ingress/lane_packet[197] -> u_admit/g_stream[0].u_stream_gate/u_icg/ENA (as in A0)
+    worst hold, FF         +5.0 ps    u_hold/g_queue[1].g_entry[2].queue_entry_q[26] -> u_hold/g_bank[1].u_header/u_macro/wd_in[12]
+
+``make a1`` reports 62 nets changed by the two changes; the frozen check
+counts 65 rerouted nets against A0. The repair rounds routed 8 nets again,
+and the three beyond the 62 are taken to be neighbours among them; the
+nets were not compared one by one. The longest checks were mutants (3,545 s), drc
+(3,478 s) and routing (3,252 s).
+
+Release runs
+------------
+
+With ``signoff/pending`` empty (commit 0e0685f) and both sign-off runs'
+figures committed, ``signoff run --release`` ran in the repository itself,
+with its ``build/`` linked to the clone's build folder, since the clone has
+no lock folder beside it:
+
+.. code-block:: text
+
+    A0, commit 0e0685f, -j 6, 01:14 to 02:21:
+    SIGNOFF PASS meagre_wot: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+        lock 2 of 2, record 28 of 28 (the figures within 2% of runs/signoff.csv)
+
+The commits between 0e0685f and the A1 release run's add A1's rows to
+``runs/signoff.csv`` and change documents and this record only.
+
 Stage times and memory
 ----------------------
 
@@ -482,9 +527,18 @@ clock tree       44:37        2.9 GB    setup +19.7 ps, hold +2.4 ps (estimates)
 global route     39:55        4.7 GB    no overflow; setup +17.3 ps, hold +10.0 ps
 detailed route   3:46:56      48.8 GB   0 violations after 7 iterations
 fill             0:27         1.4 GB
-ECO and tail     about 1:35   not read  setup +13.3 ps, hold +5.2 ps (flow's extraction); 7 rounds
+ECO and tail     about 1:35   not read  first final stage: setup +13.3 ps, hold +5.2 ps (flow's extraction); 7 rounds
 final report     about 0:11   not read  report, images and GDS
-A0 sign-off      50:00        -         SIGNOFF PASS (-j 8, beside the A1 line)
+A0 sign-off      50:00        -         first final database: SIGNOFF PASS (-j 8, beside the A1 line)
+fill, ECO, tail  1:44         10.7 GB   second final stage: setup +21.7 ps, hold +5.2 ps; 7 rounds in one start
+final report     0:12         not read  report, images and GDS (to 23:57)
+A0 sign-off      1:00:00      -         SIGNOFF PASS (-j 8), 23:57 to 00:57
+A0 own checks    0:47         -         all pass, 00:57 to 01:44 (route-check 15 min), with views-check
+make a1          1:01         6.6 GB    62 nets, 3 rounds, 23:58 to 00:59
+A1 sign-off      1:00         -         SIGNOFF PASS (-j 7), 01:03 to 02:03
+A1 own checks    0:16         -         all pass, to 02:19
+A0 views         0:30         -         make -j2 views-a0, 00:00 to 00:30
+A1 views         0:27         -         make -j2 views-a1, 01:03 to 01:30
 ================ ============ ========= =========================================
 
 The ECO's time is summed over its three starts (18:18 to 19:30 and 19:31

@@ -21,91 +21,91 @@ the fabric pins on the north edge and the port pins on the south edge.
 
 ## Status
 
-**A0: SIGNOFF PASS** on route-12's final database, built at commit 18ceb97
-(27 checks pass; lock, frozen, antenna, rebuilt, levels, faults and record
-have nothing to judge in the clone, which has no lock folder beside it;
-`signoff lock` passes in the repository). Route-12 is `make signoff` in a
-fresh clone with an empty build folder and an empty HOME, started at
-9fe0865; it was stopped and resumed at detailed routing and twice in its
-first ECO tail, and its final stage was rebuilt once more after commit
-11811b2 raised the ECO's setup repair margin from 5 to 20 ps
-(`runs/route-12.rst` lists every start, pull and stop). It is not one
-uninterrupted `make signoff`.
+**A0: SIGNOFF PASS. A1: SIGNOFF PASS.** Both on route-12, the closing run
+(`runs/route-12.rst`): `make signoff` in a fresh clone with an empty build
+folder and an empty HOME, started at 9fe0865. A0's final database was
+built at commit 18ceb97 and A1 on it by `make a1`; both sign-off runs wrote
+their figures into `runs/signoff.csv` (`--record`), committed at bfb88c7.
+A0: 27 checks pass; A1: 28 pass, `frozen` included. In the clone, which has
+no lock folder beside it, `lock` had nothing to judge; the release runs
+below, in the repository, pass it. Every own check of both lines passes.
 
-**The design is not signed off as a whole and not released.** A1's line
-(`make a1` on this final database, A1's sign-off, checks and views) and
-A0's own checks were still running when this commit was made, and their
-results are not in this README. Open items are in `signoff/pending` and
-below.
+The run was stopped and resumed at detailed routing and twice in its first
+ECO tail, and its final stage was rebuilt once more after commit 11811b2
+raised the ECO's setup repair margin from 5 to 20 ps; the second tail ran
+through in one start. It is not one uninterrupted `make signoff`.
 
-Figures of route-12's final database alone (sign-off's A0 run unless a row
+**Release 1.0:** `signoff/pending` is empty. `signoff run --release` passes
+on A0 (at commit 0e0685f: 29 checks pass, `lock` and `record` among them);
+on A1 it was running when this commit was made, so the release is not
+declared here.
+
+Figures of route-12's final databases alone (sign-off's runs unless a row
 names an own script):
 
-| target (the specification's) | measured | run |
-|---|---|---|
-| main clock 850 MHz at SS, 0.63 V, 100 C | setup WNS +21.7 ps at func SS (`u_ingress` lane_packet[197] to the enable of stream 0's clock gate in `u_admit`); TT +294.5, FF +413.2; shift +277.9 at SS, +537.1 at TT, +647.8 at FF | route-12, sign-off slack |
-| hold at FF, uncertainty 35 ps setup and 8 ps hold | hold +5.2 ps at FF (a hold-buffer queue register to the header SRAM's wd_in[12]), +13.5 at TT, +18.9 at SS, in both modes | route-12, sign-off slack |
-| insertion at most 350 ps, port-register skew at most 80 ps | mean arrival 287.4 ps at SS; sign-off's port skew 22.0 ps at SS, 24.8 at TT, 27.0 at FF; `scripts/clock_targets.sh` on the first final database (no clock net changed since): 315.3 ps max and 43.6 ps interface skew at SS, TT 248.1 / 42.6, FF 214.1 / 43.2 | route-12, sign-off clocks |
-| fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; sign-off's sdc, constrained and exceptions pass; the integration SDCs match the project's constraints through 22 func and 16 shift port slacks within 0.001 ps | route-12, sign-off; `make views-check` |
-| utilization 53% +- 2 with spares, aspect 1.6 | sign-off counts 54.5%; 54.4% and aspect 1.601 by `scripts/check_floorplan.py` on the first final database | route-12 |
-| die area 52,400 to 56,500 um2 | core 289.602 x 180.900 um, die 293.922 x 185.220 um (54,440 um2) | route-12, sign-off goals |
-| fabric north, ports south in order, reference clock and power failure west | held by the floorplan check; pins by edge in `doc/integration.rst` | route-12 |
-| signal routing M1 to M7 | global route without overflow; detailed routing to zero violations in 3 h 34 min on 12 threads; sign-off's routing (0 opens, shorts or rule violations, nothing above M7), lvs and drc (114 of 570 windows, 0 judged markers) pass | route-12 |
-| clock slew at most 60 ps at TT | 48.1 ps at TT | route-12, sign-off clocks |
-| static IR drop at most 3% a rail | VDD 2.57% (18.0 mV), VSS 2.35%, at 120.9 mW | route-12, sign-off ir |
-| SLVT at most 28% of cells | 3.07% (4,408 of 143,360) on the first final database | route-12 (`scripts/check_floorplan.py`) |
-| spares 2 to 3% of cell area, every point within 30 um of two flops | 2.06%, worst 27.1 um on the first final database; 3,696 spares in 44 clusters, all free in A0's spare map | route-12 (`scripts/check_floorplan.py`, `make views`) |
-| full scan, eight chains | 17,207 scan flops, every one stitched, 8 of 8 scan inputs driving a chain (floorplan check) | route-12 |
-| two writes a cycle, 108.8 GB/s | 108.80 GB/s; 1.967 and 1.966 writes a cycle with 25% and 50% parked | route-12, sign-off bench |
-| NDR to flush response at most 8 cycles | 7 cycles | route-12, sign-off bench |
-| about 108,000 cells (size check's count), at most 216,000 | 130,072 in the synthesized netlist (109,142 by sign-off's size count), 145,032 placed and routed | route-12, sign-off size and placement |
-| A1 changes under 30 gates, metal only | on route-12's first final database: A1 SIGNOFF PASS with `[frozen]` (0 cells added, removed, resized or moved; 66 nets rerouted); on the final database: running | route-12 |
+| target (the specification's) | A0 | A1 | run |
+|---|---|---|---|
+| main clock 850 MHz at SS, 0.63 V, 100 C | setup WNS +21.7 ps at func SS (`u_ingress` lane_packet[197] to the enable of stream 0's clock gate in `u_admit`); TT +294.5, FF +413.2; shift +277.9 at SS, +537.1 at TT, +647.8 at FF | +21.4 ps at func SS (the same path); TT +294.5, FF +413.3; shift SS +275.8 | sign-off slack |
+| hold at FF, uncertainty 35 ps setup and 8 ps hold | +5.2 ps at FF (a hold-buffer queue register to the header SRAM's wd_in[12]), +13.5 at TT, +18.9 at SS, both modes | +5.0 at FF (the same path), +13.6 at TT, +18.9 at SS | sign-off slack |
+| insertion at most 350 ps, port-register skew at most 80 ps | 315.3 ps max (mean 287.4) and 43.6 ps interface skew at SS; TT 248.1 / 42.6, FF 214.1 / 43.2, extracted, both modes; sign-off's port skew 22.0 ps at SS | sign-off's port skew 22.0 ps at SS | `scripts/clock_targets.sh`, sign-off clocks |
+| fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; sign-off's sdc, constrained and exceptions pass; the integration SDCs match the project's constraints through 22 func and 16 shift port slacks within 0.001 ps | sdc, constrained and exceptions pass | sign-off; `make views-check` |
+| admission compare and credit return in one cycle | credit path +846.1 ps at SS (status path +494.3) | credit path through the change +346.8 ps at SS (status path +403.9) | `make a1-slack`, extracted |
+| utilization 53% +- 2 with spares, aspect 1.6 | 54.4% and aspect 1.601 (sign-off counts 54.5%) | unchanged (frozen) | `scripts/check_floorplan.py`, sign-off |
+| die area 52,400 to 56,500 um2 | core 289.602 x 180.900 um, die 293.922 x 185.220 um (54,440 um2) | the same | sign-off goals |
+| fabric north, ports south in order, reference clock and power failure west | held by the floorplan check; pins by edge in `doc/integration.rst` | the same pins (frozen) | `make final-check` |
+| signal routing M1 to M7 | detailed routing to zero violations in 3 h 34 min on 12 threads; sign-off's routing (0 opens, shorts, rule violations, nothing above M7), lvs and drc (114 of 570 windows, 0 judged) pass; the router's whole-die check: 1,398 marks, all cleared against the GDS | 65 nets rerouted, M1 to M7; routing, lvs and drc pass | sign-off; `make route-check` |
+| clock slew at most 60 ps at TT | 48.1 ps | 48.3 ps | sign-off clocks |
+| static IR drop at most 3% a rail | VDD 2.57% (18.0 mV), VSS 2.35%, at 120.9 mW | the same | sign-off ir |
+| SLVT at most 28% of cells | 3.07% (4,408 of 143,360) | unchanged | `scripts/check_floorplan.py` |
+| spares 2 to 3% of cell area, every point within 30 um of two flops | 2.06%, worst 27.1 um; 3,696 spares in 44 clusters, all free | 22 used (12 admission, 10 sticky flag), 3,674 free | `scripts/check_floorplan.py`, spare maps |
+| full scan, eight chains | 8 chains shifted in the final netlist, every scan flop stitched | 8 chains shifted | `make scan-shift`, `make a1-scan-shift` |
+| two writes a cycle, 108.8 GB/s | 108.80 GB/s; 1.967 and 1.966 writes a cycle with 25% and 50% parked | the same | sign-off bench |
+| NDR to flush response at most 8 cycles | 7 cycles | 7 cycles | sign-off bench |
+| about 108,000 cells (size check's count), at most 216,000 | 130,072 synthesized (109,142 by the size count), 145,032 placed | 128,992 synthesized from the patched RTL (108,294), 145,032 placed | sign-off size, placement |
+| A1 changes under 30 gates, metal only | - | admission 12 spare cells, sticky flag 9 gates and a spare flop; frozen: 0 cells added, removed, resized or moved | `make a1`, sign-off frozen |
 
 Closed at this commit:
 
 - The locked limits: 216,000 cells (planned size 108,000, in the
   specification) and the die-area goal of 52,400 to 56,500 um2.
 - The hold release rate (`runs/parking.rst`), and on route-12's sign-off
-  bench.
+  benches.
 - The outline: inside 53 +- 2 on the routed design, die inside the goal.
 - Setup margin: +21.7 ps at func SS against route-10's +18.0 ps, after the
   ECO repairs setup to 20 ps after extraction (commit 11811b2; with 5 ps
-  it closed at +13.3 ps). The `setup_margin` row is removed.
+  it closed at +13.3 ps).
 - Hold at FF: +5.2 ps against route-10's +0.7 ps. Clock insertion and
   interface skew after extraction: margins of 34.7 and 36.4 ps at SS,
   against route-10's 20.2 and 2.3 ps.
-- Mutants: sign-off catches 30 of 30 and 18 of 20 in control logic. The two
-  survivors, stream 1's clock enable held open and the lost reset of
-  `tick_seen_q`, are caught by tests of our own that sign-off cannot run (a
-  gate check bound into the clock gates in `make bench`, and `make
-  fourstate`), which CI and `make signoff` run (bench-4).
-- The fixes of route-6's ECO moved ahead of detailed routing (M8 at 10.8 um,
-  scan-input hold buffers and leaf twins in the tree stage, the 35% slew
-  margin, clock nets on M4 to M7); the ECO on the routed database repaired
-  16 setup endpoints to the 20 ps margin, 8 slews and 5 hold endpoints.
-- The router's whole-die check (`make route-check`) on the final database
-  passes: 1,398 marks, all cleared against the GDS. The two that the
-  first final database's check counted, zero-area end-of-line keep-out
-  boxes between wires on neighbouring M2 tracks, are judged by the rule
+- The router's whole-die check on the final database passes: 1,398 marks,
+  all cleared against the GDS. The two zero-area end-of-line keep-out boxes
+  that the first final database's check counted are judged by the rule
   since commit 18ceb97 (no other metal inside the keep-out of any line end
-  near them), and the judge's own test counts the same metal with a wire
-  moved into the keep-out. The `route_check` row is removed, and
-  `signoff/pending` is empty.
-- A0's views on route-12's final database (`make views-a0`, and `make
-  views-check` passing), with `doc/integration.rst` taking its figures
-  from them.
+  near them); the judge's own test counts the same metal with a wire moved
+  into the keep-out, and CI runs it.
+- Mutants: sign-off catches 30 of 30 and 18 of 20 in control logic; the two
+  survivors are caught by our own tests (`make bench`'s gate check and
+  `make fourstate`), which CI and `make signoff` run (bench-4).
+- The fixes of route-6's ECO moved ahead of detailed routing; the ECO on
+  the routed database repaired 16 setup endpoints to the 20 ps margin,
+  8 slews and 5 hold endpoints.
+- A1: both changes from spares on A0's final database, metal and via only,
+  signed off with `[frozen]`; its own checks (slack, scan shift, four-state,
+  clock targets) pass.
+- The views of both revisions (`make views`), the integration SDC check on
+  A0's, and `doc/integration.rst` with route-12's figures, including the
+  measured A0 to A1 differences.
 - CI in two phases side by side (`ci.mk`).
 
 Open:
 
-- A1 on the final database (`make a1`, A1's sign-off with `[frozen]`, its
-  own checks and views): running at this commit, no verdict.
-- Release 1.0 is not declared, and `signoff run --release` has not run.
 - `make signoff` has not run uninterrupted from a clean checkout; its stages
   take about 10 hours, longer than the machine is held at a time.
 - CI took 32:41 at the last landing (1961 s; ci-3 took 28:59 on a quiet
   machine); the aim is 20 minutes, bounded by synthesis and the
   timing-driven rounds of global placement.
+- The SRAM figures rest on typical-only Liberty models
+  (`doc/integration.rst`, section "Figures on typical SRAM models").
 
 **RTL freeze:** the RTL was frozen at commit 7819c81. One change has come
 since: 9fe0865, in `wot_hold`, for the failing parking run.
