@@ -35,7 +35,7 @@ route-8  route-6 + ECO, cb32978 GDS, some checks    +18.0    0        +1.5      
 route-9  route-8's splice       router's check      n/a      n/a      n/a       n/a      n/a    171 router violations with an ECO net, incl. all 21 corner spacings
 route-10 route-6 + ECO, 4d36478 GDS, sign-off run   +18.0    0        +0.7      0        0      SIGNOFF PASS; IR 2.51% with half-pitch M8; 3 repair rounds
 trial-11 route-6 synth, efa9f4c global route        +20.2    0        +10.0     0        n/a    new core 288.7 x 180.4 um, 55.5% with a flat scan-input margin; M8 10.8 um
-route-12 9fe0865 to 18ceb97     GDS, sign-off run   +21.7    0        +5.2      0        0      make signoff in a fresh clone, resumed; final stage rebuilt with a 20 ps ECO setup margin; A0 SIGNOFF PASS, 54.5%, 54,440 um2, IR 2.57%
+route-12 9fe0865 to 18ceb97     GDS, sign-off run   +21.7    0        +5.2      0        0      make signoff in a fresh clone, resumed; final stage rebuilt with a 20 ps ECO setup margin; A0 and A1 SIGNOFF PASS, both release runs pass; 54.5%, 54,440 um2, IR 2.57%
 ======== ====================== =================== ======== ======== ========= ======== ====== ===================================================================
 
 The records: ``synth-1.rst``, ``place.rst`` (place-0 and place-1),

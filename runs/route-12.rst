@@ -499,8 +499,9 @@ nets were not compared one by one. The longest checks were mutants (3,545 s), dr
 Release runs
 ------------
 
-With ``signoff/pending`` empty (commit 0e0685f) and both sign-off runs'
-figures committed, ``signoff run --release`` ran in the repository itself,
+With ``signoff/pending`` empty (commit 0e0685f), each configuration's
+``signoff run --release`` started once its sign-off run's figures were
+committed. Both ran in the repository itself,
 with its ``build/`` linked to the clone's build folder, since the clone has
 no lock folder beside it:
 
@@ -510,8 +511,14 @@ no lock folder beside it:
     SIGNOFF PASS meagre_wot: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
         lock 2 of 2, record 28 of 28 (the figures within 2% of runs/signoff.csv)
 
-The commits between 0e0685f and the A1 release run's add A1's rows to
-``runs/signoff.csv`` and change documents and this record only.
+    A1, commit bfb88c7, -j 8, 02:04 to 02:59 (a6afbdc, documents only, was committed during it):
+    SIGNOFF PASS meagre_wot_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+        lock, frozen and record pass
+
+The commits between 0e0685f and bfb88c7 add A1's rows to
+``runs/signoff.csv`` and change documents and this record only; the
+commits after bfb88c7 change documents and this record only. Release 1.0
+is declared on that basis in the README.
 
 Stage times and memory
 ----------------------

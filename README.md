@@ -35,10 +35,12 @@ ECO tail, and its final stage was rebuilt once more after commit 11811b2
 raised the ECO's setup repair margin from 5 to 20 ps; the second tail ran
 through in one start. It is not one uninterrupted `make signoff`.
 
-**Release 1.0:** `signoff/pending` is empty. `signoff run --release` passes
-on A0 (at commit 0e0685f: 29 checks pass, `lock` and `record` among them);
-on A1 it was running when this commit was made, so the release is not
-declared here.
+**Release 1.0 is declared at this commit** (tag `v1.0`). `signoff/pending`
+is empty, and `signoff run --release` passes on both configurations: A0 at
+commit 0e0685f (29 checks pass, `lock` and `record` among them) and A1 at
+commit bfb88c7 (30 pass, `lock`, `frozen` and `record` among them). The
+commits since 0e0685f add A1's recorded figures and change documents and
+run records only (`runs/route-12.rst`, section "Release runs").
 
 Figures of route-12's final databases alone (sign-off's runs unless a row
 names an own script):
@@ -47,7 +49,7 @@ names an own script):
 |---|---|---|---|
 | main clock 850 MHz at SS, 0.63 V, 100 C | setup WNS +21.7 ps at func SS (`u_ingress` lane_packet[197] to the enable of stream 0's clock gate in `u_admit`); TT +294.5, FF +413.2; shift +277.9 at SS, +537.1 at TT, +647.8 at FF | +21.4 ps at func SS (the same path); TT +294.5, FF +413.3; shift SS +275.8 | sign-off slack |
 | hold at FF, uncertainty 35 ps setup and 8 ps hold | +5.2 ps at FF (a hold-buffer queue register to the header SRAM's wd_in[12]), +13.5 at TT, +18.9 at SS, both modes | +5.0 at FF (the same path), +13.6 at TT, +18.9 at SS | sign-off slack |
-| insertion at most 350 ps, port-register skew at most 80 ps | 315.3 ps max (mean 287.4) and 43.6 ps interface skew at SS; TT 248.1 / 42.6, FF 214.1 / 43.2, extracted, both modes; sign-off's port skew 22.0 ps at SS | sign-off's port skew 22.0 ps at SS | `scripts/clock_targets.sh`, sign-off clocks |
+| insertion at most 350 ps, port-register skew at most 80 ps | 315.3 ps max (mean 287.4) and 43.6 ps interface skew at SS; TT 248.1 / 42.6, FF 214.1 / 43.2, extracted, both modes; sign-off's port skew 22.0 ps at SS | the same insertion and skew at every corner (`make a1-clock-targets`); sign-off's port skew 22.0 ps at SS | `scripts/clock_targets.sh`, sign-off clocks |
 | fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; sign-off's sdc, constrained and exceptions pass; the integration SDCs match the project's constraints through 22 func and 16 shift port slacks within 0.001 ps | sdc, constrained and exceptions pass | sign-off; `make views-check` |
 | admission compare and credit return in one cycle | credit path +846.1 ps at SS (status path +494.3) | credit path through the change +346.8 ps at SS (status path +403.9) | `make a1-slack`, extracted |
 | utilization 53% +- 2 with spares, aspect 1.6 | 54.4% and aspect 1.601 (sign-off counts 54.5%) | unchanged (frozen) | `scripts/check_floorplan.py`, sign-off |
