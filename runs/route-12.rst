@@ -296,11 +296,11 @@ route-marks-test``, in CI) counts the same metal with the upper wire moved
 (below), so the check's verdict on the database that is signed off is
 the one in the next section.
 
-Not finished when this record was committed: the A0 line's bench,
-four-state, scan shift, the A1 trial on the final database and A0's
-views; and the whole A1 line (``make a1`` was in its
-repair rounds: round 1 with 10 new marks and 7 nets, round 2 with 7 and 3).
-They are not judged here.
+The rest of that first A0 line (bench, four-state, scan shift, the A1
+trial and A0's views) and the first A1 line (then in ``make a1``'s repair
+rounds: round 1 with 10 new marks and 7 nets, round 2 with 7 and 3) were
+stopped with the session; both lines ran again on the final database
+(below).
 
 The final stage again, with a 20 ps setup margin
 ------------------------------------------------
