@@ -73,7 +73,7 @@ signoff-a1:
 	$(MAKE) --no-print-directory -j1 a1 A1_NUM_CORES=$(SIGNOFF_A1_CORES) || { status=1; echo "FAILED: a1"; }; \
 	signoff run signoff/meagre_wot_a1.toml -j $(SIGNOFF_A1_CORES) --record --out build/signoff/a1 || { status=1; echo "FAILED: A1 sign-off"; }; \
 	for check in $(A1_CHECKS); do $(MAKE) --no-print-directory -j1 $$check || { status=1; echo "FAILED: $$check"; }; done; \
-	$(MAKE) --no-print-directory -j1 views-a1 || { status=1; echo "FAILED: A1 views"; }; \
+	$(MAKE) --no-print-directory -j1 views-a1 views-paths-a1 || { status=1; echo "FAILED: A1 views"; }; \
 	} > $(SIGNOFF_LINES)/a1.log 2>&1; exit $$status
 
 # LAYOUT PICTURE OF THE DETAILED PLACEMENT

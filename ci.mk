@@ -1,9 +1,10 @@
 # CORES OF EACH CI PHASE
-# Both phases fill the machine's 15 cores. The flow keeps its usual 8 threads
-# beside the 7 of the function groups, then the early sign-off takes 14 beside
-# the floorplan check, which runs on one.
-CI_FLOW_CORES = 8
-DESIGN_CORES = 7
+# Both phases fill the machine's 15 cores. The flow's stages run on their
+# fixed 12 threads (FLOW_STAGE_CORES in flow/flow.mk), so CI places the
+# design exactly as the release was placed, beside the 3 of the function
+# groups; then the early sign-off takes 14 beside the floorplan check, which
+# runs on one.
+DESIGN_CORES = 3
 EARLY_CORES = 14
 CI_LOGS = build/ci
 
@@ -47,7 +48,7 @@ ci-design:
 # The flow's makes take several stages as goals at once, so they must run with
 # -j1 and never take a slot of this make's jobserver.
 ci-place:
-	$(call ci_part,place,$(MAKE) --no-print-directory -j1 place FLOW_NUM_CORES=$(CI_FLOW_CORES))
+	$(call ci_part,place,$(MAKE) --no-print-directory -j1 place)
 
 ci-early:
 	$(call ci_part,early,$(EARLY_RUN))

@@ -6,7 +6,9 @@ A1_ODB ?= build/flow/results/asap7/meagre_wot/base/6_final.odb
 A1_SPARES ?= $(dir $(A1_ODB))spares.txt
 A1_WORK ?= build/a1
 A1_RTL ?= rtl
-A1_NUM_CORES ?= $(FLOW_NUM_CORES)
+# A1's thread count is fixed with its line of make signoff (SIGNOFF_A1_CORES),
+# the count that built release 1.0's A1.
+A1_NUM_CORES ?= $(SIGNOFF_A1_CORES)
 A1_REPAIR_ROUNDS ?= 4
 
 A1_SOURCE = $(A1_WORK)/source

@@ -2,8 +2,19 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/meagre_wot/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/meagre_wot/base
-FLOW_NUM_CORES ?= 8
 FLOW_SEED ?= 1
+
+# THREADS
+# A stage's result depends on its thread count, so each stage's count is one
+# of its inputs (its stamp) and is fixed here: these are the counts that
+# built release 1.0 (route-12), 12 threads from synthesis to detailed routing
+# and 8 for the final stage, the ECO on the routed database. A plain
+# make signoff therefore rebuilds the released database. FLOW_NUM_CORES is
+# the thread count of the checks and other runs that read a database and
+# write none of the stages.
+FLOW_STAGE_CORES = 12
+FLOW_FINAL_CORES = 8
+FLOW_NUM_CORES ?= 8
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
 # SLVT is kept from synthesis and left to timing repair, to stay under the
@@ -11,12 +22,15 @@ FLOW_SEED ?= 1
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
 
-ORFS_BASE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# $(call orfs_with,THREADS) is the flow's make on that many threads.
+orfs_with = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
-            FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(FLOW_NUM_CORES) OR_SEED=$(FLOW_SEED) \
+            FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(1) OR_SEED=$(FLOW_SEED) \
             $(if $(NUM_STREAMS),NUM_STREAMS=$(NUM_STREAMS))
-ORFS = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_DONT_USE)"
-ORFS_SYNTH = $(ORFS_BASE) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)"
+ORFS = $(call orfs_with,$(FLOW_NUM_CORES)) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_STAGE = $(call orfs_with,$(FLOW_STAGE_CORES)) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_FINAL = $(call orfs_with,$(FLOW_FINAL_CORES)) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_SYNTH = $(call orfs_with,$(FLOW_STAGE_CORES)) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)"
 
 SYNTH_ODB = $(FLOW_RESULTS)/1_synth.odb
 FLOORPLAN_ODB = $(FLOW_RESULTS)/2_floorplan.odb
@@ -58,30 +72,58 @@ STAMP = flow/stage_stamp.sh
 FORCE:
 
 $(STAMPS)/synth: FORCE
-	@STAMP_TEXT="$(FLOW_SYNTH_DONT_USE) $(NUM_STREAMS)" $(STAMP) $@ "DESIGN|LIBRARIES AND CORNERS|SYNTHESIS" $(wildcard rtl/*.sv)
+	@STAMP_TEXT="$(FLOW_SYNTH_DONT_USE) $(NUM_STREAMS) threads $(FLOW_STAGE_CORES)" $(STAMP) $@ "DESIGN|LIBRARIES AND CORNERS|SYNTHESIS" $(wildcard rtl/*.sv)
 
 $(STAMPS)/floorplan: FORCE $(FLOW_SDC)
-	@STAMP_TEXT="$(FLOW_DONT_USE)" $(STAMP) $@ "FLOORPLAN" $(FLOW_SDC) flow/scripts/core_area.tcl flow/scripts/scan.tcl \
+	@STAMP_TEXT="$(FLOW_DONT_USE) threads $(FLOW_STAGE_CORES)" $(STAMP) $@ "FLOORPLAN" $(FLOW_SDC) flow/scripts/core_area.tcl flow/scripts/scan.tcl \
 	  flow/scripts/taps.tcl flow/scripts/taps_release.tcl flow/scripts/floorplan.tcl flow/scripts/pins.tcl flow/scripts/pdn.tcl
 
 $(STAMPS)/place: FORCE
-	@$(STAMP) $@ "PLACEMENT" flow/scripts/spares.tcl flow/scripts/stitch.tcl
+	@STAMP_TEXT="threads $(FLOW_STAGE_CORES)" $(STAMP) $@ "PLACEMENT" flow/scripts/spares.tcl flow/scripts/stitch.tcl
 
 $(STAMPS)/place-detail: FORCE
-	@$(STAMP) $@ "PLACEMENT" flow/scripts/place_repair.tcl
+	@STAMP_TEXT="threads $(FLOW_STAGE_CORES)" $(STAMP) $@ "PLACEMENT" flow/scripts/place_repair.tcl
 
 $(STAMPS)/cts: FORCE
-	@$(STAMP) $@ "CLOCK TREE" flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl
+	@STAMP_TEXT="threads $(FLOW_STAGE_CORES)" $(STAMP) $@ "CLOCK TREE" flow/scripts/cts_prepare.tcl flow/scripts/cts_repair.tcl
 
 $(STAMPS)/groute: FORCE
-	@$(STAMP) $@ "ROUTING" flow/scripts/groute_layers.tcl
+	@STAMP_TEXT="threads $(FLOW_STAGE_CORES)" $(STAMP) $@ "ROUTING" flow/scripts/groute_layers.tcl
 
 $(STAMPS)/route: FORCE
-	@$(STAMP) $@ "ROUTING|DETAILED ROUTING"
+	@STAMP_TEXT="threads $(FLOW_STAGE_CORES)" $(STAMP) $@ "ROUTING|DETAILED ROUTING"
 
 $(STAMPS)/final: FORCE
-	@STAMP_TEXT="$(ECO_REPAIR_ROUNDS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)" $(STAMP) $@ "ROUTING|DETAILED ROUTING|FINISHING" \
+	@STAMP_TEXT="$(ECO_REPAIR_ROUNDS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) threads $(FLOW_FINAL_CORES)" $(STAMP) $@ "ROUTING|DETAILED ROUTING|FINISHING" \
 	  flow/scripts/layer_rc.tcl $(wildcard flow/scripts/route_eco*.tcl)
+
+# MEMORY FOR DETAILED ROUTING
+# The router on its 12 threads peaked at 48,244,680 kB resident (46.0 GiB) in
+# the clean rebuild of release 1.0, on a machine of 47.2 GiB. Its thread count
+# is fixed (above), so the need is stated and checked, not worked round:
+# scripts/route_memory_check.sh fails a make that will route at once on a
+# machine whose memory cannot hold it, and fails the stage before the router
+# starts when less than that is free. The margin covers the makes and shells
+# around the router.
+ROUTE_MEMORY_PEAK_KB = 48244680
+ROUTE_MEMORY_MARGIN_KB = 262144
+ROUTE_MEMORY_CHECK = ROUTE_MEMORY_PEAK_KB=$(ROUTE_MEMORY_PEAK_KB) ROUTE_MEMORY_MARGIN_KB=$(ROUTE_MEMORY_MARGIN_KB) \
+                     ROUTE_THREADS=$(FLOW_STAGE_CORES) scripts/route_memory_check.sh
+ifneq ($(filter route final signoff,$(MAKECMDGOALS)),)
+ifeq ($(wildcard $(ROUTE_ODB)),)
+ROUTE_MEMORY_MACHINE := $(shell $(ROUTE_MEMORY_CHECK) machine 2>&1; echo " exit $$?")
+$(info $(ROUTE_MEMORY_MACHINE))
+ifeq ($(lastword $(ROUTE_MEMORY_MACHINE)),0)
+else
+$(error the machine cannot hold detailed routing)
+endif
+endif
+endif
+
+.PHONY: route-memory-check
+route-memory-check:
+	$(ROUTE_MEMORY_CHECK) machine
+	$(ROUTE_MEMORY_CHECK) state
 
 # STAGES
 $(SYNTH_ODB): $(STAMPS)/synth
@@ -92,22 +134,23 @@ $(SYNTH_ODB): $(STAMPS)/synth
 # restarts the flow at the floorplan with a fresh copy.
 $(FLOORPLAN_ODB): $(SYNTH_ODB) $(STAMPS)/floorplan
 	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_synth.sdc
-	$(ORFS) do-floorplan
+	$(ORFS_STAGE) do-floorplan
 
 $(PLACED_ODB): $(FLOORPLAN_ODB) $(STAMPS)/place
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS_STAGE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(DETAIL_ODB): $(PLACED_ODB) $(STAMPS)/place-detail
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_STAGE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(CTS_ODB): $(DETAIL_ODB) $(STAMPS)/cts
-	$(ORFS) do-cts
+	$(ORFS_STAGE) do-cts
 
 $(GROUTE_ODB): $(CTS_ODB) $(STAMPS)/groute
-	$(ORFS) do-5_1_grt
+	$(ORFS_STAGE) do-5_1_grt
 
 $(ROUTE_ODB): $(GROUTE_ODB) $(STAMPS)/route
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_MEMORY_CHECK) state
+	$(ORFS_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final stage is the ECO on the routed database (route-eco, below): the
 # fill, the repair of what extraction shows with held routing, the router's
@@ -159,13 +202,13 @@ ECO_FIRST_ROUND ?= 1
 route-eco:
 	test -s $(FLOW_RESULTS)/5_route.odb
 	rm -f $(FLOW_RESULTS)/6_1_eco_nets.txt $(FLOW_RESULTS)/6_1_eco_repair_*.txt
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_extract.tcl RUN_LOG_NAME_STEM=6_1_eco_extract
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_1_eco
+	$(ORFS_FINAL) do-6_1_fill do-6_1_fill.sdc
+	$(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_extract.tcl RUN_LOG_NAME_STEM=6_1_eco_extract
+	$(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_1_eco
 	test -e $(FLOW_RESULTS)/6_1_eco_nets.txt
 	if [ -s $(FLOW_RESULTS)/6_1_eco_nets.txt ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_held.tcl RUN_LOG_NAME_STEM=6_1_eco_held && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_splice.tcl RUN_LOG_NAME_STEM=6_1_eco_splice && \
+	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_held.tcl RUN_LOG_NAME_STEM=6_1_eco_held && \
+	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_splice.tcl RUN_LOG_NAME_STEM=6_1_eco_splice && \
 	  $(MAKE) --no-print-directory route-eco-tail; \
 	else echo "route-eco: nothing to repair, 6_1_fill.odb unchanged"; fi
 	$(MAKE) --no-print-directory route-eco-finish
@@ -174,19 +217,19 @@ route-eco-tail:
 	test -s $(FLOW_RESULTS)/6_1_fill.odb
 	test -s $(FLOW_RESULTS)/6_1_eco_nets.txt
 	round=$(ECO_FIRST_ROUND); while true; do \
-	  ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_check.tcl RUN_LOG_NAME_STEM=6_1_eco_check_$$round || exit 1; \
+	  ECO_ROUND=$$round $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_check.tcl RUN_LOG_NAME_STEM=6_1_eco_check_$$round || exit 1; \
 	  test -e $(FLOW_RESULTS)/6_1_eco_repair.txt || exit 1; \
 	  test -s $(FLOW_RESULTS)/6_1_eco_repair.txt || break; \
 	  if [ $$round -gt $(ECO_REPAIR_ROUNDS) ]; then echo "Violations remain after $(ECO_REPAIR_ROUNDS) repair rounds."; exit 1; fi; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_repair.tcl RUN_LOG_NAME_STEM=6_1_eco_repair_$$round || exit 1; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_held.tcl RUN_LOG_NAME_STEM=6_1_eco_held_$$round || exit 1; \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_splice.tcl RUN_LOG_NAME_STEM=6_1_eco_splice_$$round || exit 1; \
+	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_repair.tcl RUN_LOG_NAME_STEM=6_1_eco_repair_$$round || exit 1; \
+	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_held.tcl RUN_LOG_NAME_STEM=6_1_eco_held_$$round || exit 1; \
+	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_splice.tcl RUN_LOG_NAME_STEM=6_1_eco_splice_$$round || exit 1; \
 	  round=$$((round + 1)); \
 	done
 
 route-eco-finish:
 	test -s $(FLOW_RESULTS)/6_1_fill.odb
-	$(ORFS) do-6_final.sdc do-6_report elapsed do-gds
+	$(ORFS_FINAL) do-6_final.sdc do-6_report elapsed do-gds
 
 route-check:
 	test -s $(FLOW_RESULTS)/6_final.odb
