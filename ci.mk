@@ -28,12 +28,13 @@ ci:
 # A part writes its own log, printed whole under a lock when the part ends, so
 # that parts running side by side never interleave.
 define ci_part
-@echo "ci: $(1) started, log in $(CI_LOGS)/$(1).log"
+@echo "ci: $(1) started on $(3) threads, log in $(CI_LOGS)/$(1).log"
 @start=$$(date +%s); status=0; \
 { $(2); } > $(CI_LOGS)/$(1).log 2>&1 || status=$$?; \
-seconds=$$(( $$(date +%s) - start )); \
+end=$$(date +%s); seconds=$$(( end - start )); \
 if [ $$status = 0 ]; then result=passed; else result="FAILED with exit $$status"; fi; \
-line=$$(printf '%-16s %s in %d:%02d' $(1) "$$result" $$((seconds / 60)) $$((seconds % 60))); \
+line=$$(printf '%-16s %s in %d:%02d, %s threads, %s to %s' $(1) "$$result" $$((seconds / 60)) $$((seconds % 60)) \
+  $(3) "$$(date -u -d @$$start +%T)" "$$(date -u -d @$$end +%T)"); \
 flock $(CI_LOGS)/print.lock sh -c 'echo "===== ci: $$1"; cat "$$2"; echo "===== ci: end of $$3"' part "$$line" $(CI_LOGS)/$(1).log $(1); \
 echo "$$line" >> $(CI_LOGS)/parts.txt; \
 exit $$status
@@ -43,16 +44,16 @@ endef
 # mutants sign-off's two-state bench cannot: the gate check bound into the
 # clock gates (make bench) and the four-state reset check (make fourstate).
 ci-design:
-	$(call ci_part,design,$(DESIGN_RUN) && $(MAKE) --no-print-directory -j1 bench fourstate)
+	$(call ci_part,design,$(DESIGN_RUN) && $(MAKE) --no-print-directory -j1 bench fourstate,$(DESIGN_CORES))
 
 # The flow's makes take several stages as goals at once, so they must run with
 # -j1 and never take a slot of this make's jobserver.
 ci-place:
-	$(call ci_part,place,$(MAKE) --no-print-directory -j1 place)
+	$(call ci_part,place,$(MAKE) --no-print-directory -j1 place,$(FLOW_STAGE_CORES))
 
 ci-early:
-	$(call ci_part,early,$(EARLY_RUN))
+	$(call ci_part,early,$(EARLY_RUN),$(EARLY_CORES))
 
 # The floorplan check, then the test of the router-mark judge, on one core.
 ci-floorplan-check:
-	$(call ci_part,floorplan-check,$(FLOORPLAN_CHECK_RUN) && $(MAKE) --no-print-directory route-marks-test)
+	$(call ci_part,floorplan-check,$(FLOORPLAN_CHECK_RUN) && $(MAKE) --no-print-directory route-marks-test,1)

@@ -240,6 +240,14 @@ route-check:
 	  > $(FLOW_REPORTS)/6_route_marks.txt; status=$$?; \
 	  grep -v '^artifact ' $(FLOW_REPORTS)/6_route_marks.txt; exit $$status
 
+# The check on a real violation: a copy of the final database with one wire
+# of a new net beside another net's wire, as an ECO could leave it; passes
+# only when make route-check fails there and counts the wire
+# (scripts/route_check_bad.sh, in build/route-check-bad).
+.PHONY: route-check-bad
+route-check-bad:
+	FLOW_RESULTS=$(FLOW_RESULTS) scripts/route_check_bad.sh
+
 # The judge's own test (scripts/route_marks_test.py): a mark of route-12 that
 # the drawn metal clears, the same metal with a wire moved into the keep-out,
 # which must count, and a missing report, which must stop it. CI runs it.

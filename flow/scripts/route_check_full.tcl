@@ -13,6 +13,14 @@ set tile [expr {round([expr {[info exists ::env(ROUTE_CHECK_TILE_UM)] ? $::env(R
 set die [$block getDieArea]
 
 # TILES
+# ROUTE_CHECK_BOX_UM (x1 y1 x2 y2) checks only the tiles that meet that box.
+set within {}
+if {[info exists ::env(ROUTE_CHECK_BOX_UM)] && $::env(ROUTE_CHECK_BOX_UM) ne ""} {
+  if {[llength $::env(ROUTE_CHECK_BOX_UM)] != 4} {
+    error "ROUTE_CHECK_BOX_UM is '$::env(ROUTE_CHECK_BOX_UM)', not four coordinates."
+  }
+  set within [lmap c $::env(ROUTE_CHECK_BOX_UM) {expr {round($c * $dbu)}}]
+}
 set report $::env(REPORTS_DIR)/6_route_check.rpt
 set part $::env(REPORTS_DIR)/6_route_check_part.rpt
 set all [open $report w]
@@ -21,6 +29,10 @@ for {set x [$die xMin]} {$x < [$die xMax]} {incr x $tile} {
   for {set y [$die yMin]} {$y < [$die yMax]} {incr y $tile} {
     set box [list [expr {max([$die xMin], $x - $dbu)}] [expr {max([$die yMin], $y - $dbu)}] \
       [expr {min([$die xMax], $x + $tile + $dbu)}] [expr {min([$die yMax], $y + $tile + $dbu)}]]
+    if {$within ne "" && ([lindex $box 2] < [lindex $within 0] || [lindex $box 0] > [lindex $within 2]
+                          || [lindex $box 3] < [lindex $within 1] || [lindex $box 1] > [lindex $within 3])} {
+      continue
+    }
     file delete -force $part
     drt::check_drc -box $box -output_file $part
     if {![file exists $part]} {
@@ -35,6 +47,9 @@ for {set x [$die xMin]} {$x < [$die xMax]} {incr x $tile} {
 }
 close $all
 file delete -force $part
+if {$boxes == 0} {
+  error "The router's check ran on no tile."
+}
 
 # VIOLATIONS
 # Each is a 'violation type:' line, a 'srcs:' line and a 'bbox' line. A
