@@ -2,6 +2,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/meagre_wot/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/meagre_wot/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/meagre_wot/base
 FLOW_SEED ?= 1
 
 # THREADS
@@ -189,9 +190,9 @@ export ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS
 # whenever it is made.
 # route-check runs the router's check over the whole final database in tiles
 # (route_check_full.tcl), as one of the own checks of make signoff, beside
-# the A1 line. The check also marks places where it does not merge a net's
-# wire with its own via enclosures, so scripts/route_marks.py judges every
-# mark against the GDS and fails on any that the drawn metal does not clear.
+# the A1 line, and checks each mark again in a small box, where only the
+# rule workers whose own area holds it run; it fails on any mark found again
+# (the script says why the tiles alone mark places that are clean).
 # route-12's tail moved one held-wire corner from neighbour to neighbour
 # (new marks 15, 5, 2, 1, 2 in rounds 1 to 5), so the limit is 8 rounds.
 # ECO_FIRST_ROUND resumes a stopped tail at the check of that round, on the
@@ -233,12 +234,12 @@ route-eco-finish:
 
 route-check:
 	test -s $(FLOW_RESULTS)/6_final.odb
-	test -s $(FLOW_RESULTS)/6_final.gds
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_check_full.tcl RUN_LOG_NAME_STEM=6_route_check
-	$(PYTHON_EXE) scripts/route_marks.py --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	  $(FLOW_REPORTS)/6_route_check.rpt $(FLOW_RESULTS)/6_final.gds \
-	  > $(FLOW_REPORTS)/6_route_marks.txt; status=$$?; \
-	  grep -v '^artifact ' $(FLOW_REPORTS)/6_route_marks.txt; exit $$status
+	status=0; \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_check_full.tcl RUN_LOG_NAME_STEM=6_route_check || status=$$?; \
+	grep -h 'FLW-098[5-7]\|^marked ' $(FLOW_LOGS)/6_route_check.log || true; \
+	if [ $$status = 0 ] && ! grep -q 'FLW-0986' $(FLOW_LOGS)/6_route_check.log; then \
+	  echo "route-check: no result in $(FLOW_LOGS)/6_route_check.log"; status=1; fi; \
+	exit $$status
 
 # The check on a real violation: a copy of the final database with one wire
 # of a new net beside another net's wire, as an ECO could leave it; passes
@@ -248,7 +249,8 @@ route-check:
 route-check-bad:
 	FLOW_RESULTS=$(FLOW_RESULTS) scripts/route_check_bad.sh
 
-# The judge's own test (scripts/route_marks_test.py): a mark of route-12 that
+# The judge of marks that make a1's check finds again (scripts/route_marks.py)
+# and its own test (scripts/route_marks_test.py): a mark of route-12 that
 # the drawn metal clears, the same metal with a wire moved into the keep-out,
 # which must count, and a missing report, which must stop it. CI runs it.
 .PHONY: route-marks-test

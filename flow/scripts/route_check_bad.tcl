@@ -2,7 +2,7 @@
 # Run by scripts/route_check_bad.sh on a copy of the final database: a new
 # net gets one M3 wire beside a routed M3 wire of another net, 9 nm from its
 # edge where the rule asks for 18, as an ECO that routed a net without the
-# router would leave it. The wire's box goes to BAD_WIRE for the GDS.
+# router would leave it. The wire's box goes to BAD_WIRE.
 read_db $::env(BAD_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
