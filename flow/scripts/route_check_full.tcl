@@ -6,18 +6,16 @@
 # more on every side.
 #
 # drt::check_drc runs its rule workers on a grid of 7 by 7 routing cells.
-# Each worker reads the shapes that meet its box grown by the router's
-# MTSAFEDIST (4 um on this technology), judges them, and the command keeps
-# every mark that meets the requested box, also those that a worker finds at
-# the edge of what it read, outside its own area grown by DRCSAFEDIST
-# (0.5 um). There a worker can hold a via whose enclosure reaches in without
-# the wire beside it, and it marks the gap or corner. The router keeps a
-# worker's marks only inside its own area, so its last iteration counted
-# none. Each mark of the tiles is therefore checked again in a box under
-# ROUTE_CHECK_CONFIRM_UM (default 1.4 um) a side, smaller than the 3.5 um
-# between a worker's area and the edge of what it read: only the workers
-# whose own area holds the mark run, with every shape around it, and the
-# marks found again are the check's result.
+# Each worker reads the shapes that meet its area grown by 4 um (the router's
+# MTSAFEDIST on this technology), and the command keeps every mark that meets
+# the requested box, also those that a worker finds at the edge of what it
+# read, beyond its own area grown by 0.5 um (DRCSAFEDIST). There a worker can
+# hold a via whose enclosure reaches in without the wire beside it, and it
+# marks the gap or the enclosure's corner. Each mark of the tiles is
+# therefore checked again in a box under ROUTE_CHECK_CONFIRM_UM (default
+# 1.4 um) a side, less than the 3.5 um between a worker's grown area and the
+# edge of what it read: then only workers that read every shape around the
+# mark run, and the marks found again are the check's result.
 #
 # Reports: 6_route_check_tiles.rpt (the tiles), 6_route_check.rpt (the marks
 # found again). The session fails on any mark found again.
