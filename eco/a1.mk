@@ -55,8 +55,9 @@ $(A1_SYNTH): eco/a1_admission.patch eco/a1_sticky.patch $(wildcard $(A1_RTL)/*.s
 # trial's changes) and routes the changed nets globally. The project's held
 # routing and splice then route them in detail with every other net held.
 # Marks that the router's check finds again where repair has rerouted their
-# nets are judged against the GDS at the end (scripts/route_marks.py), as the
-# final stage of A0 judges its whole-die check.
+# nets are checked again at the end in small boxes, as A0's whole-die check
+# does (flow/scripts/route_check_full.tcl), and the build fails on any found
+# there.
 $(A1_FINAL_ODB): $(A1_ODB) eco/a1_change.tcl eco/a1_trial.tcl $(wildcard flow/scripts/route_eco_*.tcl)
 	test -s $(A1_SPARES)
 	test -s $(dir $(A1_ODB))6_final.sdc
@@ -85,8 +86,8 @@ $(A1_FINAL_ODB): $(A1_ODB) eco/a1_change.tcl eco/a1_trial.tcl $(wildcard flow/sc
 	for result in 6_final.odb 6_final.gds 6_final.v 6_final.sdc spares.txt; do test -s $(A1_RESULTS)/$$result || exit 1; done
 	cat $(A1_REPORTS)/6_1_eco_persistent_*.txt > $(A1_REPORTS)/6_1_a1_persistent.txt
 	if [ -s $(A1_REPORTS)/6_1_a1_persistent.txt ]; then \
-	  $(PYTHON_EXE) scripts/route_marks.py --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	    $(A1_REPORTS)/6_1_a1_persistent.txt $(A1_RESULTS)/6_final.gds; fi
+	  ROUTE_CHECK_MARKS=$(A1_REPORTS)/6_1_a1_persistent.txt \
+	    $(A1_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_check_full.tcl RUN_LOG_NAME_STEM=6_1_a1_route_check; fi
 
 # SLACK OF THE CHANGED PATHS AT SS
 # A0 is timed through the nets that A1 cuts, A1 through the nets that replace them.

@@ -232,13 +232,24 @@ route-eco-finish:
 	test -s $(FLOW_RESULTS)/6_1_fill.odb
 	$(ORFS_FINAL) do-6_final.sdc do-6_report elapsed do-gds
 
+# The tiles in one session on FLOW_NUM_CORES threads, then the marks checked
+# again in ROUTE_CHECK_PARTS sessions of two threads side by side.
+ROUTE_CHECK_PARTS ?= 4
 route-check:
 	test -s $(FLOW_RESULTS)/6_final.odb
-	status=0; \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_check_full.tcl RUN_LOG_NAME_STEM=6_route_check || status=$$?; \
-	grep -h 'FLW-098[5-7]\|^marked ' $(FLOW_LOGS)/6_route_check.log || true; \
-	if [ $$status = 0 ] && ! grep -q 'FLW-0986' $(FLOW_LOGS)/6_route_check.log; then \
-	  echo "route-check: no result in $(FLOW_LOGS)/6_route_check.log"; status=1; fi; \
+	rm -f $(FLOW_REPORTS)/6_route_check*.rpt $(FLOW_LOGS)/6_route_check*.log
+	ROUTE_CHECK_STEP=tiles $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_check_full.tcl RUN_LOG_NAME_STEM=6_route_check
+	grep -h 'FLW-0985' $(FLOW_LOGS)/6_route_check.log
+	status=0; pids=""; \
+	for part in $$(seq 0 $$(( $(ROUTE_CHECK_PARTS) - 1 ))); do \
+	  ROUTE_CHECK_STEP=confirm ROUTE_CHECK_PART=$$part ROUTE_CHECK_PARTS=$(ROUTE_CHECK_PARTS) \
+	    $(call orfs_with,2) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_check_full.tcl \
+	    RUN_LOG_NAME_STEM=6_route_check_$$part > /dev/null 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for part in $$(seq 0 $$(( $(ROUTE_CHECK_PARTS) - 1 ))); do \
+	  grep -h 'FLW-098[67]\|^marked ' $(FLOW_LOGS)/6_route_check_$$part.log || { echo "route-check: no result in part $$part"; status=1; }; \
+	done; \
 	exit $$status
 
 # The check on a real violation: a copy of the final database with one wire

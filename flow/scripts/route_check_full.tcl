@@ -17,8 +17,14 @@
 # edge of what it read: then only workers that read every shape around the
 # mark run, and the marks found again are the check's result.
 #
-# Reports: 6_route_check_tiles.rpt (the tiles), 6_route_check.rpt (the marks
-# found again). The session fails on any mark found again.
+# ROUTE_CHECK_STEP is tiles, confirm or both (the default). The marks are
+# checked again in ROUTE_CHECK_PARTS sessions side by side (default 1), this
+# one taking every ROUTE_CHECK_PART-th group of marks, since each check of a
+# box takes about 5 s on this design however small the box.
+#
+# Reports: 6_route_check_tiles.rpt (the tiles), 6_route_check.rpt or
+# 6_route_check_<part>.rpt (the marks found again). The session fails on any
+# mark found again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
@@ -26,6 +32,13 @@ set dbu [$block getDbUnitsPerMicron]
 set tile [expr {round([expr {[info exists ::env(ROUTE_CHECK_TILE_UM)] ? $::env(ROUTE_CHECK_TILE_UM) : 40}] * $dbu)}]
 set confirm [expr {[info exists ::env(ROUTE_CHECK_CONFIRM_UM)] ? $::env(ROUTE_CHECK_CONFIRM_UM) : 1.4}]
 set die [$block getDieArea]
+set step [expr {[info exists ::env(ROUTE_CHECK_STEP)] ? $::env(ROUTE_CHECK_STEP) : "both"}]
+set part_index [expr {[info exists ::env(ROUTE_CHECK_PART)] ? $::env(ROUTE_CHECK_PART) : 0}]
+set parts [expr {[info exists ::env(ROUTE_CHECK_PARTS)] ? $::env(ROUTE_CHECK_PARTS) : 1}]
+if {$step ni {tiles confirm both} || ![string is integer -strict $parts] || $parts < 1
+    || ![string is integer -strict $part_index] || $part_index < 0 || $part_index >= $parts} {
+  error "ROUTE_CHECK_STEP '$step', ROUTE_CHECK_PART '$part_index' or ROUTE_CHECK_PARTS '$parts' is not valid."
+}
 
 # READING A REPORT
 # Each mark is a 'violation type:' line, a 'srcs:' line and a 'bbox' line,
@@ -93,7 +106,8 @@ if {[info exists ::env(ROUTE_CHECK_BOX_UM)] && $::env(ROUTE_CHECK_BOX_UM) ne ""}
   }
   set within [lmap c $::env(ROUTE_CHECK_BOX_UM) {expr {round($c * $dbu)}}]
 }
-set part $::env(REPORTS_DIR)/6_route_check_part.rpt
+set part $::env(REPORTS_DIR)/6_route_check_part_$part_index.rpt
+set tiles_report $::env(REPORTS_DIR)/6_route_check_tiles.rpt
 set tile_marks [dict create]
 if {[info exists ::env(ROUTE_CHECK_MARKS)] && $::env(ROUTE_CHECK_MARKS) ne ""} {
   set stream [open $::env(ROUTE_CHECK_MARKS) r]
@@ -109,8 +123,12 @@ if {[info exists ::env(ROUTE_CHECK_MARKS)] && $::env(ROUTE_CHECK_MARKS) ne ""} {
   close $stream
   utl::info FLW 985 "[dict size $tile_marks] places listed in $::env(ROUTE_CHECK_MARKS)\
     ([count_types $tile_marks])."
+} elseif {$step eq "confirm"} {
+  if {![file exists $tiles_report]} {
+    error "No $tiles_report to check again."
+  }
+  read_marks $tiles_report tile_marks
 } else {
-  set tiles_report $::env(REPORTS_DIR)/6_route_check_tiles.rpt
   set all [open $tiles_report w]
   set boxes 0
   for {set x [$die xMin]} {$x < [$die xMax]} {incr x $tile} {
@@ -134,56 +152,66 @@ if {[info exists ::env(ROUTE_CHECK_MARKS)] && $::env(ROUTE_CHECK_MARKS) ne ""} {
     ([count_types $tile_marks])."
 }
 
-# MARKS CHECKED AGAIN
-# Marks are gathered in order of position into groups whose bounding box
-# stays within the confirm size, and each group's box, grown by 10 nm so that
-# a zero-area mark has an area, is checked alone.
-set places {}
-foreach key [dict keys $tile_marks] {
-  set bbox [lindex $key 2]
-  if {![regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $bbox -> x1 y1 x2 y2 layer]} {
-    error "Unparsed box: $bbox"
-  }
-  lappend places [list $x1 $y1 $x2 $y2]
-}
-set places [lsort -real -index 1 [lsort -real -index 0 $places]]
-set groups {}
-set group {}
-foreach place $places {
-  lassign $place x1 y1 x2 y2
-  if {$group ne ""} {
-    lassign $group gx1 gy1 gx2 gy2
-    set ux1 [expr {min($gx1, $x1)}]
-    set uy1 [expr {min($gy1, $y1)}]
-    set ux2 [expr {max($gx2, $x2)}]
-    set uy2 [expr {max($gy2, $y2)}]
-    if {$ux2 - $ux1 <= $confirm && $uy2 - $uy1 <= $confirm} {
-      set group [list $ux1 $uy1 $ux2 $uy2]
-      continue
+if {$step eq "tiles"} {
+  file delete -force $part
+} else {
+  # MARKS CHECKED AGAIN
+  # Marks are gathered in order of position into groups whose bounding box
+  # stays within the confirm size, and each group's box, grown by 10 nm so that
+  # a zero-area mark has an area, is checked alone.
+  set places {}
+  foreach key [dict keys $tile_marks] {
+    set bbox [lindex $key 2]
+    if {![regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $bbox -> x1 y1 x2 y2 layer]} {
+      error "Unparsed box: $bbox"
     }
+    lappend places [list $x1 $y1 $x2 $y2]
+  }
+  set places [lsort -real -index 1 [lsort -real -index 0 $places]]
+  set groups {}
+  set group {}
+  foreach place $places {
+    lassign $place x1 y1 x2 y2
+    if {$group ne ""} {
+      lassign $group gx1 gy1 gx2 gy2
+      set ux1 [expr {min($gx1, $x1)}]
+      set uy1 [expr {min($gy1, $y1)}]
+      set ux2 [expr {max($gx2, $x2)}]
+      set uy2 [expr {max($gy2, $y2)}]
+      if {$ux2 - $ux1 <= $confirm && $uy2 - $uy1 <= $confirm} {
+        set group [list $ux1 $uy1 $ux2 $uy2]
+        continue
+      }
+      lappend groups $group
+    }
+    set group $place
+  }
+  if {$group ne ""} {
     lappend groups $group
   }
-  set group $place
-}
-if {$group ne ""} {
-  lappend groups $group
-}
 
-set report $::env(REPORTS_DIR)/6_route_check.rpt
-set all [open $report w]
-foreach group $groups {
-  set box [lmap c $group sign {-1 -1 1 1} {expr {round(($c + $sign * 0.01) * $dbu)}}]
-  check_box $box $all $part
-}
-close $all
-file delete -force $part
-set marks [dict create]
-read_marks $report marks
-utl::info FLW 986 "Checked again in [llength $groups] boxes of at most $confirm um, [dict size $marks] of the\
-  [dict size $tile_marks] places are marked again[expr {[dict size $marks] ? " ([count_types $marks])" : ""}]."
-if {[dict size $marks] > 0} {
-  foreach key [dict keys $marks] {
-    puts "marked  [lindex $key 0]  [lindex $key 1]  [lindex $key 2]"
+  set report $::env(REPORTS_DIR)/[expr {$parts > 1 ? "6_route_check_$part_index.rpt" : "6_route_check.rpt"}]
+  set all [open $report w]
+  set checked 0
+  foreach group $groups index [lsearch -all $groups *] {
+    if {$index % $parts != $part_index} {
+      continue
+    }
+    set box [lmap c $group sign {-1 -1 1 1} {expr {round(($c + $sign * 0.01) * $dbu)}}]
+    check_box $box $all $part
+    incr checked
   }
-  utl::error FLW 987 "The router's check marks [dict size $marks] places of the database ($report)."
+  close $all
+  file delete -force $part
+  set marks [dict create]
+  read_marks $report marks
+  utl::info FLW 986 "Checked again in $checked of [llength $groups] boxes of at most $confirm um (part [expr {$part_index + 1}] of $parts),\
+    [dict size $marks] places are marked again[expr {[dict size $marks] ? " ([count_types $marks])" : ""}]\
+    of the [dict size $tile_marks] that the tiles marked."
+  if {[dict size $marks] > 0} {
+    foreach key [dict keys $marks] {
+      puts "marked  [lindex $key 0]  [lindex $key 1]  [lindex $key 2]"
+    }
+    utl::error FLW 987 "The router's check marks [dict size $marks] places of the database ($report)."
+  }
 }
