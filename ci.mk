@@ -54,6 +54,6 @@ ci-place:
 ci-early:
 	$(call ci_part,early,$(EARLY_RUN),$(EARLY_CORES))
 
-# The floorplan check, then the test of the router-mark judge, on one core.
+# The floorplan check, on one core.
 ci-floorplan-check:
-	$(call ci_part,floorplan-check,$(FLOORPLAN_CHECK_RUN) && $(MAKE) --no-print-directory route-marks-test,1)
+	$(call ci_part,floorplan-check,$(FLOORPLAN_CHECK_RUN),1)

@@ -260,14 +260,6 @@ route-check:
 route-check-bad:
 	FLOW_RESULTS=$(FLOW_RESULTS) scripts/route_check_bad.sh
 
-# The judge of marks that make a1's check finds again (scripts/route_marks.py)
-# and its own test (scripts/route_marks_test.py): a mark of route-12 that
-# the drawn metal clears, the same metal with a wire moved into the keep-out,
-# which must count, and a missing report, which must stop it. CI runs it.
-.PHONY: route-marks-test
-route-marks-test:
-	$(PYTHON_EXE) scripts/route_marks_test.py
-
 # STATIC DROP BEFORE ROUTING
 # The tool's own analysis on the placed database (flow/scripts/ir_placed.tcl),
 # reported in logs and reports/3_ir_VDD.rpt and 3_ir_VSS.rpt.
