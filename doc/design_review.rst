@@ -323,9 +323,9 @@ rows are added as they are found.
        folder: A0 SIGNOFF PASS, but the run was stopped and resumed at
        detailed routing and twice in its first ECO tail, and its final stage
        was rebuilt after a change to the ECO's margin (the second tail ran
-       through in one start), so one uninterrupted run is still open: the
-       stages from synthesis to both sign-offs take about 10 hours, longer than
-       the machine is held at a time
+       through in one start); rebuild-1, a plain ``make signoff`` in a fresh
+       clone of d792e22, ran uninterrupted in 5:48:37 with every
+       figure equal to route-12's, and closes it
    * - C4
      - Hold at FF was +0.7 ps on a scan input (``g_port[6]`` ``m2s_addr[0]``
        to the SI of ``in_use_q[44]``), and clock insertion (329.8 ps) and
@@ -365,3 +365,66 @@ rows are added as they are found.
        from +846.1 ps to +346.8 ps at SS after extraction, and is then the
        worst credit register; A1's sign-off passes with setup +21.4 ps at
        func SS
+   * - D1
+     - The default ``make signoff`` ran every stage on 8 threads, while
+       route-12 routed on 12, and a stage repeats exactly only at a fixed
+       thread count, so the default did not rebuild the released database.
+     - major
+     - Each stage's thread count is fixed in ``flow/flow.mk`` (12 from
+       synthesis to detailed routing, 8 for the final stage; A1 on 7, the
+       sign-off lines on 8 and 7) and is part of its stamp, so a plain
+       ``make signoff`` is the release recipe.
+     - rebuild-1: plain ``make signoff`` in a fresh clone of d792e22, every
+       stage's result equal to route-12's (``runs/rebuild-1.rst``)
+   * - D2
+     - Detailed routing on 12 threads peaks at 46.0 GiB on a 47.2 GiB
+       machine, so anything beside it, or a machine with a little less
+       memory, ends it hours into the run.
+     - major
+     - ``scripts/route_memory_check.sh`` fails a make that will route at
+       once when the machine's memory is below the router's peak plus
+       256 MiB, and fails the stage before the router starts when less is
+       free. The README states the machine that the rebuild needs; the
+       router's thread count stays, since a change would change the
+       released database.
+     - the check failing with 1.3 GB held by another process and with a
+       larger peak set, and passing in rebuild-1 (46.8 GiB free at the
+       router's start, 0.83 GiB at its peak)
+   * - D3
+     - ``make signoff`` had never run uninterrupted (C3).
+     - major
+     - None needed in the flow: the stages fit one session once nothing
+       else runs beside detailed routing.
+     - rebuild-1
+   * - D4
+     - The README named a tag, which does not travel with the repository.
+     - minor
+     - A release is named by its commit.
+     - README
+   * - D5
+     - CI took 32:41 against its aim of 20 minutes.
+     - minor
+     - The flow's part runs on the stages' 12 threads beside 3 for the
+       function groups, and each part records its threads, start and end.
+     - the clean-clone CI record (``runs/ci-1.rst``, ci-4)
+   * - D6
+     - The router's whole-die check marked 1,398 places that its own last
+       iteration did not, and a 598-line rule judge cleared them against
+       the GDS.
+     - major
+     - The marks come from ``drt::check_drc`` itself: it keeps marks that a
+       rule worker finds at the edge of the shapes it read, where it holds a
+       via without the wire beside it. Each mark is checked again in a box
+       under 1.4 um, where only workers that read every shape around it
+       run, and the judge is removed.
+     - gcd (5 such marks on the router's output, none found again);
+       rebuild-1's routed and final databases; ``make route-check-bad`` (a
+       wire 9 nm from another net's, marked again and failing the check)
+   * - D7
+     - The headers of the generated views and spare maps gave the absolute
+       paths of the machine that built them.
+     - minor
+     - Generators name their sources from the project's root, and
+       ``make views-check`` (A0) and the A1 line fail on any absolute path
+       of the checkout or build folder in a text view.
+     - the views of rebuild-1

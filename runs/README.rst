@@ -7,40 +7,42 @@ and placement or global-route parasitics after it, and the SRAM figures rest
 on their typical-only Liberty with a 10% derate, so every timing figure here
 before sign-off is an estimate.
 
-======== ====================== =================== ======== ======== ========= ======== ====== ===================================================================
-run      commit                 stage reached       WNS (ps) TNS (ps) hold (ps) overflow DRC    area
-======== ====================== =================== ======== ======== ========= ======== ====== ===================================================================
-synth-1  RTL as first written   synthesis           n/a      n/a      n/a       n/a      n/a    128,012 cells, 25,082 um2
-place-0  RTL as first written   global placement    -25.2    -69.0    not read  not read n/a    core 282 x 176 um, 50.7%
-place-1  77c133d, flow aa76d11  detailed placement  +7.7     0        +0.84     not read n/a    121,870 cells synthesized, core 273 x 171 um, 54.1%
-bench-1  2efe075                testbench           n/a      n/a      n/a       n/a      n/a    8 of 12 runs pass
-bench-2  bd55f8f                testbench, mutants  n/a      n/a      n/a       n/a      n/a    12 of 12 runs, mutants 2 of 2
-bench-3  9250bb0                testbench, mutants  n/a      n/a      n/a       n/a      n/a    12 of 12 runs, mutants 30 of 30 and 18 of 20
-bench-4  0e35a87                own tests, mutants  n/a      n/a      n/a       n/a      n/a    both survivors of sign-off's bench fail an own test: make bench's gate check, make fourstate
-parking  9fe0865                testbench           n/a      n/a      n/a       n/a      n/a    20,000-cycle parked windows: RwD 1.967 and 1.966 a cycle, OCCUPANCY at most 50 and 89
-ci-1     0e643e2                global placement    0 (est.) n/a      n/a       n/a      n/a    core 277.5 x 173.3 um, 54.1%
-ci-2     1bddeb6                global placement    n/a      n/a      n/a       n/a      n/a    CI in two phases: 39:56 on a shared machine; core 289.6 x 180.9 um, 53.4% projected
-ci-3     7e26dca                global placement    n/a      n/a      n/a       n/a      n/a    CI in two phases on a quiet machine: 28:59
-cts-1    a9d59b0                clock tree          -0.03    n/a      -35.68    n/a      n/a    insertion 372.5 ps at SS; taps lost, chain 7 on a port
-route-1  a9d59b0                detailed route      n/a      n/a      n/a       0        n/a    stopped on DRT-0255 at three SRAMs' pins (off-track)
-cts-2    f8cf84e                clock tree          +0.12    n/a      -34.57    n/a      n/a    insertion 356.4 ps at SS, interface skew 64.5 ps
-route-2  f8cf84e, track ECO     detailed route      +0.03    0        +10.0     0        n/a    first DRT pass: 50,208 violations; not finished
-route-3  route-2's 5_1_grt.odb  GDS, sign-off run   -27.5    -384     +2.1      0        50,208 DRT iteration 0 only; SIGNOFF FAIL (runs/signoff.rst)
-route-4  3f3949e, L14 and L15   global route        +0.16    0        +10.0     0        n/a    135,525 cells; RTL change L14, x12 SRAM clock leaves
-route-5  route-4's 5_1_grt.odb  detailed route, GDS -15.8    -82.1    +1.1      0        0      router converged in 3:50; LVS passes; ECO route stopped
-route-6  158ba6f, 448c7ee       GDS, sign-off run   +18.1    0        -0.3      0        0      135,855 cells; SIGNOFF FAIL: hold -0.3 ps, IR 3.018%, 2 slews
-eco-1    448c7ee                held ECO routing    -16.1    n/a      -11.5     n/a      0      route-5 copy, scan and clock steps: 47 nets held-routed, no repair
-route-7  route-6 + ECO, 448c7ee GDS, sign-off run   +18.0    0        +1.5      0        33,233 SIGNOFF FAIL: wire ends lost to extraction (drc, lvs, routing)
-route-8  route-6 + ECO, cb32978 GDS, some checks    +18.0    0        +1.5      0        21     lvs, slack, electrical pass; drc: 21 corner spacings
-route-9  route-8's splice       router's check      n/a      n/a      n/a       n/a      n/a    171 router violations with an ECO net, incl. all 21 corner spacings
-route-10 route-6 + ECO, 4d36478 GDS, sign-off run   +18.0    0        +0.7      0        0      SIGNOFF PASS; IR 2.51% with half-pitch M8; 3 repair rounds
-trial-11 route-6 synth, efa9f4c global route        +20.2    0        +10.0     0        n/a    new core 288.7 x 180.4 um, 55.5% with a flat scan-input margin; M8 10.8 um
-route-12 9fe0865 to 18ceb97     GDS, sign-off run   +21.7    0        +5.2      0        0      make signoff in a fresh clone, resumed; final stage rebuilt with a 20 ps ECO setup margin; A0 and A1 SIGNOFF PASS, both release runs pass; 54.5%, 54,440 um2, IR 2.57%
-======== ====================== =================== ======== ======== ========= ======== ====== ===================================================================
+========= ====================== =================== ======== ======== ========= ======== ====== ===================================================================
+run       commit                 stage reached       WNS (ps) TNS (ps) hold (ps) overflow DRC    area
+========= ====================== =================== ======== ======== ========= ======== ====== ===================================================================
+synth-1   RTL as first written   synthesis           n/a      n/a      n/a       n/a      n/a    128,012 cells, 25,082 um2
+place-0   RTL as first written   global placement    -25.2    -69.0    not read  not read n/a    core 282 x 176 um, 50.7%
+place-1   77c133d, flow aa76d11  detailed placement  +7.7     0        +0.84     not read n/a    121,870 cells synthesized, core 273 x 171 um, 54.1%
+bench-1   2efe075                testbench           n/a      n/a      n/a       n/a      n/a    8 of 12 runs pass
+bench-2   bd55f8f                testbench, mutants  n/a      n/a      n/a       n/a      n/a    12 of 12 runs, mutants 2 of 2
+bench-3   9250bb0                testbench, mutants  n/a      n/a      n/a       n/a      n/a    12 of 12 runs, mutants 30 of 30 and 18 of 20
+bench-4   0e35a87                own tests, mutants  n/a      n/a      n/a       n/a      n/a    both survivors of sign-off's bench fail an own test: make bench's gate check, make fourstate
+parking   9fe0865                testbench           n/a      n/a      n/a       n/a      n/a    20,000-cycle parked windows: RwD 1.967 and 1.966 a cycle, OCCUPANCY at most 50 and 89
+ci-1      0e643e2                global placement    0 (est.) n/a      n/a       n/a      n/a    core 277.5 x 173.3 um, 54.1%
+ci-2      1bddeb6                global placement    n/a      n/a      n/a       n/a      n/a    CI in two phases: 39:56 on a shared machine; core 289.6 x 180.9 um, 53.4% projected
+ci-3      7e26dca                global placement    n/a      n/a      n/a       n/a      n/a    CI in two phases on a quiet machine: 28:59
+cts-1     a9d59b0                clock tree          -0.03    n/a      -35.68    n/a      n/a    insertion 372.5 ps at SS; taps lost, chain 7 on a port
+route-1   a9d59b0                detailed route      n/a      n/a      n/a       0        n/a    stopped on DRT-0255 at three SRAMs' pins (off-track)
+cts-2     f8cf84e                clock tree          +0.12    n/a      -34.57    n/a      n/a    insertion 356.4 ps at SS, interface skew 64.5 ps
+route-2   f8cf84e, track ECO     detailed route      +0.03    0        +10.0     0        n/a    first DRT pass: 50,208 violations; not finished
+route-3   route-2's 5_1_grt.odb  GDS, sign-off run   -27.5    -384     +2.1      0        50,208 DRT iteration 0 only; SIGNOFF FAIL (runs/signoff.rst)
+route-4   3f3949e, L14 and L15   global route        +0.16    0        +10.0     0        n/a    135,525 cells; RTL change L14, x12 SRAM clock leaves
+route-5   route-4's 5_1_grt.odb  detailed route, GDS -15.8    -82.1    +1.1      0        0      router converged in 3:50; LVS passes; ECO route stopped
+route-6   158ba6f, 448c7ee       GDS, sign-off run   +18.1    0        -0.3      0        0      135,855 cells; SIGNOFF FAIL: hold -0.3 ps, IR 3.018%, 2 slews
+eco-1     448c7ee                held ECO routing    -16.1    n/a      -11.5     n/a      0      route-5 copy, scan and clock steps: 47 nets held-routed, no repair
+route-7   route-6 + ECO, 448c7ee GDS, sign-off run   +18.0    0        +1.5      0        33,233 SIGNOFF FAIL: wire ends lost to extraction (drc, lvs, routing)
+route-8   route-6 + ECO, cb32978 GDS, some checks    +18.0    0        +1.5      0        21     lvs, slack, electrical pass; drc: 21 corner spacings
+route-9   route-8's splice       router's check      n/a      n/a      n/a       n/a      n/a    171 router violations with an ECO net, incl. all 21 corner spacings
+route-10  route-6 + ECO, 4d36478 GDS, sign-off run   +18.0    0        +0.7      0        0      SIGNOFF PASS; IR 2.51% with half-pitch M8; 3 repair rounds
+trial-11  route-6 synth, efa9f4c global route        +20.2    0        +10.0     0        n/a    new core 288.7 x 180.4 um, 55.5% with a flat scan-input margin; M8 10.8 um
+route-12  9fe0865 to 18ceb97     GDS, sign-off run   +21.7    0        +5.2      0        0      make signoff in a fresh clone, resumed; final stage rebuilt with a 20 ps ECO setup margin; A0 and A1 SIGNOFF PASS, both release runs pass; 54.5%, 54,440 um2, IR 2.57%
+ci-4      cb23881, d792e22       global placement    n/a      n/a      n/a       n/a      n/a    CI parts measured apart: design 8:55 on 3 threads, place 17:23 on 12 (about 20 min in all)
+rebuild-1 d792e22                GDS, sign-off run   +21.7    0        +5.2      0        0      plain make signoff in a fresh clone, uninterrupted (5:48:37); every figure equals route-12; A0 and A1 SIGNOFF PASS
+========= ====================== =================== ======== ======== ========= ======== ====== ===================================================================
 
 The records: ``synth-1.rst``, ``place.rst`` (place-0 and place-1),
-``bench.rst`` (bench-1 to bench-4), ``parking.rst``, ``ci-1.rst`` (ci-1 to ci-3), ``cts.rst`` (the tree
-trials, cts-1 and cts-2), ``route.rst`` (route-1 to route-10, eco-1), ``trial-11.rst``, ``route-12.rst`` and
+``bench.rst`` (bench-1 to bench-4), ``parking.rst``, ``ci-1.rst`` (ci-1 to ci-4), ``cts.rst`` (the tree
+trials, cts-1 and cts-2), ``route.rst`` (route-1 to route-10, eco-1), ``trial-11.rst``, ``route-12.rst``, ``rebuild-1.rst`` and
 ``signoff.rst`` (the whole sign-off run on route-3). route-5's WNS, TNS
 and hold are sign-off's (``--only`` some checks, listed in its record), and
 its DRC figure is the router's count; route-7's, route-8's and route-10's DRC figures are sign-off drc's judged markers in its 105 sampled windows, and route-12's in 114 of 570 windows. From route-3 on, WNS,
@@ -48,6 +50,7 @@ TNS and hold are sign-off's, after extraction; the rows above it are the
 flow's estimates. Route-3's DRC figure is the router's count after its first
 iteration.
 
-``signoff.csv`` is generated: ``signoff run --record`` wrote it, last in
-route-12's sign-off runs on its final database (``make signoff``), and CI and a release compare
+``signoff.csv`` is generated: ``signoff run --record`` wrote it in
+route-12's sign-off runs on its final database (``make signoff``), and
+rebuild-1's runs wrote the same figures again, leaving it unchanged. CI and a release compare
 their figures with it. It is not edited by hand.

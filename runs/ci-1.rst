@@ -88,3 +88,29 @@ Global placement wrote the same database as route-12's on 12 threads (its
 sha1 begins 436aa5283e8f), so the placement does not depend on the thread
 count. CI takes 29 minutes against 43:32 for the serial CI. The flow's part
 bounds it, and the aim of 20 minutes is still not met.
+
+ci-4
+----
+
+From commit d792e22 the flow's stages run on their fixed 12 threads, so CI
+places the design on 12 threads, exactly as the release was placed, beside
+3 threads for the function groups (``DESIGN_CORES``), and each part prints
+its threads, start and end. The parts were measured separately in this
+session, on the same machine:
+
+.. code-block:: text
+
+    design           passed in 8:55, 3 threads, 10:13:39 to 10:22:34   (make ci-design, fresh clone of cb23881, empty HOME)
+    place            17:23, 12 threads, 10:02:56 to 10:20:19           (rebuild-1's synthesis, floorplan and global placement)
+
+The design part ran in a fresh clone beside rebuild-1's placement, on the
+3 cores that the placement left. The place part is rebuild-1's own first
+three stages, the work that ``make place`` does in CI, with the design part
+beside it for 9 of its minutes; its global placement wrote the same
+database as route-12's (sha1 436aa5283e8f). The second phase (``early`` on
+14 threads, 2:46 in ci-3, and the floorplan check) was not run this
+session. On these figures CI comes to about 20 minutes, bounded by the
+place part: synthesis 4:19 and global placement 10:14, of which the two
+timing-driven rounds run on one thread. A whole ``.ci/run`` in a clean
+clone was not run this session, because rebuild-1 held the machine until
+late in it; the landing's CI run gives the first whole figure.

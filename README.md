@@ -12,38 +12,56 @@ stream have drained on all ports. Packets that must wait are parked in a
 The block is one flat level, `meagre_wot`, with 20 SRAM macros, built for
 ASAP7 at 850 MHz with spare cells for a metal-only A1 stepping.
 
-![Routed layout](runs/route-12/layout.png)
+![Routed layout](runs/rebuild-1/layout.png)
 
-The picture is the routed design of run `route-12` (`runs/route-12.rst`),
-drawn with the supply nets hidden: eight write logs in the south half with
+The picture is the routed design of release 1.0.1 (run `rebuild-1`,
+`runs/rebuild-1.rst`, byte for byte the picture of route-12), drawn with
+the supply nets hidden: eight write logs in the south half with
 the count banks between them, the two hold-buffer banks at the north edge,
 the fabric pins on the north edge and the port pins on the south edge.
 
 ## Status
 
-**A0: SIGNOFF PASS. A1: SIGNOFF PASS.** Both on route-12, the closing run
-(`runs/route-12.rst`): `make signoff` in a fresh clone with an empty build
-folder and an empty HOME, started at 9fe0865. A0's final database was
-built at commit 18ceb97 and A1 on it by `make a1`; both sign-off runs wrote
-their figures into `runs/signoff.csv` (`--record`), committed at bfb88c7.
-A0: 27 checks pass; A1: 28 pass, `frozen` included. In the clone, which has
-no lock folder beside it, `lock` had nothing to judge; the release runs
-below, in the repository, pass it. Every own check of both lines passes.
+**Release 1.0.1 is commit d792e22. A0: SIGNOFF PASS. A1: SIGNOFF PASS.**
+Both on rebuild-1 (`runs/rebuild-1.rst`): one plain `make signoff` at
+d792e22 in a fresh clone, with `build/` linked to an empty folder, the lock
+folder beside the clone, an empty HOME and no variable on the command line,
+run without a stop from 10:02:56 to 15:51:33 (5:48:37). It rebuilt release 1.0
+(route-12, commit 26d7018, `runs/route-12.rst`) exactly: every stage's
+result and every figure below equals route-12's. A0: 28 checks pass,
+`lock` included; A1: 29 pass, `lock` and `frozen` included. Every own
+check of both lines passes. `signoff/pending` is empty.
 
-The run was stopped and resumed at detailed routing and twice in its first
-ECO tail, and its final stage was rebuilt once more after commit 11811b2
-raised the ECO's setup repair margin from 5 to 20 ps; the second tail ran
-through in one start. It is not one uninterrupted `make signoff`.
+The commits after d792e22 change the router's whole-die check and the end
+check of `make a1`, both of which read a finished database and write
+nothing into it, CI's report of its parts and its steps (the GDS judge's test is gone with
+the judge), and documents and run records.
+No input of a stage changed, and the later checks ran on rebuild-1's
+databases (`runs/rebuild-1.rst`).
 
-**Release 1.0 is declared at this commit** (tag `v1.0`). `signoff/pending`
-is empty, and `signoff run --release` passes on both configurations: A0 at
-commit 0e0685f (29 checks pass, `lock` and `record` among them) and A1 at
-commit bfb88c7 (30 pass, `lock`, `frozen` and `record` among them). The
-commits since 0e0685f add A1's recorded figures and change documents and
-run records only (`runs/route-12.rst`, section "Release runs").
+### Rebuilding the release
 
-Figures of route-12's final databases alone (sign-off's runs unless a row
-names an own script):
+`make signoff` in a fresh clone rebuilds release 1.0.1. It needs a machine
+of 15 cores and 47.2 GiB of memory, at least 46.3 GiB of it free when
+detailed routing starts (the router's peak on its 12 threads, 46.0 GiB,
+plus 256 MiB; `scripts/route_memory_check.sh` fails the make at once on a
+smaller machine and the stage before the router starts when less is free).
+Swap is not needed and is not counted. Nothing may run beside detailed
+routing. The thread counts are part of the stages' inputs, so they are not
+changed to fit a smaller machine: a different count builds a different
+database. rebuild-1's parts:
+
+| part | threads | elapsed | peak memory |
+|---|---|---|---|
+| synthesis, floorplan, global placement | 12 | 4:19, 1:39, 11:25 | 2.6 GB |
+| resize and detailed placement, clock tree, global route | 12 | 10:20, 22:38, 26:40 | 4.6 GB |
+| detailed route | 12 | 2:00:16 | 45.6 GiB |
+| final stage (fill, ECO, 7 repair rounds, report, GDS) | 8 | 1:18:41 | 11.3 GB |
+| A0 line (sign-off, own checks, views) beside A1 line (`make a1`, sign-off, checks, views) | 8 and 7 | 1:09:44 and 1:11:57 | 14.7 GB |
+| in all | | 5:48:37 | |
+
+Figures of release 1.0.1, rebuild-1's final databases, equal to route-12's
+(sign-off's runs unless a row names an own script):
 
 | target (the specification's) | A0 | A1 | run |
 |---|---|---|---|
@@ -55,7 +73,7 @@ names an own script):
 | utilization 53% +- 2 with spares, aspect 1.6 | 54.4% and aspect 1.601 (sign-off counts 54.5%) | unchanged (frozen) | `scripts/check_floorplan.py`, sign-off |
 | die area 52,400 to 56,500 um2 | core 289.602 x 180.900 um, die 293.922 x 185.220 um (54,440 um2) | the same | sign-off goals |
 | fabric north, ports south in order, reference clock and power failure west | held by the floorplan check; pins by edge in `doc/integration.rst` | the same pins (frozen) | `make final-check` |
-| signal routing M1 to M7 | detailed routing to zero violations in 3 h 34 min on 12 threads; sign-off's routing (0 opens, shorts, rule violations, nothing above M7), lvs and drc (114 of 570 windows, 0 judged) pass; the router's whole-die check: 1,398 marks, all cleared against the GDS | 65 nets rerouted, M1 to M7; routing, lvs and drc pass | sign-off; `make route-check` |
+| signal routing M1 to M7 | detailed routing to zero violations in 2 h 00 min on 12 threads (rebuild-1; 3 h 34 min in route-12); sign-off's routing (0 opens, shorts, rule violations, nothing above M7), lvs and drc (114 of 570 windows, 0 judged) pass; the router's whole-die check: 1,398 places marked by the tiles, none marked again in a small box | 65 nets rerouted, M1 to M7; routing, lvs and drc pass | sign-off; `make route-check` |
 | clock slew at most 60 ps at TT | 48.1 ps | 48.3 ps | sign-off clocks |
 | static IR drop at most 3% a rail | VDD 2.57% (18.0 mV), VSS 2.35%, at 120.9 mW | the same | sign-off ir |
 | SLVT at most 28% of cells | 3.07% (4,408 of 143,360) | unchanged | `scripts/check_floorplan.py` |
@@ -68,44 +86,54 @@ names an own script):
 
 Closed at this commit:
 
+- One uninterrupted `make signoff` from a clean checkout (rebuild-1): each
+  stage's thread count is fixed and part of its stamp, so the plain command
+  is the release recipe, and it rebuilt release 1.0's databases exactly.
+- The memory for detailed routing is checked when a make that will route
+  starts and again before the router starts; the check was seen to fail
+  with 1.3 GB held by another process and with a larger peak set.
+- The router's whole-die check: its 1,398 marks on this design come from
+  `drt::check_drc` itself, whose rule workers mark the edge of what they
+  read (a via held without the wire beside it), as on the flow's own gcd
+  example. Each mark is checked again in a box under 1.4 um, where only
+  workers that read every shape around it run: none is marked again on
+  rebuild-1's routed or final database, a wire put 9 nm from another net's
+  is (`make route-check-bad`), and the 598-line GDS judge is removed.
+- The hand-off views and spare maps name their sources from the project's
+  root, and `make views-check` and the A1 line fail on an absolute path of
+  the checkout or build folder.
 - The locked limits: 216,000 cells (planned size 108,000, in the
   specification) and the die-area goal of 52,400 to 56,500 um2.
-- The hold release rate (`runs/parking.rst`), and on route-12's sign-off
-  benches.
+- The hold release rate (`runs/parking.rst`), and on the sign-off benches.
 - The outline: inside 53 +- 2 on the routed design, die inside the goal.
 - Setup margin: +21.7 ps at func SS against route-10's +18.0 ps, after the
-  ECO repairs setup to 20 ps after extraction (commit 11811b2; with 5 ps
-  it closed at +13.3 ps).
-- Hold at FF: +5.2 ps against route-10's +0.7 ps. Clock insertion and
-  interface skew after extraction: margins of 34.7 and 36.4 ps at SS,
-  against route-10's 20.2 and 2.3 ps.
-- The router's whole-die check on the final database passes: 1,398 marks,
-  all cleared against the GDS. The two zero-area end-of-line keep-out boxes
-  that the first final database's check counted are judged by the rule
-  since commit 18ceb97 (no other metal inside the keep-out of any line end
-  near them); the judge's own test counts the same metal with a wire moved
-  into the keep-out, and CI runs it.
+  ECO repairs setup to 20 ps after extraction; hold at FF +5.2 ps against
+  route-10's +0.7 ps; clock insertion and interface skew after extraction
+  with margins of 34.7 and 36.4 ps at SS.
 - Mutants: sign-off catches 30 of 30 and 18 of 20 in control logic; the two
   survivors are caught by our own tests (`make bench`'s gate check and
   `make fourstate`), which CI and `make signoff` run (bench-4).
-- The fixes of route-6's ECO moved ahead of detailed routing; the ECO on
-  the routed database repaired 16 setup endpoints to the 20 ps margin,
-  8 slews and 5 hold endpoints.
 - A1: both changes from spares on A0's final database, metal and via only,
   signed off with `[frozen]`; its own checks (slack, scan shift, four-state,
   clock targets) pass.
 - The views of both revisions (`make views`), the integration SDC check on
-  A0's, and `doc/integration.rst` with route-12's figures, including the
-  measured A0 to A1 differences.
-- CI in two phases side by side (`ci.mk`).
+  A0's, and `doc/integration.rst`, including the measured A0 to A1
+  differences.
 
 Open:
 
-- `make signoff` has not run uninterrupted from a clean checkout; its stages
-  take about 10 hours, longer than the machine is held at a time.
-- CI took 32:41 at the last landing (1961 s; ci-3 took 28:59 on a quiet
-  machine); the aim is 20 minutes, bounded by synthesis and the
-  timing-driven rounds of global placement.
+- CI: its parts, measured apart this session, come to about 20 minutes
+  (design 8:55 on 3 threads, place 17:23 on 12; `runs/ci-1.rst`, ci-4);
+  a whole clean-clone CI run was not made this session, and the last
+  landing's took 32:41.
+- The ECO's own check around the nets of each repair round
+  (`flow/scripts/route_eco_check.tcl`, also in `make a1`) reads marks in
+  tiles in the same way, so its rounds may route nets again for marks that
+  are not real. Changing it changes what the ECO routes, and so the
+  released database, so release 1.0.1 keeps it.
+- `signoff run --release` was not run on release 1.0.1; rebuild-1's two
+  sign-off runs wrote their figures with `--record` and left
+  `runs/signoff.csv` unchanged.
 - The SRAM figures rest on typical-only Liberty models
   (`doc/integration.rst`, section "Figures on typical SRAM models").
 
@@ -137,24 +165,25 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in two phases that each use the 15 cores: `signoff run --only lock,design,bench,coverage,mutants` followed by `make bench` and `make fourstate`, beside the flow through global placement, then `signoff run --early` on the placed database beside the floorplan and scan check (utilization projected for the tree and repair); each part's log is in `build/ci` |
+| `make ci` | the test command, in two phases that each use the 15 cores: `signoff run --only lock,design,bench,coverage,mutants` on 3 threads followed by `make bench` and `make fourstate`, beside the flow through global placement on its 12 threads, then `signoff run --early` on the placed database beside the floorplan and scan check (utilization projected for the tree and repair); each part's log is in `build/ci`, and each part's threads, start and end in `build/ci/parts.txt` |
 | `make bench` | the twelve testbench runs with Verilator, with the clock-gate check bound into the design (`tb/meagre_wot_assert.sv`), which sign-off's bench leaves out |
 | `make fourstate` | the four-state reset simulation with Icarus: every register known after the first edge of its clock under reset |
 | `make model` | the two Murphi models (outside CI) |
-| `make synth`, `floorplan`, `place`, `place-detail`, `cts`, `groute`, `route`, `final` | the flow stages, each saving its database under `build/flow`; a stage reruns when the content of its inputs changes; `final` is `make route-eco` and streams the GDS too |
+| `make synth`, `floorplan`, `place`, `place-detail`, `cts`, `groute`, `route`, `final` | the flow stages, each saving its database under `build/flow`, on the fixed thread counts of `flow/flow.mk` (12 up to detailed routing, 8 for `final`); a stage reruns when the content of its inputs, its thread count among them, changes; `final` is `make route-eco` and streams the GDS too |
 | `make route-eco` | the ECO on the routed database, which `make final` runs: extraction in a session that keeps no database (`flow/scripts/route_eco_extract.tcl`), the change (`route_eco.tcl`: scan-input buffers, tie split, clock-leaf twins, design, setup and hold repair, legalization, global routing of the changed nets and of the nets whose M1/M2 wiring lies over a changed cell), which keeps the database unchanged when extraction shows nothing to repair; otherwise detailed routing of the changed nets alone with every other net held as STRIPE special boxes (`route_eco_held.tcl`), the copy of their wires into the changed database (`route_eco_splice.tcl`) and `route-eco-tail`, the router's check around the nets just routed with repair rounds (`route_eco_check.tcl`, `route_eco_repair.tcl`, at most `ECO_REPAIR_ROUNDS`, default 8; `ECO_FIRST_ROUND` resumes a stopped tail at that round's check); then `route-eco-finish`: the final report and GDS. `ECO_STEPS` picks the changes; setup is repaired to `ECO_SETUP_MARGIN_PS` (20) and hold to `ECO_HOLD_MARGIN_PS` (5) |
-| `make route-check` | the router's check over the whole final database in tiles (`flow/scripts/route_check_full.tcl`), each mark judged against the GDS by `scripts/route_marks.py`; fails on any mark the drawn metal does not clear. `make signoff` runs it as the first own check of A0 |
-| `make route-marks-test` | the judge's own test (`scripts/route_marks_test.py`, in CI): route-12's metal at a zero-area keep-out mark must clear it, the same metal with a wire moved into the keep-out must count it, a missing report must stop it |
+| `make route-check` | the router's check over the whole final database in tiles (`flow/scripts/route_check_full.tcl`), then each place it marks checked again in a box under 1.4 um (four sessions side by side), where only rule workers that read every shape around it run; fails on any place marked again. `make signoff` runs it as the first own check of A0 |
+| `make route-check-bad` | the check on a real violation: a copy of the final database with a new net's M3 wire 9 nm from another net's wire (`scripts/route_check_bad.sh`); passes only when `make route-check` fails there and marks the wire |
+| `make route-memory-check` | the memory check of detailed routing: the machine's memory, then the memory free now, against the router's peak plus 256 MiB (`scripts/route_memory_check.sh`) |
 | `make ir-placed` | the tool's static drop analysis on the placed database, to judge the grid before routing |
 | `make route-more` | continues detailed routing on `5_2_route.odb` (`ROUTE_MORE_END_ITERATION`, default 20), with a snapshot after each iteration; never run by the stages above. On route-3 it stopped with DRT-1231 (`runs/route.rst`) |
 | `make signoff` | A0 to its final database, then two lines side by side (8 and 7 cores): the whole `signoff` run on A0, every own check below (the router's whole-die check first), A0's views and their check; and A1 (`make a1`), its own sign-off (`signoff/meagre_wot_a1.toml`), its own checks and A1's views; each line's log is in `build/signoff-lines`; fails if any part fails |
-| `make a1` | the A1 stepping on A0's final database (`A1_ODB`): the patched RTL copy and its synthesis, both changes from spares by connection only (`eco/a1_change.tcl`), the changed nets routed with every other wire held and the router's check with repair rounds, then the final report and GDS in `build/a1`; `a1-slack`, `a1-scan-shift`, `a1-fourstate` and `a1-clock-targets` check it |
+| `make a1` | the A1 stepping on A0's final database (`A1_ODB`): the patched RTL copy and its synthesis, both changes from spares by connection only (`eco/a1_change.tcl`), the changed nets routed with every other wire held and the router's check with repair rounds, then the final report and GDS in `build/a1`, and the marks that the rounds found again checked again in small boxes; `a1-slack`, `a1-scan-shift`, `a1-fourstate` and `a1-clock-targets` check it |
 | `make scan-shift` | traces the eight scan chains of the final netlist and flushes a random pattern through them in Verilator |
 | `make clock-targets` | insertion delay and interface-register skew at SS, TT and FF in both modes, one session a corner |
 | `make final-check` | the floorplan, pin, scan, spare and SLVT check on the final database |
 | `make a1-trial` | both A1 changes from spares on the final database: gate count, slack at SS and a proof of the changed cones |
 | `make views` | GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF (one session a corner), an integration SDC of each mode with port delays as numbers, and the spare map, for A0 in `build/views/a0` and A1 in `build/views/a1` |
-| `make views-check` | reads the A0 integration SDCs into OpenSTA and compares port slacks with the project's constraints |
+| `make views-check` | checks that no text view of A0 names an absolute path of the checkout or build folder (`scripts/views_paths_check.sh`), then reads the A0 integration SDCs into OpenSTA and compares port slacks with the project's constraints |
 | `make picture-final` | the layout picture of the routed design, drawn by OpenROAD with the supply nets hidden |
 
 `build/` may be a link to a folder outside the checkout. CI runs `.ci/run`,
