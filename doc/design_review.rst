@@ -406,7 +406,8 @@ rows are added as they are found.
      - minor
      - The flow's part runs on the stages' 12 threads beside 3 for the
        function groups, and each part records its threads, start and end.
-     - the clean-clone CI record (``runs/ci-1.rst``, ci-4)
+     - ci-4: ``.ci/run`` in a clean clone with an empty HOME, 16:01
+       (``runs/ci-1.rst``)
    * - D6
      - The router's whole-die check marked 1,398 places that its own last
        iteration did not, and a 598-line rule judge cleared them against

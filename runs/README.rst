@@ -36,7 +36,7 @@ route-9   route-8's splice       router's check      n/a      n/a      n/a      
 route-10  route-6 + ECO, 4d36478 GDS, sign-off run   +18.0    0        +0.7      0        0      SIGNOFF PASS; IR 2.51% with half-pitch M8; 3 repair rounds
 trial-11  route-6 synth, efa9f4c global route        +20.2    0        +10.0     0        n/a    new core 288.7 x 180.4 um, 55.5% with a flat scan-input margin; M8 10.8 um
 route-12  9fe0865 to 18ceb97     GDS, sign-off run   +21.7    0        +5.2      0        0      make signoff in a fresh clone, resumed; final stage rebuilt with a 20 ps ECO setup margin; A0 and A1 SIGNOFF PASS, both release runs pass; 54.5%, 54,440 um2, IR 2.57%
-ci-4      cb23881, d792e22       global placement    n/a      n/a      n/a       n/a      n/a    CI parts measured apart: design 8:55 on 3 threads, place 17:23 on 12 (about 20 min in all)
+ci-4      561038a                global placement    n/a      n/a      n/a       n/a      n/a    clean-clone CI in 16:01: design 7:15 on 3 threads, place 14:25 on 12, early 1:36 on 14
 rebuild-1 d792e22                GDS, sign-off run   +21.7    0        +5.2      0        0      plain make signoff in a fresh clone, uninterrupted (5:48:37); every figure equals route-12; A0 and A1 SIGNOFF PASS
 ========= ====================== =================== ======== ======== ========= ======== ====== ===================================================================
 

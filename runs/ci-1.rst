@@ -95,22 +95,24 @@ ci-4
 From commit d792e22 the flow's stages run on their fixed 12 threads, so CI
 places the design on 12 threads, exactly as the release was placed, beside
 3 threads for the function groups (``DESIGN_CORES``), and each part prints
-its threads, start and end. The parts were measured separately in this
-session, on the same machine:
+its threads, start and end. ``.ci/run`` with an empty HOME in a fresh clone
+of commit 561038a, on the same machine right after rebuild-1 ended, with
+nothing else running:
 
 .. code-block:: text
 
-    design           passed in 8:55, 3 threads, 10:13:39 to 10:22:34   (make ci-design, fresh clone of cb23881, empty HOME)
-    place            17:23, 12 threads, 10:02:56 to 10:20:19           (rebuild-1's synthesis, floorplan and global placement)
+    design           passed in 7:15, 3 threads, 15:53:32 to 16:00:47
+    place            passed in 14:25, 12 threads, 15:53:32 to 16:07:57
+    floorplan-check  passed in 0:03, 1 threads, 16:07:57 to 16:08:00
+    early            passed in 1:36, 14 threads, 16:07:57 to 16:09:33
+    ci: make ci exit 0 after 16:01
 
-The design part ran in a fresh clone beside rebuild-1's placement, on the
-3 cores that the placement left. The place part is rebuild-1's own first
-three stages, the work that ``make place`` does in CI, with the design part
-beside it for 9 of its minutes; its global placement wrote the same
-database as route-12's (sha1 436aa5283e8f). The second phase (``early`` on
-14 threads, 2:46 in ci-3, and the floorplan check) was not run this
-session. On these figures CI comes to about 20 minutes, bounded by the
-place part: synthesis 4:19 and global placement 10:14, of which the two
-timing-driven rounds run on one thread. A whole ``.ci/run`` in a clean
-clone was not run this session, because rebuild-1 held the machine until
-late in it; the landing's CI run gives the first whole figure.
+CI takes 16:01 against the aim of 20 minutes and 32:41 at the last
+landing. The place part bounds it; the function groups on 3 threads end
+7 minutes before it. Nothing that CI ran before was dropped: the
+floorplan check's step that tested the router-mark judge went with the
+judge (``runs/rebuild-1.rst``). Earlier in the session the parts were
+measured apart: the design part took 8:55 on 3 threads in a fresh clone of
+cb23881 beside rebuild-1's placement, and rebuild-1's own synthesis,
+floorplan and global placement took 17:23 with that part beside them for 9
+of their minutes.
