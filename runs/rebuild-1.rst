@@ -215,7 +215,7 @@ check's own settings. It is none of them.
   M2 sits at a corner of a VIA23 enclosure that the wire covers.
 * The marks depend on the box asked for. A box that holds net124's mark
   and ends below x = 7.480 um marks nothing there; from 7.480 on it marks
-  all four again. 7.480 um is 0.5 um (the router's DRCSAFEDIST) left of the
+  them again. 7.480 um is 0.5 um (the router's DRCSAFEDIST) left of the
   worker that starts at 7.980 um: ``drt::check_drc`` runs its rule workers
   on areas of 7 by 7 routing cells (3.99 um), each reading the shapes that
   meet its area grown by about 4 um (MTSAFEDIST), and keeps every mark
@@ -224,10 +224,11 @@ check's own settings. It is none of them.
   vias, whose M4 and M2 enclosures reach in, but not the M3 wire between
   them.
 * On rebuild-1's routed database (``5_route.odb``, before the ECO) the 40
-  tiles mark exactly the 1,398 places of route-12's final database, with
-  the same count of each type (Metal Spacing 202, Lef58EolKeepOut 931,
-  Lef58SpacingEndOfLine 97, Corner Spacing 126, Min Width 42), and every
-  one lies within 0.05 um of a line of the 3.99 um worker grid.
+  tiles mark 1,398 places, the number and the count of each type that
+  route-12's final database and rebuild-1's own final database give
+  (Metal Spacing 202, Lef58EolKeepOut 931, Lef58SpacingEndOfLine 97,
+  Corner Spacing 126, Min Width 42), and every one lies within 0.05 um of a
+  line of the 3.99 um worker grid.
 
 The fix is in the check (``flow/scripts/route_check_full.tcl``, commits
 8038959 and cf7157c): each place that the tiles mark is checked again in
@@ -237,3 +238,42 @@ every shape around the place run. The marks found again are the check's
 result, and the check fails on any. The judge is removed: nothing is left
 that needs the GDS to clear it. ``make a1`` checks the marks that its
 repair rounds find again in the same way.
+
+The new check on rebuild-1's databases: on the routed database the
+one-session check of commit 8038959, on the final database and for A1's
+marks the check of commit cf7157c (the same as at 561038a), from a clone
+of its own:
+
+.. code-block:: text
+
+    routed database, one session (13:44 to 14:34)
+    [INFO FLW-0985] The router's check over 40 tiles of the final database marked 1398 places (...)
+    [INFO FLW-0986] Checked again in 587 boxes of at most 1.4 um, 0 of the 1398 places are marked again.
+    final database, tiles on 4 threads, then three sessions of 2 threads (14:47 to 15:17, 1,818 s)
+    [INFO FLW-0985] The router's check over 40 tiles of the final database marked 1398 places (...)
+    [INFO FLW-0986] Checked again in 196 of 587 boxes ... (part 1 of 3), 0 places are marked again ...
+    [INFO FLW-0986] Checked again in 196 of 587 boxes ... (part 2 of 3), 0 places are marked again ...
+    [INFO FLW-0986] Checked again in 195 of 587 boxes ... (part 3 of 3), 0 places are marked again ...
+    make route-check-bad on the final database (155 s)
+    route_check_bad: M3 wire of eco_bad_wire at 141.939 79.564 141.957 80.582, 0.009 um from net24487
+    [INFO FLW-0985] The router's check over 2 tiles of the final database marked 100 places (...)
+    [INFO FLW-0986] ... (part 4 of 4), 3 places are marked again (Short 2, Metal Spacing 1) ...
+    marked  Metal Spacing  srcs: net:net24487 net:eco_bad_wire  bbox = (141.9300, 79.5640) - (141.9390, 80.5820) on Layer M3
+    [ERROR FLW-0987] The router's check marks 3 places of the database (...)
+    route-check-bad: passed: make route-check fails on the wire that the ECO left
+    A1's 4 found-again marks on A1's final database
+    [INFO FLW-0986] Checked again in 1 of 1 boxes of at most 1.4 um (part 1 of 1), 0 places are marked again of the 4 ...
+
+The routed database's session was stopped by a Tcl error after its
+result line, because its script was edited on disk while it ran (into the
+version of cf7157c); its result line stands. The release commit's own ``route-check`` in rebuild-1 ran the
+GDS judge of d792e22 (1,398 artifacts, 0 counted).
+
+Not changed: the ECO's own check around the nets of each repair round
+(``flow/scripts/route_eco_check.tcl``, in the final stage and in ``make
+a1``) reads tiles of 30 um the same way, so most of its "violations in the
+boxes" (435 in round 1) are such marks, and a "new" mark on a net routed
+in the round may be one too, which routes nets again that need not be.
+Changing that check changes what the ECO routes, and so the released
+database, so release 1.0.1 keeps it.
+
