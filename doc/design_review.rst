@@ -393,8 +393,8 @@ rows are added as they are found.
    * - D3
      - ``make signoff`` had never run uninterrupted (C3).
      - major
-     - None needed in the flow: the stages fit one session once nothing
-       else runs beside detailed routing.
+     - None needed in the flow: the stages take under six hours on this
+       machine once nothing else runs beside detailed routing.
      - rebuild-1
    * - D4
      - The README named a tag, which does not travel with the repository.

@@ -111,7 +111,7 @@ CI takes 16:01 against the aim of 20 minutes and 32:41 at the last
 landing. The place part bounds it; the function groups on 3 threads end
 7 minutes before it. Nothing that CI ran before was dropped: the
 floorplan check's step that tested the router-mark judge went with the
-judge (``runs/rebuild-1.rst``). Earlier in the session the parts were
+judge (``runs/rebuild-1.rst``). Earlier the same day the parts were
 measured apart: the design part took 8:55 on 3 threads in a fresh clone of
 cb23881 beside rebuild-1's placement, and rebuild-1's own synthesis,
 floorplan and global placement took 17:23 with that part beside them for 9

@@ -143,7 +143,7 @@ signed it off:
 
 A1's views were made beside the run in the same clone (``make -j2
 views-a1``, 15:31 to 15:41, as route-12 did for A0's), once A1's final
-database was written, so that the line would not end late in the session;
+database was written, so that the line would end sooner;
 the A1 line then found them up to date and checked their paths. A1's
 figures equal route-12's A1, and its sign-off also left
 ``runs/signoff.csv`` unchanged.
