@@ -639,6 +639,8 @@ module wot_admit
   assign fab_crd_return = fab_crd_return_q;
 
   // IDLE
-  assign admit_idle = ~|lane_valid & (occupancy_q == '0) & ~|issue_valid_q;
+  // Configuration packets use no port or hold entry, so a steady flow of them
+  // must not keep the unit busy.
+  assign admit_idle = ~(lane0_request | lane1_request) & (occupancy_q == '0) & ~|issue_valid_q;
 
 endmodule
