@@ -84,11 +84,15 @@ asynchronous and must stay high until ``rst_n``. The sequence is:
 #. The platform reads the write log of every port through configuration reads
    of ``0x800`` to ``0xFFF`` and records each entry whose response status
    shows the tag in use or retired. These are the writes that never
-   completed.
+   completed and held a tag. A write retired at the head of a port whose
+   tags were all retired (error kind 6) has no log word. It is counted in
+   ``TIMEOUTS`` with the other retirements, and ERROR0 and ERROR1 give the
+   first one logged after STATUS bit 0 was cleared.
 
 The wait in step 3 is bounded by the programmed timeout plus one sweep pass
 and one tick, about 75 us with the reset value of 64 ticks, when an NDR is
-lost. With ``CONTROL.timeout`` set to 0 a lost NDR keeps ``pwr_fail_done``
+lost. After a period with the timeout at 0, add 512 ticks. A port whose tags
+are all retired adds one cycle for each write in its queue. With ``CONTROL.timeout`` set to 0 a lost NDR keeps ``pwr_fail_done``
 low, so the platform must keep the timeout enabled or bound the wait by its
 own hold-up time and dump the log anyway. The dump in step 4 is 2,048 reads,
 at least 2,048 cycles (2.4 us) at one response a cycle.

@@ -36,7 +36,7 @@ fab_reqN_data_id    in    12     data identifier, passed to the port with the wr
 fab_reqN_wdata      in    32     configuration write data
 fab_rsp_valid       out   1      a response, one a cycle, no back-pressure
 fab_rsp_kind        out   1      0 flush answer, 1 configuration read data
-fab_rsp_status      out   2      flush: 0 complete, 1 a write was retired by timeout; read of a log entry: bit 0 tag in use, bit 1 tag retired
+fab_rsp_status      out   2      flush: 0 complete, 1 a write was retired; read of a log entry: bit 0 tag in use, bit 1 tag retired; any other read: 0
 fab_rsp_stream      out   5      stream of a flush answer
 fab_rsp_epoch       out   2      epoch slot of a flush answer
 fab_rsp_data        out   64     configuration read data
@@ -177,23 +177,40 @@ the ports (108.8 GB/s of 64-byte lines at 850 MHz) while each port holds
 credits and tags. Two writes a cycle are also sustained while at most half of
 them are parked and released, since the hold buffer carries at most one park
 and one release a cycle on average. These rates need the addresses to spread
-over the ports. Writes that all steer to one port leave at one a cycle.
+over the ports. Writes that all steer to one port leave at 15 in 16 cycles
+(every cycle with the timeout at 0), and at about one in two cycles while
+their NDRs return on that port.
+
+Flushes are taken at two a cycle while the port queues have room, and at one
+a cycle on average (15 in 16 with the timeout enabled), because each marker
+takes an issue slot in every port. Under a steady flow of processed packets,
+a parked list still releases at least one packet in every 72 cycles.
 
 Timeouts
 --------
 
-``ref_clk`` is divided by 100 to a tick of 1 us, which the block counts.
-Each write records the tick count when it is issued. A write still
-outstanding more than ``CONTROL.timeout`` ticks after its issue is retired
-when the timeout sweep next visits its tag. The sweep has one log cycle in 16
-that issues cannot take, but completions always win the log, so a port that
-alternates 256 issues with 256 NDRs stretches a pass to 8,192 cycles (about
-ten ticks). The 9-bit issue tick covers the largest timeout plus such a pass. A retired write counts as complete for its flush, whose answer
-then has status 1. The retirement is logged with port, tag, line address,
+``ref_clk`` is divided by 100 to a tick of 1 us, which the block counts in
+9 bits. Each write records the tick count when it is issued. A write whose
+age in ticks, modulo 512, exceeds ``CONTROL.timeout`` at a visit of the
+timeout sweep is retired. The sweep has one log cycle in 16 that issues
+cannot take, but completions always win the log, so a port that alternates
+256 issues with 256 NDRs stretches a pass to 8,192 cycles (about ten ticks).
+Each LOG read of the port during a pass lengthens it by one cycle. The 9-bit
+tick covers the largest timeout plus such a pass. After a period with the
+timeout at 0, a write can be retired up to 512 ticks late. A retired write
+counts as complete for its flush, whose answer then has status 1. The retirement is logged with port, tag, line address,
 stream, epoch and whether the epoch was closed, and counted in ``TIMEOUTS``.
 The tag stays out of use until its NDR arrives (which is dropped) or reset.
 A timeout of 0 disables retirement. A write whose NDR never comes then
 stays outstanding, and ``pwr_fail_done`` will not rise.
+
+A port whose 256 tags are all retired has no tag to issue with. A write that
+reaches the head of its queue then is retired there without a header. It
+counts as retired for its flush, is counted in ``TIMEOUTS`` and is logged as
+kind 6 with tag 0, and flush markers behind it pass as usual. Such a write
+has no write-log word. A late NDR frees its tag, and the port then issues
+again. A retired tag is never given to a new write before its NDR frees it,
+so a late NDR never completes another write.
 
 When the sweep and the write's own NDR meet, only one of them counts: an NDR
 that claims the tag first completes the write, and a sweep that claims it
@@ -206,8 +223,9 @@ Power failure
 until ``rst_n``. From then on, writes and flushes that arrive are dropped and
 counted in ``DROPPED``, no credit is returned, configuration packets are
 served, and parked packets are released as usual. ``pwr_fail_done`` rises
-once nothing is parked and every accepted write has completed or been
-retired, and stays high until ``rst_n``. No RwD header leaves after it rises.
+at most 8 cycles after the synchronized ``pwr_fail`` is set, nothing is
+parked and every accepted write has completed or been retired, whatever
+configuration packets arrive, and stays high until ``rst_n``. No RwD header leaves after it rises.
 Configuration reads of the write log then give the platform the writes that
 never completed.
 
@@ -246,8 +264,11 @@ address       name         access contents
 ============= ============ ====== ==================================================================================================================================
 
 Error kinds: 1 NDR for a free tag, 2 NDR for a retired tag, 3 decrement of a
-zero count, 4 timeout retirement, 5 NDR opcode other than Cmp. The error log
-keeps the first error after STATUS bit 0 is cleared; a later error sets bit 1.
+zero count, 4 timeout retirement, 5 NDR opcode other than Cmp, 6 write retired
+at the head of a port whose tags are all retired. An NDR for a free or retired
+tag is logged as kind 1 or 2 whatever its opcode. The error log keeps the
+first error after STATUS bit 0 is cleared, and a later error sets bit 1.
+ERROR0 and ERROR1 keep the last logged error until the next one is logged.
 When errors of several ports arrive in one cycle, the lowest port is logged.
 
 A1 changes two registers. THRESHOLDk keeps its format, but class k returns
@@ -263,7 +284,8 @@ cycle. Both changes are described in *Meagre-WOT specification*, section
 A write-log word holds bits 43:0 line address, 48:44 stream, 50:49 epoch
 slot, 54:51 attributes and 63:55 issue tick. A log read is served when the
 port's log is free of completions, so under an unbroken run of NDRs on that
-port it waits. The response status gives the tag's in-use and retired flags.
+port it waits. The response status gives the tag's in-use and retired flags. The word of a
+tag that is neither in use nor retired is undefined.
 
 Resets
 ------
@@ -271,7 +293,7 @@ Resets
 ========== ======================== ==========================================
 reset      minimum length           effect
 ========== ======================== ==========================================
-rst_n      4 ``clk`` cycles          clears the ``clk`` domain: stream state, hold buffer, queues, tags, pending map, registers. The count banks are then cleared over 4 x NUM_STREAMS cycles (96 at 24 streams), and ``fab_req*_ready``, credit returns and RwD headers stay low until that ends. The tick divider keeps running.
+rst_n      4 ``clk`` cycles          clears the ``clk`` domain: stream state, hold buffer, queues, tags, pending map, registers. The count banks are then cleared over 4 x NUM_STREAMS cycles (96 at 24 streams), and ``fab_req*_ready``, credit returns and RwD headers stay low until that ends. ``fab_req*_ready`` rises at most 4 x NUM_STREAMS + 4 cycles after ``rst_n`` is released. The tick divider keeps running.
 ref_rst_n  3 ``ref_clk`` cycles      clears the tick divider. The ``clk`` domain keeps working; the tick count may gain one tick, so a timeout may fire up to one tick early.
 ========== ======================== ==========================================
 
@@ -293,7 +315,7 @@ completion and issue on one port            the completion takes the write log a
 back-to-back count updates of one row       each update sees the previous one; no update is lost
 one line address written twice              two independent writes, issued in processing order; completion order is free
 release against a new arrival               the parked packet is older and is processed first
-configuration write against admission       a threshold takes effect for credit returns within two cycles; the order against packets in the same cycle is free
+configuration write against admission       a threshold written by a packet taken in cycle n governs the credit returns on the pins from cycle n+4, one cycle after a write's own credit, and later by the cycles its row is held; the order against packets in the same cycle is free
 flush on a full epoch window                the flush and every later packet of its stream are parked until an answer frees a slot
 timeout against a late NDR                  the first claim counts; a late NDR is dropped and frees the tag
 power failure mid-traffic                   packets taken after the synchronized ``pwr_fail`` are dropped; earlier ones complete or are retired
