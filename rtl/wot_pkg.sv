@@ -79,6 +79,7 @@ package wot_pkg;
   localparam logic [2:0] ERR_COUNT_ZERO = 3'd3;      // decrement of a zero count
   localparam logic [2:0] ERR_TIMEOUT = 3'd4;         // write retired by the timeout sweep
   localparam logic [2:0] ERR_OPCODE = 3'd5;          // NDR opcode other than Cmp
+  localparam logic [2:0] ERR_NO_TAG = 3'd6;          // write retired at the queue head, every tag retired
 
   // PACKET FROM A LANE OR THE HOLD BUFFER
   typedef struct packed {

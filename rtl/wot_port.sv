@@ -116,6 +116,7 @@ module wot_port
   logic [TAG_BITS-1:0] claim_tag;
   logic claim_keep;
   logic tags_active;
+  logic all_retired;
 
   wot_port_tags u_tags (
     .clk            (clk),
@@ -131,7 +132,8 @@ module wot_port
     .claim_tag      (claim_tag),
     .claim_in_use   (claim_keep),
     .claim_retired  (claim_keep),
-    .active         (tags_active)
+    .active         (tags_active),
+    .all_retired    (all_retired)
   );
 
   // SWEEP SCHEDULE
@@ -157,19 +159,25 @@ module wot_port
   // One slot a cycle. Its owner takes the write log at the next edge and the
   // count bank one edge later, so the two never collide. The NDR wins every
   // slot because the S2M channel has no back-pressure.
+  // With every tag retired, a write at the head is retired in its slot
+  // without a header, a credit or a tag, so the markers behind it still pass.
   logic head_go;
   logic slot_ndr;
   logic slot_dump;
   logic slot_head;
   logic slot_sweep;
+  logic head_write;
+  logic head_retire;
   logic marker_go;
 
-  assign head_go = ready & head_valid & (head_entry.marker | ((credits_q != '0) & free_valid));
+  assign head_go = ready & head_valid & (head_entry.marker | all_retired | ((credits_q != '0) & free_valid));
   assign slot_ndr = ndr_valid_q;
   assign slot_dump = !slot_ndr & dump_request;
   assign slot_head = !slot_ndr & !dump_request & !(sweep_enable & sweep_due) & head_go;
   assign slot_sweep = !slot_ndr & !dump_request & !slot_head & sweep_enable;
-  assign issue_go = slot_head & !head_entry.marker;
+  assign head_write = slot_head & !head_entry.marker;
+  assign issue_go = head_write & !all_retired;
+  assign head_retire = head_write & all_retired;
   assign marker_go = slot_head & head_entry.marker;
   assign head_pop = slot_head;
 
@@ -244,9 +252,11 @@ module wot_port
   logic [3:0] m2s_opcode_q;
   logic [1:0] m2s_meta_q;
 
+  // A head retirement loads the header registers too, without a valid, so
+  // that m2s_addr_q holds its line address for the error report.
   wot_clock_gate u_m2s_gate (
     .clk         (clk),
-    .enable      (issue_go | !rst_n),
+    .enable      (head_write | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (m2s_gated_clk)
   );
@@ -281,6 +291,7 @@ module wot_port
   logic stage_sweep_q;
   logic stage_dump_q;
   logic stage_marker_q;
+  logic stage_retire_q;
   logic [TAG_BITS-1:0] stage_tag_q;
   logic [6:0] stage_row_q;
   logic stage_in_use_q;
@@ -294,6 +305,7 @@ module wot_port
       stage_dump_q <= 1'b0;
       stage_issue_q <= 1'b0;
       stage_marker_q <= 1'b0;
+      stage_retire_q <= 1'b0;
       stage_tag_q <= '0;
       stage_row_q <= '0;
       stage_in_use_q <= 1'b0;
@@ -305,6 +317,7 @@ module wot_port
       stage_dump_q <= slot_dump;
       stage_issue_q <= issue_go;
       stage_marker_q <= marker_go;
+      stage_retire_q <= head_retire;
       stage_tag_q <= log_addr;
       stage_row_q <= {head_entry.stream, head_entry.epoch};
       stage_in_use_q <= lookup_in_use;
@@ -380,12 +393,21 @@ module wot_port
   end
 
   // COUNT BANK
+  // A head retirement has no log word, so its report takes tag 0 and the
+  // line address from the header register. Its kind is ORed in after the
+  // claim's, which it never meets, to keep it off the claim decision.
   logic head_update;
   logic [6:0] count_row;
+  logic [2:0] report_error;
+  logic [TAG_BITS-1:0] report_tag;
+  logic [ADDR_BITS-1:0] report_addr;
   logic count_busy;
 
-  assign head_update = stage_issue_q | stage_marker_q;
+  assign head_update = stage_issue_q | stage_retire_q | stage_marker_q;
   assign count_row = head_update ? stage_row_q : {log_read_word.stream, log_read_word.epoch};
+  assign report_error = claim_error | (stage_retire_q ? ERR_NO_TAG : ERR_NONE);
+  assign report_tag = stage_retire_q ? '0 : stage_tag_q;
+  assign report_addr = stage_retire_q ? m2s_addr_q : log_read_word.addr;
 
   wot_port_count #(
     .PORT_INDEX  (PORT_INDEX),
@@ -399,11 +421,12 @@ module wot_port
     .op_increment   (stage_issue_q),
     .op_decrement   (ndr_complete),
     .op_retire      (sweep_retire),
+    .op_head_retire (stage_retire_q),
     .op_marker      (stage_marker_q),
     .op_dropped     (ndr_free | ndr_late),
-    .op_error       (claim_error),
-    .op_tag         (stage_tag_q),
-    .op_addr        (log_read_word.addr),
+    .op_error       (report_error),
+    .op_tag         (report_tag),
+    .op_addr        (report_addr),
     .busy           (count_busy),
     .init_done      (ready),
     .drained_valid  (drained_valid),

@@ -15,6 +15,7 @@ module wot_port_count
   input  logic                   op_increment,
   input  logic                   op_decrement,
   input  logic                   op_retire,
+  input  logic                   op_head_retire,
   input  logic                   op_marker,
   input  logic                   op_dropped,
   input  logic [2:0]             op_error,
@@ -66,6 +67,7 @@ module wot_port_count
   logic update_increment_q;
   logic update_decrement_q;
   logic update_retire_q;
+  logic update_head_retire_q;
   logic update_marker_q;
   logic update_dropped_q;
   logic [6:0] update_row_q;
@@ -75,6 +77,7 @@ module wot_port_count
       update_increment_q <= 1'b0;
       update_decrement_q <= 1'b0;
       update_retire_q <= 1'b0;
+      update_head_retire_q <= 1'b0;
       update_marker_q <= 1'b0;
       update_dropped_q <= 1'b0;
       update_row_q <= '0;
@@ -82,6 +85,7 @@ module wot_port_count
       update_increment_q <= op_increment;
       update_decrement_q <= op_decrement;
       update_retire_q <= op_retire;
+      update_head_retire_q <= op_head_retire;
       update_marker_q <= op_marker;
       update_dropped_q <= op_dropped;
       update_row_q <= read_row;
@@ -145,7 +149,10 @@ module wot_port_count
   assign current = forward_q ? last_word_q : row_t'(read_data[ROW_BITS-1:0]);
 
   // MODIFY
+  // A write retired at the queue head was never counted, so it only sets the
+  // retired flag. Its marker is still behind it, so the row cannot drain here.
   logic update_count;
+  logic retirement;
   logic count_zero;
   logic count_one;
   logic underflow;
@@ -153,6 +160,7 @@ module wot_port_count
   row_t updated;
 
   assign update_count = update_decrement_q | update_retire_q;
+  assign retirement = update_retire_q | update_head_retire_q;
   assign count_zero = current.count == '0;
   assign count_one = current.count == COUNT_BITS'(1);
   assign underflow = update_count & count_zero;
@@ -165,7 +173,7 @@ module wot_port_count
     if (update_count & !count_zero) begin
       updated.count = current.count - COUNT_BITS'(1);
     end
-    if (update_retire_q) begin
+    if (retirement) begin
       updated.error = 1'b1;
     end
     if (update_marker_q) begin
@@ -177,7 +185,7 @@ module wot_port_count
   assign drained = (update_marker_q & count_zero) | (update_count & current.marker & count_one);
 
   // A drained row is cleared in the same write.
-  assign write_enable = !init_done_q | update_increment_q | update_count | update_marker_q;
+  assign write_enable = !init_done_q | update_increment_q | update_count | update_head_retire_q | update_marker_q;
   assign write_row = init_done_q ? update_row_q : init_row_q;
   assign write_word = (!init_done_q | drained) ? '0 : updated;
 
@@ -241,7 +249,7 @@ module wot_port_count
 
   logic report;
 
-  assign report = (update_count | update_dropped_q) & (error_kind != ERR_NONE);
+  assign report = (update_count | update_head_retire_q | update_dropped_q) & (error_kind != ERR_NONE);
 
   wot_clock_gate u_error_gate (
     .clk         (clk),
@@ -285,14 +293,14 @@ module wot_port_count
       retire_open_q <= 1'b0;
       ndr_dropped_q <= 1'b0;
     end else begin
-      retire_event_q <= update_retire_q;
-      retire_open_q <= update_retire_q & !current.marker;
+      retire_event_q <= retirement;
+      retire_open_q <= retirement & !current.marker;
       ndr_dropped_q <= update_dropped_q;
     end
   end
 
   // OUTPUTS
-  assign busy = update_increment_q | update_count | update_marker_q;
+  assign busy = update_increment_q | update_count | update_head_retire_q | update_marker_q;
   assign init_done = init_done_q;
   assign drained_valid = drained_valid_q;
   assign drained_stream = drained_row_q[6:2];

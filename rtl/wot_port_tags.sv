@@ -22,7 +22,8 @@ module wot_port_tags
   input  logic                claim_in_use,
   input  logic                claim_retired,
 
-  output logic                active
+  output logic                active,
+  output logic                all_retired
 );
 
   logic [NUM_TAGS-1:0] in_use_q;
@@ -51,6 +52,21 @@ module wot_port_tags
   assign lookup_in_use = in_use_q[lookup_tag];
   assign lookup_retired = retired_q[lookup_tag];
   assign active = |(in_use_q & ~retired_q);
+
+  // EVERY TAG RETIRED
+  // The 256-input AND is registered to keep it off the head's issue decision,
+  // so the flag trails the retired flags by a cycle.
+  logic all_retired_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      all_retired_q <= 1'b0;
+    end else begin
+      all_retired_q <= &retired_q;
+    end
+  end
+
+  assign all_retired = all_retired_q;
 
   // FREE-TAG PICK
   // The held pick is masked out of the search, so a pick loaded in the cycle
