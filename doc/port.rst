@@ -12,7 +12,8 @@ module              contents
 ``wot_port``        input registers, M2S credits, slot arbitration, write log,
                     claim stage, sweep, log dump, ``quiet``
 ``wot_port_queue``  eight-entry issue queue, two pushes a cycle, ``room``
-``wot_port_tags``   in-use and retired flags of the 256 tags, free-tag pick
+``wot_port_tags``   in-use and retired flags of the 256 tags, free-tag pick,
+                    every-tag-retired flag
 ``wot_port_count``  count-bank init, read-modify-write, drained and error
                     reports
 =================== ==========================================================
@@ -32,7 +33,7 @@ The slot goes to the first of these that wants it:
 1. an NDR in the input register, because ``port_s2m`` has no back-pressure,
 2. a log dump request,
 3. the timeout sweep, when it is due,
-4. the queue head (a write or a marker),
+4. the queue head (a write, a head retirement or a marker),
 5. the timeout sweep, in any slot left over.
 
 The sweep becomes due after 15 cycles without a read, so it gets at least one
@@ -56,6 +57,9 @@ edge. The credit counter resets to 16 and counts down for each header and up
 for each cycle with ``m2s_credit``. ``m2s_credit`` and ``s2m_valid`` are
 masked at the input registers until ``init_done``, so a credit or NDR from
 before the reset is never counted.
+
+With every tag retired the head does not wait for a tag. It is retired in
+its slot instead, as described under "Retirement at the head".
 
 ``room`` is registered and high while at most four entries are held after
 the edge. This covers a pair of pushes already on its way in the cycle that
@@ -106,6 +110,42 @@ the NDR arrives one cycle earlier it claims first and the sweep passes. In
 both orders the count falls by one, and B's NDR is still needed before the
 epoch drains. Without the forwarding both would decrement the count.
 
+Retirement at the head
+----------------------
+
+A retired tag stays in use until its late NDR, so a port whose controller
+has lost 256 NDRs has no tag to issue with. Its queue head would then wait
+for good, and with it every marker behind it, which holds the flushes of
+every stream and keeps ``quiet`` low. We retire such a write at the head
+instead.
+
+``wot_port_tags`` registers the AND of the 256 retired flags as
+``all_retired``. While it is set, a write at the head takes the head's slot
+without a header, an M2S credit or a tag (``head_retire``), and markers
+behind it pass as usual. ``head_go`` gains only the flag as one more OR
+input. The write follows the issue pipeline without the log write:
+
+* At edge n+1 ``stage_retire_q`` is set. The header registers are loaded
+  as for an issue but ``m2s_valid`` stays low, and ``m2s_addr_q`` then gives
+  the line address for the report, because the write has no log word.
+* At edge n+2 the count row is read. The update sets the retired flag and
+  leaves the count, since the write was never counted. The row's marker is
+  still behind the write in the queue, so the update never drains the row.
+* At edge n+3 the report leaves with ``ERR_NO_TAG`` (kind 6), tag 0, the
+  write's stream, epoch and line address, and ``closed`` 0. ``retire_event``
+  and ``retire_open`` pulse as for a sweep retirement.
+
+The flag trails the retired flags by one cycle. A late NDR frees its tag at
+the claim edge, and both the pick and the flag follow at the next edge, so a
+write at the head in the cycle between is still retired. A write is never
+retired at the head more than one cycle after a tag has become free, and the
+port issues again from then on. Retired tags are never picked, so a late NDR
+cannot complete another write.
+
+A port queue holds at most eight entries and a head retirement takes one
+cycle, so a full queue at such a port is emptied in eight slots, plus the
+slots that NDRs, dumps and due sweeps take first.
+
 Count bank
 ----------
 
@@ -116,6 +156,7 @@ write a cycle, in slot order.
 * An issue increments the count.
 * A completion decrements it. A retirement decrements it and sets the retired
   flag. A decrement at zero leaves zero and reports ``ERR_COUNT_ZERO``.
+* A head retirement only sets the retired flag.
 * A marker sets the marker-passed flag.
 * A row whose marker has passed and whose count reaches zero reports
   drained (``drained_error`` is the retired flag) and is written as zero in
@@ -138,8 +179,9 @@ error a cycle. One update can find two errors (a decrement at zero together
 with an opcode error or a timeout). We then report the error found first,
 at the claim stage, and drop the zero-count error. ``closed`` in the report is
 the marker-passed flag of the row for a completion or retirement and 0 for
-a dropped NDR, whose log entry may be stale. ``retire_open`` is the inverse
-of ``closed`` and pulses with ``retire_event``.
+a dropped NDR, whose log entry may be stale. It is also 0 for a head
+retirement. ``retire_open`` is the inverse of ``closed`` and pulses with
+``retire_event``.
 
 A log dump (``dump_valid`` and ``dump_tag``) is read in the first slot
 without an NDR. ``dump_done`` pulses two cycles later with the log word and
@@ -193,3 +235,14 @@ it is 7,714 cells and about 905 um2 without the macros, so the eight ports
 alone take about 7,200 um2 of the 8,000 um2 of cells in the first floorplan
 estimate. The tag flags with their lookup and pick are about 5,100 generic
 cells, and the issue queue about 1,700.
+
+The every-tag-retired flag adds 252 generic cells to the tags (a 256-input
+AND tree of eight levels and its flop). With the Yosys release now in use the
+whole port goes from 7,585 to 7,871 generic cells and from 1,438 to 1,441
+flops. The free-tag pick stays at 25 generic levels when ``wot_port_tags``
+is mapped alone. Mapped as a whole port, the longest path is 26 levels before
+and 27 after, and the extra level is on that unchanged pick, so it comes from
+the mapping. The flag as an OR input of ``head_go`` adds one level from the
+slot arbitration to the flag lookup (25 to 26), and the head retirement's kind
+adds one from the claim decision to the detail clock gate (20 to 21). Placed
+timing has not been run on the change.
