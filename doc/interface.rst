@@ -152,7 +152,8 @@ scheme of *Integrated traffic control mechanisms for ATM networks*, section
 Ports and completions
 ---------------------
 
-* Each port sends at most one RwD header a cycle. It holds 16 header credits
+* Each port sends at most one RwD header a cycle. The header fields on
+  ``port_m2s_*`` are defined only in cycles with ``port_m2s_valid`` high. It holds 16 header credits
   after reset, spends one for each header, and gets one back for each cycle
   with ``port_m2s_credit`` high. The controller must return a credit only for
   a header it has taken.
