@@ -1837,7 +1837,69 @@
 
       // Lanes held by a port short of header credits when pwr_fail arrives
       slow_port_power_fail();
+
+      // Configuration packets offered from pwr_fail on
+      for (int variant = 0; variant < 3; variant++)
+        config_after_power_fail(variant);
     endtask
+
+    // With every write completed and nothing parked, pwr_fail_done must rise within 8 cycles of the
+    // synchronized pwr_fail, whatever configuration packets the lanes carry. Variant 0 offers a
+    // STATUS read on lane 0 in every cycle, variant 1 in every second cycle, and variant 2 writes
+    // to unlisted addresses on both lanes in every cycle, each for 3,000 cycles.
+    task automatic config_after_power_fail(int variant);
+      string where;
+      longint sync_edge;
+      longint done_cycle;
+      where = $sformatf("configuration flood %0d", variant);
+      apply_reset(4);
+      gen_mode = GEN_MIX;
+      mix_ordered = 30;
+      mix_flush = 10;
+      cycles(200);
+      close_all_streams(3000, where);
+      cycles(20);
+      check_read(REG_OCCUPANCY, 0, 64'h3FF, {where, ": OCCUPANCY before pwr_fail"});
+
+      for (int i = 0; i < 4; i++)
+        flood_packet(variant, 0);
+      raise_pwr_fail();
+      sync_edge = pwr_fail_edge + 1;
+      done_cycle = done_high ? cycle : -1;
+      for (int i = 0; i < 3000; i++) begin
+        while (lane0_queue.size() < 4)
+          flood_packet(variant, done_cycle >= 0 && cycle > done_cycle + 2);
+        cycles(1);
+        if (done_high && done_cycle < 0)
+          done_cycle = cycle;
+      end
+      wait_reads(200);
+      if (done_cycle < 0)
+        fail($sformatf("%s: pwr_fail_done still low 3,000 cycles after pwr_fail", where));
+      else begin
+        $display("%s: pwr_fail_done %0d cycles after the synchronized pwr_fail", where, done_cycle - sync_edge);
+        if (done_cycle > sync_edge + 8)
+          fail($sformatf("%s: pwr_fail_done %0d cycles after the synchronized pwr_fail, limit 8", where,
+                         done_cycle - sync_edge));
+      end
+      check_read(REG_STATUS, 64'h4, 64'h4, {where, ": STATUS after the flood"});
+      check_counters(where);
+    endtask
+
+    // Reads taken once pwr_fail_done is high must show STATUS bit 2.
+    function automatic void flood_packet(int variant, bit after_done);
+      fabric_packet read;
+      read = after_done ? make_read(REG_STATUS, 64'h4, 64'h4) : make_read(REG_STATUS);
+      case (variant)
+        0: send(read);
+        1: begin
+          send(read);
+          send(idle_packet());
+        end
+        default: send_pair(make_config_write(12'h00A + 12'($urandom_range(0, 5)), $urandom()),
+                           make_config_write(12'h015 + 12'($urandom_range(0, 1000)), $urandom()));
+      endcase
+    endfunction
 
     // Port 0 returns each header credit 200 cycles late, so its writes fill the block and the lanes
     // stop with ready low. pwr_fail is raised during the stop. Once the credits come back the lanes
