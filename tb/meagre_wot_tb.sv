@@ -22,6 +22,9 @@ module meagre_wot_tb;
   localparam int GEN_BLOCKED = 4;
   localparam int GEN_RANDOM = 5;
 
+  // ERROR KIND OF A WRITE RETIRED AT THE HEAD OF ITS PORT QUEUE
+  localparam logic [2:0] ERR_HEAD_RETIRE = 3'd6;
+
   // CLOCKS AND RESETS
   real  period_ns = 1.176;
   logic clk = 1'b0;
@@ -833,6 +836,7 @@ module meagre_wot_tb;
     model.cycle = cycle;
     model.now_ns = $realtime;
     observe();
+    model.watch_tags();
     drive_controllers();
     drive_fabric();
     if (window_start >= 0 && window_end < 0 && writes_taken - headers_seen > window_held_max)

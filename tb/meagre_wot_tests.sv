@@ -1106,6 +1106,236 @@
       marker_behind_write();
       check_counters("completions");
       check_read(REG_STATUS, 64'h8, 64'hF, "no error after completion bursts");
+      retired_port();
+    endtask
+
+    // Waits for a write to be issued or a flush to be answered, naming the step if it is not.
+    task automatic await_packet(int uid, bit is_flush, int limit, string what);
+      for (int waited = 0; waited <= limit; waited++) begin
+        if (is_flush ? model.flushes.exists(uid) && model.flushes[uid].answered
+                     : model.writes.exists(uid) && model.writes[uid].issued)
+          return;
+        cycles(1);
+      end
+      fail($sformatf("%s: not %s within %0d cycles", what, is_flush ? "answered" : "issued", limit));
+    endtask
+
+    // PORT WITH EVERY TAG RETIRED
+    // Lost NDRs leave all 256 tags of one port retired. A write that reaches the head of its queue
+    // is then retired there without a header, and a late NDR lets the port issue again.
+    task automatic retired_port();
+      int port;
+      int other;
+      int stream;
+      int fill_stream;
+      int first_tag;
+      int second_tag;
+      int dropped;
+      int issued;
+      int at_head;
+      int retired_entries;
+      longint first_issue;
+      longint sync_edge;
+      longint done_limit;
+      logic [63:0] data;
+      logic [63:0] error0;
+      logic [1:0] status;
+      bit used[32];
+      int uids[$];
+      fabric_packet a;
+      fabric_packet b;
+      fabric_packet fill_flushes[$];
+      fabric_packet at_port;
+      fabric_packet elsewhere;
+      fabric_packet idle_flush;
+      fabric_packet flush;
+      fabric_packet reissued;
+      fabric_packet reissued_flush;
+      fabric_packet queued[$];
+      fabric_packet dump[$];
+      write_record w;
+
+      port = $urandom_range(0, 7);
+      other = (port + $urandom_range(1, 7)) % 8;
+      stream = $urandom_range(0, num_streams - 2);
+      progress_limit = 12000;
+      apply_reset(4);
+      config_write(REG_CONTROL, 1);
+      $display("retired port: port %0d, stream %0d, idle stream %0d, other port %0d", port, stream, stream + 1, other);
+
+      // Lost NDRs on every tag of the port, each stream closed by a flush
+      for (int i = 0; i < 256; i++) begin
+        do
+          fill_stream = $urandom_range(0, num_streams - 1);
+        while (fill_stream == stream || fill_stream == stream + 1);
+        used[fill_stream] = 1;
+        a = make_write(fill_stream, $urandom_range(0, 1), i % 4, addr_for_port(port), NDR_LOST);
+        uids.push_back(a.uid);
+        if (i % 2 == 0)
+          b = a;
+        else
+          send_pair(b, a);
+      end
+      for (int s = 0; s < num_streams; s++)
+        if (used[s]) begin
+          fill_flushes.push_back(make_flush(s, s % 4));
+          send(fill_flushes[$]);
+        end
+      wait_sent();
+      foreach (uids[i])
+        wait_issued(uids[i], 1000);
+      first_issue = model.writes[uids[0]].issue_cycle;
+      do begin
+        cycles(100);
+        config_read(REG_TIMEOUTS, data, status);
+      end while (data[31:0] < 256 && cycle - first_issue < 12000);
+      $display("retired port: TIMEOUTS %0d, %0d cycles after the first issue", data[31:0], cycle - first_issue);
+      if (data[31:0] != 256)
+        fail($sformatf("retired port: TIMEOUTS %0d with 256 NDRs lost on port %0d", data[31:0], port));
+      foreach (fill_flushes[i]) begin
+        wait_answered(fill_flushes[i].uid, 1000);
+        if (model.flushes[fill_flushes[i].uid].status != STATUS_TIMEOUT)
+          fail($sformatf("retired port: flush of stream %0d answered with status %0d", fill_flushes[i].stream,
+                         model.flushes[fill_flushes[i].uid].status));
+      end
+      config_read(REG_ERROR0, error0, status);
+      config_read(REG_ERROR1, data, status);
+      first_tag = int'(error0[13:6]);
+      if (error0[2:0] != ERR_TIMEOUT || error0[5:3] != 3'(port) || model.tag_owner[port][first_tag] < 0) begin
+        fail($sformatf("retired port: ERROR0 %h after the timeouts, expected kind 4 on port %0d", error0, port));
+      end else begin
+        w = model.writes[model.tag_owner[port][first_tag]];
+        if (error0[18:14] != w.stream || error0[20:19] != 2'(w.epoch % 4) || error0[21] != 1'b1 || data[43:0] != w.addr)
+          fail($sformatf("retired port: ERROR0 %h ERROR1 %h do not match write %0d (stream %0d epoch %0d addr %h)",
+                         error0, data[43:0], w.uid, w.stream, w.epoch, w.addr));
+      end
+      check_read(REG_STATUS, 64'hB, 64'hF, "retired port: error log after the timeouts");
+
+      // Writes of one stream at the full port and at another, and a flush with nothing to wait for
+      config_write(REG_STATUS, 3);
+      cycles(5);
+      at_port = make_write(stream, 1, 0, addr_for_port(port));
+      elsewhere = make_write(stream, 1, 1, addr_for_port(other));
+      idle_flush = make_flush(stream + 1, 2);
+      flush = make_flush(stream, 3);
+      send_pair(at_port, elsewhere);
+      send(idle_flush);
+      send(flush);
+      await_packet(elsewhere.uid, 0, 20, $sformatf("retired port: write of stream %0d to port %0d", stream, other));
+      await_packet(idle_flush.uid, 1, 40, $sformatf("retired port: flush of idle stream %0d", stream + 1));
+      if (model.flushes[idle_flush.uid].answered && model.flushes[idle_flush.uid].status != STATUS_OK)
+        fail($sformatf("retired port: flush of idle stream %0d answered with status %0d", stream + 1,
+                       model.flushes[idle_flush.uid].status));
+      await_packet(flush.uid, 1, 400, $sformatf("retired port: flush of stream %0d", stream));
+      if (model.writes[at_port.uid].issued)
+        fail($sformatf("retired port: write to port %0d sent a header with every tag retired", port));
+      if (model.flushes[flush.uid].answered && model.flushes[flush.uid].status != STATUS_TIMEOUT)
+        fail($sformatf("retired port: flush of stream %0d answered with status %0d, expected 1", stream,
+                       model.flushes[flush.uid].status));
+      cycles(10);
+      check_count(REG_TIMEOUTS, 257, 257, "retired port: TIMEOUTS after a write retired at the head");
+      check_read(REG_STATUS, 64'h9, 64'hF, "retired port: error log after a write retired at the head");
+      w = model.writes[at_port.uid];
+      check_read(REG_ERROR0, {42'h0, 1'b0, 2'(w.epoch % 4), 5'(stream), 8'd0, 3'(port), ERR_HEAD_RETIRE},
+                 64'h3F_FFFF, "retired port: ERROR0 of a write retired at the head");
+      check_read(REG_ERROR1, 64'(w.addr), 64'h0FFF_FFFF_FFFF, "retired port: ERROR1 of a write retired at the head");
+
+      // The write took no tag, so tag 0 keeps the log word of its retired write
+      if (model.tag_owner[port][0] >= 0) begin
+        w = model.writes[model.tag_owner[port][0]];
+        send(make_read(log_addr(port, 0), log_word(w), 64'h007F_FFFF_FFFF_FFFF, 2'b11, 2'b11));
+        wait_reads();
+      end else
+        fail($sformatf("retired port: tag 0 of port %0d free before any late NDR", port));
+
+      // A late NDR frees its tag, and the next write takes it
+      config_write(REG_STATUS, 3);
+      cycles(5);
+      config_read(REG_NDR_DROPPED, data, status);
+      dropped = int'(data[31:0]);
+      first_tag = $urandom_range(0, 255);
+      second_tag = (first_tag + $urandom_range(1, 255)) % 256;
+      inject_ndr(port, first_tag);
+      cycles(20);
+      check_count(REG_NDR_DROPPED, dropped + 1, dropped + 1, "retired port: NDR_DROPPED after a late NDR");
+      check_read(REG_STATUS, 64'h9, 64'hF, "retired port: error log after a late NDR");
+      check_read(REG_ERROR0, {50'h0, 8'(first_tag), 3'(port), ERR_TAG_LATE}, 64'h3FFF, "retired port: ERROR0 of a late NDR");
+      send(make_read(log_addr(port, first_tag), '0, '0, 2'b00, 2'b11));
+      wait_reads();
+      reissued = make_write(stream + 1, 1, 2, addr_for_port(port), NDR_HOLD);
+      reissued_flush = make_flush(stream + 1, 3);
+      send_pair(reissued, reissued_flush);
+      wait_issued(reissued.uid, 40);
+      if (model.writes[reissued.uid].issued && model.writes[reissued.uid].tag != first_tag)
+        fail($sformatf("retired port: write issued with tag %0d, only tag %0d is free", model.writes[reissued.uid].tag,
+                       first_tag));
+
+      // A late NDR for a tag still retired leaves the new write outstanding
+      inject_ndr(port, second_tag);
+      cycles(30);
+      if (model.flushes[reissued_flush.uid].answered)
+        fail("retired port: late NDR for another tag completed the write issued after a late NDR");
+      check_count(REG_NDR_DROPPED, dropped + 2, dropped + 2, "retired port: NDR_DROPPED after a second late NDR");
+      release_ndr(reissued.uid);
+      wait_answered(reissued_flush.uid, 100);
+      if (!model.writes[reissued.uid].delivered)
+        fail("retired port: write issued after a late NDR did not complete with its own NDR");
+
+      // pwr_fail with writes queued behind the two free tags
+      for (int i = 0; i < 6; i++) begin
+        queued.push_back(make_write(stream + 1, 1, i % 4, addr_for_port(port), NDR_LOST));
+        send(queued[$]);
+      end
+      wait_sent();
+      cycles($urandom_range(20, 60));
+      raise_pwr_fail();
+      sync_edge = pwr_fail_edge + 1;
+
+      // Bound of the integration notes: timeout, one tick and one sweep pass (at most 8,192 cycles)
+      // for the issued writes, then one cycle for each write queued at the port.
+      done_limit = sync_edge + longint'(2 * 1000.0 / period_ns) + 8192 + queued.size();
+      while (!done_high && cycle < done_limit)
+        cycles(1);
+      if (!done_high) begin
+        fail($sformatf("retired port: pwr_fail_done low %0d cycles after the synchronized pwr_fail", cycle - sync_edge));
+        return;
+      end
+      $display("retired port: pwr_fail_done %0d cycles after the synchronized pwr_fail", cycle - sync_edge);
+      issued = 0;
+      at_head = 0;
+      foreach (queued[i]) begin
+        if (model.writes[queued[i].uid].issued)
+          issued++;
+        if (model.writes[queued[i].uid].head_retired)
+          at_head++;
+      end
+      if (issued != 2 || at_head != queued.size() - 2)
+        fail($sformatf("retired port: of %0d writes queued, %0d issued and %0d retired at the head", queued.size(),
+                       issued, at_head));
+      cycles(20);
+      check_read(REG_STATUS, 64'h4, 64'h4, "retired port: STATUS after pwr_fail_done");
+      check_count(REG_TIMEOUTS, 257 + queued.size(), 257 + queued.size(), "retired port: TIMEOUTS after pwr_fail_done");
+
+      // Every tag of the port holds a retired write. TIMEOUTS counts these, the writes retired at the
+      // head and the two retired writes whose late NDRs freed their tags.
+      for (int t = 0; t < 256; t++) begin
+        if (model.tag_owner[port][t] >= 0)
+          dump.push_back(make_read(log_addr(port, t), log_word(model.writes[model.tag_owner[port][t]]),
+                                   64'h007F_FFFF_FFFF_FFFF, 2'b11, 2'b11));
+        else
+          dump.push_back(make_read(log_addr(port, t)));
+        send(dump[$]);
+      end
+      wait_reads(1000);
+      retired_entries = 0;
+      foreach (dump[i])
+        if (model.read_status[ticket_of[dump[i].uid]][1])
+          retired_entries++;
+      $display("retired port: %0d retired entries in the log of port %0d, %0d writes retired at the head",
+               retired_entries, port, at_head + 1);
+      if (257 + queued.size() - retired_entries != at_head + 1 + 2)
+        fail($sformatf("retired port: TIMEOUTS %0d less %0d retired entries does not give %0d writes retired at the head",
+                       257 + queued.size(), retired_entries, at_head + 1));
     endtask
 
     // Fills 256 tags on each port used with writes whose NDRs are held, then returns them one a port a

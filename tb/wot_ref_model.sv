@@ -30,6 +30,7 @@ package wot_ref_model_pkg;
     bit          delivered;
     real         delivered_ns;
     bit          retired;
+    bit          head_retired;               // retired at the head of its port queue, no header
     bit          race;                       // NDR arrived while a timeout could claim it
     bit          stray;                      // stream at or above NUM_STREAMS, dropped
   endclass
@@ -55,6 +56,12 @@ package wot_ref_model_pkg;
     logic [1:0]  status_mask;
   endclass
 
+  // CYCLES IN WHICH EVERY TAG OF A PORT MAY BE RETIRED
+  typedef struct {
+    longint first;
+    longint last;                            // -1 while the span is open
+  } span_t;
+
   // SPECIFICATION MODEL
   class wot_ref_model;
 
@@ -77,6 +84,12 @@ package wot_ref_model_pkg;
     int          race_count[longint];
     int          pending_to_port[8];
     longint      last_take_to_port[8];
+    int          owned_tags[8];              // tags held by issued writes, retired ones included
+    span_t       retired_spans[8][$];
+
+    // The full-port flag may lag two cycles, and an NDR frees its tag inside the block before
+    // the answer it allows can leave, at most 7 cycles after the pins.
+    localparam int HEAD_RETIRE_LAG = 9;
 
     read_record  reads[$];
     logic [63:0] read_data[int];
@@ -140,6 +153,8 @@ package wot_ref_model_pkg;
           tag_owner[p][t] = -1;
         pending_to_port[p] = 0;
         last_take_to_port[p] = 0;
+        owned_tags[p] = 0;
+        retired_spans[p].delete();
       end
       for (int d = 0; d < 4096; d++)
         data_id_owner[d] = -1;
@@ -175,6 +190,45 @@ package wot_ref_model_pkg;
         return 0;
       limit_ns = (timeout_ticks - early_ticks) * 1000.0 - 20.0;
       return (at_ns - w.issue_ns) >= limit_ns;
+    endfunction
+
+    // A write may be retired at the head of its port queue in any cycle from its take to the
+    // given one in which every tag of its port may have been retired.
+    function bit head_retire_possible(write_record w, longint by_cycle);
+      int port;
+      port = steer(w.addr);
+      foreach (retired_spans[port][i])
+        if (retired_spans[port][i].first <= by_cycle
+            && (retired_spans[port][i].last < 0 || retired_spans[port][i].last + HEAD_RETIRE_LAG >= w.taken_cycle))
+          return 1;
+      return 0;
+    endfunction
+
+    function void retire_at_head(write_record w);
+      w.retired = 1;
+      w.head_retired = 1;
+      timeouts_certain++;
+      data_id_owner[w.data_id] = -1;
+      pending_to_port[steer(w.addr)]--;
+    endfunction
+
+    // Opens a span on a port once all of its tags are held by writes past their timeout.
+    function void watch_tags();
+      bit all_expired;
+      int open_spans;
+      for (int p = 0; p < 8; p++) begin
+        if (owned_tags[p] < NUM_TAGS)
+          continue;
+        open_spans = retired_spans[p].size();
+        if (open_spans > 0 && retired_spans[p][open_spans - 1].last < 0)
+          continue;
+        all_expired = 1;
+        for (int t = 0; t < NUM_TAGS && all_expired; t++)
+          if (!eligible(writes[tag_owner[p][t]], now_ns))
+            all_expired = 0;
+        if (all_expired)
+          retired_spans[p].push_back('{first: cycle, last: -1});
+      end
     endfunction
 
     function void close_write(write_record w);
@@ -353,6 +407,7 @@ package wot_ref_model_pkg;
       if (tag_owner[port][tag] >= 0)
         fail($sformatf("port %0d: tag %0d reused while write %0d holds it", port, tag, tag_owner[port][tag]));
       tag_owner[port][tag] = uid;
+      owned_tags[port]++;
       data_id_owner[data_id] = -1;
       pending_to_port[port]--;
       w.issued = 1;
@@ -375,6 +430,9 @@ package wot_ref_model_pkg;
         return -1;
       end
       tag_owner[port][tag] = -1;
+      owned_tags[port]--;
+      if (retired_spans[port].size() > 0 && retired_spans[port][$].last < 0)
+        retired_spans[port][$].last = cycle;
       w = writes[uid];
       if (w.retired) begin
         ndr_dropped_min++;
@@ -418,7 +476,12 @@ package wot_ref_model_pkg;
         w = writes[uid];
         if (w.epoch > f.index)
           continue;
-        if (!w.issued) begin
+        if (!w.issued && head_retire_possible(w, cycle)) begin
+          retire_at_head(w);
+          if (w.epoch == f.index)
+            retired_here++;
+          open_writes[s].delete(i);
+        end else if (!w.issued) begin
           fail($sformatf("stream %0d flush %0d answered before write %0d (epoch %0d, taken cycle %0d) issued",
                          s, f.index, uid, w.epoch, w.taken_cycle));
           open_writes[s].delete(i);
@@ -470,8 +533,13 @@ package wot_ref_model_pkg;
         return;
       done_seen = 1;
       for (int s = 0; s < 32; s++)
-        foreach (open_writes[s][i]) begin
+        for (int i = open_writes[s].size() - 1; i >= 0; i--) begin
           w = writes[open_writes[s][i]];
+          if (w.pf_state == PF_ACCEPTED && !w.issued && head_retire_possible(w, cycle)) begin
+            retire_at_head(w);
+            open_writes[s].delete(i);
+            continue;
+          end
           if (w.pf_state == PF_ACCEPTED || w.issued)
             if (!eligible(w, now_ns))
               fail($sformatf("pwr_fail_done with write %0d (stream %0d, issued %0b, taken at edge %0d, %s, needs %0d answers, %0d left) outstanding",
@@ -487,7 +555,7 @@ package wot_ref_model_pkg;
       for (int s = 0; s < 32; s++)
         foreach (open_writes[s][i]) begin
           w = writes[open_writes[s][i]];
-          if (eligible(w, now_ns))
+          if (eligible(w, now_ns) || (!w.issued && head_retire_possible(w, cycle)))
             high++;
         end
     endfunction
