@@ -21,6 +21,7 @@ module meagre_wot_tb;
   localparam int GEN_PARKING = 3;
   localparam int GEN_BLOCKED = 4;
   localparam int GEN_RANDOM = 5;
+  localparam int GEN_PARK_EITHER = 6;
 
   // ERROR KIND OF A WRITE RETIRED AT THE HEAD OF ITS PORT QUEUE
   localparam logic [2:0] ERR_HEAD_RETIRE = 3'd6;
@@ -164,6 +165,8 @@ module meagre_wot_tb;
   fabric_packet lane1_queue[$];
   int     fabric_credits[4];
   int     credits_returned[4];
+  int     credit_lag = 0;                    // extra cycles before the fabric spends a returned credit
+  longint credit_ready[4][$];
   int     next_uid = 1;
   int     gen_mode = GEN_NONE;
   int     ndr_mode_of[int];
@@ -230,6 +233,7 @@ module meagre_wot_tb;
   longint window_ready_low = 0;
   longint window_short_offer = 0;
   longint window_held_max = 0;               // writes taken and not yet sent as RwD headers
+  longint window_waiting = 0;                // writes taken while an older epoch of their stream is unanswered
 
   // ---------------------------------------------------------------------------
   // PACKET CONSTRUCTORS
@@ -336,6 +340,10 @@ module meagre_wot_tb;
   int blocked_flush_percent = 10;
   longint last_answer_of[32];
   real    ref_release_ns = 0.0;
+  int     park_chance = 0;                   // per mille of lane packets from a parking stream
+  int     park_epoch_writes = 16;
+  int     park_written[32];
+  int     port_turn = 0;
 
   function automatic logic [43:0] generator_addr();
     logic [43:0] addr;
@@ -420,6 +428,23 @@ module meagre_wot_tb;
         end else
           p = make_write(park_streams + $urandom_range(0, num_streams - 1 - park_streams), 1, k, generator_addr());
       end
+      GEN_PARK_EITHER: begin
+        if ($urandom_range(0, 999) < park_chance) begin
+          s = $urandom_range(0, park_streams - 1);
+          if (park_written[s] >= park_epoch_writes) begin
+            p = make_flush(s, k);
+            park_written[s] = 0;
+          end else begin
+            p = make_write(s, 0, k, addr_for_port(port_turn % 8));
+            park_written[s]++;
+            port_turn++;
+          end
+        end else begin
+          p = make_write(park_streams + $urandom_range(0, num_streams - 1 - park_streams), 1, k,
+                         addr_for_port(port_turn % 8));
+          port_turn++;
+        end
+      end
       GEN_BLOCKED: begin
         s = $urandom_range(0, blocked_streams - 1);
         if (roll < blocked_flush_percent)
@@ -466,8 +491,11 @@ module meagre_wot_tb;
         model.take_write(p.uid, p.stream, p.class_id, p.attr, p.addr, 12'(p.uid), state);
         ndr_mode_of[p.uid] = p.ndr_mode;
         writes_taken++;
-        if (window_start >= 0 && window_end < 0)
+        if (window_start >= 0 && window_end < 0) begin
           window_writes++;
+          if (model.writes[p.uid].need_answers > model.answered[p.stream])
+            window_waiting++;
+        end
       end
       KIND_FLUSH: begin
         model.take_flush(p.uid, p.stream, state);
@@ -517,6 +545,7 @@ module meagre_wot_tb;
     int   tag;
     int   lagged;
     longint reset_age;
+    longint due;
 
     if (!rst_n) begin
       reset_age = cycle - reset_start;
@@ -569,8 +598,21 @@ module meagre_wot_tb;
       end
       if (returned != 0)
         last_credit_cycle = cycle;
-      fabric_credits[k] += returned;
       credits_returned[k] += returned;
+      if (credit_lag > 0) begin
+        for (int i = 0; i < returned; i++) begin
+          due = cycle + $urandom_range(0, credit_lag);
+          if (credit_ready[k].size() > 0 && credit_ready[k][$] > due)
+            due = credit_ready[k][$];
+          credit_ready[k].push_back(due);
+        end
+        returned = 0;
+      end
+      while (credit_ready[k].size() > 0 && credit_ready[k][0] <= cycle) begin
+        void'(credit_ready[k].pop_front());
+        returned++;
+      end
+      fabric_credits[k] += returned;
       if (fabric_credits[k] > FABRIC_CREDITS)
         fail($sformatf("class %0d: fabric holds %0d credits", k, fabric_credits[k]));
     end

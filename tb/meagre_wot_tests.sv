@@ -14,8 +14,10 @@
       model.reset();
       lane0_queue.delete();
       lane1_queue.delete();
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < 4; k++) begin
         fabric_credits[k] = FABRIC_CREDITS;
+        credit_ready[k].delete();
+      end
       clear_controllers();
       pwr_fail_edge = -1;
       pwr_fail = 1'b0;
@@ -948,6 +950,7 @@
       end
       window_start = -1;
       close_all_streams(5000, "parking drain");
+      either_lane_parking();
 
       // Over a hundred packets parked on each stream in turn, two a cycle
       for (int stream = 0; stream < num_streams; stream++)
@@ -959,6 +962,93 @@
       wait_quiet(1000, "relaxed writes after the deep parks");
       check_fabric_credits("parking");
       check_counters("parking");
+    endtask
+
+    // PARKING PACKETS ON EITHER LANE
+    // Four streams send ordered writes with a flush after every 16, so the writes behind each flush
+    // park until it is answered. Each lane packet comes from one of them with the target's chance,
+    // so both lanes can park in one cycle. The other streams send relaxed writes, and the addresses
+    // go round the ports. A write counts as parked when it is taken while an older epoch of its
+    // stream is still unanswered, which leaves out the writes parked behind a release.
+    task automatic either_lane_parking();
+      int targets[2] = '{25, 50};
+      int length = 12000;
+      int sample_cycles = 1000;
+      int occupancy_limit = 224;             // reset value of T(0)
+      int saved_min;
+      int saved_max;
+      int occupancy;
+      int occupancy_max;
+      real writes_per_cycle;
+      real packets_per_cycle;
+      real headers_per_cycle;
+      real parked_fraction;
+      string name;
+      logic [63:0] data;
+      logic [1:0] status;
+      saved_min = lat_min;
+      saved_max = lat_max;
+      max_cycles = 130000;
+      lat_min = 8;
+      lat_max = 24;
+      credit_lag = 1;
+      park_streams = 4;
+      for (int s = 0; s < park_streams; s++)
+        park_written[s] = 0;
+      gen_mode = GEN_PARK_EITHER;
+      foreach (targets[i]) begin
+        name = $sformatf("park%0d_either", targets[i]);
+        park_chance = 10 * targets[i];
+        cycles(700);
+        window_start = cycle;
+        window_end = -1;
+        window_writes = 0;
+        window_flushes = 0;
+        window_waiting = 0;
+        window_headers = 0;
+        window_ready_low = 0;
+        window_short_offer = 0;
+        occupancy = 0;
+        occupancy_max = 0;
+        for (int sample = 1; sample <= length / sample_cycles; sample++) begin
+          while (cycle < window_start + sample * sample_cycles)
+            cycles(1);
+          if (sample == length / sample_cycles)
+            window_end = cycle;
+          config_read(REG_OCCUPANCY, data, status);
+          occupancy = int'(data[9:0]);
+          if (occupancy > occupancy_max)
+            occupancy_max = occupancy;
+        end
+
+        writes_per_cycle = real'(window_writes) / real'(window_end - window_start);
+        packets_per_cycle = real'(window_writes + window_flushes) / real'(window_end - window_start);
+        headers_per_cycle = real'(window_headers) / real'(window_end - window_start);
+        parked_fraction = window_writes > 0 ? real'(window_waiting) / real'(window_writes) : 0.0;
+        $display("%s: %0d writes and %0d flushes in %0d cycles, %0.3f parked, ready low %0d, short %0d, OCCUPANCY at most %0d, %0d at the end",
+                 name, window_writes, window_flushes, window_end - window_start, parked_fraction, window_ready_low,
+                 window_short_offer, occupancy_max, occupancy);
+        $display("FIGURE %s_packets_per_cycle %0.3f", name, packets_per_cycle);
+        $display("FIGURE %s_writes_per_cycle %0.3f", name, writes_per_cycle);
+        $display("FIGURE %s_headers_per_cycle %0.3f", name, headers_per_cycle);
+        $display("FIGURE %s_occupancy_max %0d", name, occupancy_max);
+        $display("FIGURE %s_parked_fraction %0.3f", name, parked_fraction);
+
+        // CHECKS
+        if (packets_per_cycle < 1.98)
+          fail($sformatf("%s: %0.3f packets a cycle taken with %0.3f of the writes parked, below 1.98", name,
+                         packets_per_cycle, parked_fraction));
+        if (headers_per_cycle < writes_per_cycle - 0.01)
+          fail($sformatf("%s: %0.3f RwD headers a cycle against %0.3f writes taken", name, headers_per_cycle,
+                         writes_per_cycle));
+        if (occupancy_max >= occupancy_limit)
+          fail($sformatf("%s: OCCUPANCY reached %0d, limit %0d", name, occupancy_max, occupancy_limit));
+      end
+      window_start = -1;
+      close_all_streams(8000, "either-lane parking drain");
+      credit_lag = 0;
+      lat_min = saved_min;
+      lat_max = saved_max;
     endtask
 
     // Nothing of the stream is parked, so none of these writes may park and OCCUPANCY stays 0. A
