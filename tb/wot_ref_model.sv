@@ -192,8 +192,8 @@ package wot_ref_model_pkg;
       return (at_ns - w.issue_ns) >= limit_ns;
     endfunction
 
-    // A write may be retired at the head of its port queue in any cycle from its take to the
-    // given one in which every tag of its port may have been retired.
+    // A write can be retired at the head of its queue in a span of its port that starts by the
+    // given cycle and has not ended, less the lag, before the write was taken.
     function bit head_retire_possible(write_record w, longint by_cycle);
       int port;
       port = steer(w.addr);
