@@ -14,8 +14,10 @@
       model.reset();
       lane0_queue.delete();
       lane1_queue.delete();
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < 4; k++) begin
         fabric_credits[k] = FABRIC_CREDITS;
+        credit_ready[k].delete();
+      end
       clear_controllers();
       pwr_fail_edge = -1;
       pwr_fail = 1'b0;
@@ -948,6 +950,7 @@
       end
       window_start = -1;
       close_all_streams(5000, "parking drain");
+      either_lane_parking();
 
       // Over a hundred packets parked on each stream in turn, two a cycle
       for (int stream = 0; stream < num_streams; stream++)
@@ -959,6 +962,93 @@
       wait_quiet(1000, "relaxed writes after the deep parks");
       check_fabric_credits("parking");
       check_counters("parking");
+    endtask
+
+    // PARKING PACKETS ON EITHER LANE
+    // Four streams send ordered writes with a flush after every 16, so the writes behind each flush
+    // park until it is answered. Each lane packet comes from one of them with the target's chance,
+    // so both lanes can park in one cycle. The other streams send relaxed writes, and the addresses
+    // go round the ports. A write counts as parked when it is taken while an older epoch of its
+    // stream is still unanswered, which leaves out the writes parked behind a release.
+    task automatic either_lane_parking();
+      int targets[2] = '{25, 50};
+      int length = 12000;
+      int sample_cycles = 1000;
+      int occupancy_limit = 224;             // reset value of T(0)
+      int saved_min;
+      int saved_max;
+      int occupancy;
+      int occupancy_max;
+      real writes_per_cycle;
+      real packets_per_cycle;
+      real headers_per_cycle;
+      real parked_fraction;
+      string name;
+      logic [63:0] data;
+      logic [1:0] status;
+      saved_min = lat_min;
+      saved_max = lat_max;
+      max_cycles = 130000;
+      lat_min = 8;
+      lat_max = 24;
+      credit_lag = 1;
+      park_streams = 4;
+      for (int s = 0; s < park_streams; s++)
+        park_written[s] = 0;
+      gen_mode = GEN_PARK_EITHER;
+      foreach (targets[i]) begin
+        name = $sformatf("park%0d_either", targets[i]);
+        park_chance = 10 * targets[i];
+        cycles(700);
+        window_start = cycle;
+        window_end = -1;
+        window_writes = 0;
+        window_flushes = 0;
+        window_waiting = 0;
+        window_headers = 0;
+        window_ready_low = 0;
+        window_short_offer = 0;
+        occupancy = 0;
+        occupancy_max = 0;
+        for (int sample = 1; sample <= length / sample_cycles; sample++) begin
+          while (cycle < window_start + sample * sample_cycles)
+            cycles(1);
+          if (sample == length / sample_cycles)
+            window_end = cycle;
+          config_read(REG_OCCUPANCY, data, status);
+          occupancy = int'(data[9:0]);
+          if (occupancy > occupancy_max)
+            occupancy_max = occupancy;
+        end
+
+        writes_per_cycle = real'(window_writes) / real'(window_end - window_start);
+        packets_per_cycle = real'(window_writes + window_flushes) / real'(window_end - window_start);
+        headers_per_cycle = real'(window_headers) / real'(window_end - window_start);
+        parked_fraction = window_writes > 0 ? real'(window_waiting) / real'(window_writes) : 0.0;
+        $display("%s: %0d writes and %0d flushes in %0d cycles, %0.3f parked, ready low %0d, short %0d, OCCUPANCY at most %0d, %0d at the end",
+                 name, window_writes, window_flushes, window_end - window_start, parked_fraction, window_ready_low,
+                 window_short_offer, occupancy_max, occupancy);
+        $display("FIGURE %s_packets_per_cycle %0.3f", name, packets_per_cycle);
+        $display("FIGURE %s_writes_per_cycle %0.3f", name, writes_per_cycle);
+        $display("FIGURE %s_headers_per_cycle %0.3f", name, headers_per_cycle);
+        $display("FIGURE %s_occupancy_max %0d", name, occupancy_max);
+        $display("FIGURE %s_parked_fraction %0.3f", name, parked_fraction);
+
+        // CHECKS
+        if (packets_per_cycle < 1.98)
+          fail($sformatf("%s: %0.3f packets a cycle taken with %0.3f of the writes parked, below 1.98", name,
+                         packets_per_cycle, parked_fraction));
+        if (headers_per_cycle < writes_per_cycle - 0.01)
+          fail($sformatf("%s: %0.3f RwD headers a cycle against %0.3f writes taken", name, headers_per_cycle,
+                         writes_per_cycle));
+        if (occupancy_max >= occupancy_limit)
+          fail($sformatf("%s: OCCUPANCY reached %0d, limit %0d", name, occupancy_max, occupancy_limit));
+      end
+      window_start = -1;
+      close_all_streams(8000, "either-lane parking drain");
+      credit_lag = 0;
+      lat_min = saved_min;
+      lat_max = saved_max;
     endtask
 
     // Nothing of the stream is parked, so none of these writes may park and OCCUPANCY stays 0. A
@@ -1106,6 +1196,236 @@
       marker_behind_write();
       check_counters("completions");
       check_read(REG_STATUS, 64'h8, 64'hF, "no error after completion bursts");
+      retired_port();
+    endtask
+
+    // Waits for a write to be issued or a flush to be answered, naming the step if it is not.
+    task automatic await_packet(int uid, bit is_flush, int limit, string what);
+      for (int waited = 0; waited <= limit; waited++) begin
+        if (is_flush ? model.flushes.exists(uid) && model.flushes[uid].answered
+                     : model.writes.exists(uid) && model.writes[uid].issued)
+          return;
+        cycles(1);
+      end
+      fail($sformatf("%s: not %s within %0d cycles", what, is_flush ? "answered" : "issued", limit));
+    endtask
+
+    // PORT WITH EVERY TAG RETIRED
+    // Lost NDRs leave all 256 tags of one port retired. A write that reaches the head of its queue
+    // is then retired there without a header, and a late NDR lets the port issue again.
+    task automatic retired_port();
+      int port;
+      int other;
+      int stream;
+      int fill_stream;
+      int first_tag;
+      int second_tag;
+      int dropped;
+      int issued;
+      int at_head;
+      int retired_entries;
+      longint first_issue;
+      longint sync_edge;
+      longint done_limit;
+      logic [63:0] data;
+      logic [63:0] error0;
+      logic [1:0] status;
+      bit used[32];
+      int uids[$];
+      fabric_packet a;
+      fabric_packet b;
+      fabric_packet fill_flushes[$];
+      fabric_packet at_port;
+      fabric_packet elsewhere;
+      fabric_packet idle_flush;
+      fabric_packet flush;
+      fabric_packet reissued;
+      fabric_packet reissued_flush;
+      fabric_packet queued[$];
+      fabric_packet dump[$];
+      write_record w;
+
+      port = $urandom_range(0, 7);
+      other = (port + $urandom_range(1, 7)) % 8;
+      stream = $urandom_range(0, num_streams - 2);
+      progress_limit = 12000;
+      apply_reset(4);
+      config_write(REG_CONTROL, 1);
+      $display("retired port: port %0d, stream %0d, idle stream %0d, other port %0d", port, stream, stream + 1, other);
+
+      // Lost NDRs on every tag of the port, each stream closed by a flush
+      for (int i = 0; i < 256; i++) begin
+        do
+          fill_stream = $urandom_range(0, num_streams - 1);
+        while (fill_stream == stream || fill_stream == stream + 1);
+        used[fill_stream] = 1;
+        a = make_write(fill_stream, $urandom_range(0, 1), i % 4, addr_for_port(port), NDR_LOST);
+        uids.push_back(a.uid);
+        if (i % 2 == 0)
+          b = a;
+        else
+          send_pair(b, a);
+      end
+      for (int s = 0; s < num_streams; s++)
+        if (used[s]) begin
+          fill_flushes.push_back(make_flush(s, s % 4));
+          send(fill_flushes[$]);
+        end
+      wait_sent();
+      foreach (uids[i])
+        wait_issued(uids[i], 1000);
+      first_issue = model.writes[uids[0]].issue_cycle;
+      do begin
+        cycles(100);
+        config_read(REG_TIMEOUTS, data, status);
+      end while (data[31:0] < 256 && cycle - first_issue < 12000);
+      $display("retired port: TIMEOUTS %0d, %0d cycles after the first issue", data[31:0], cycle - first_issue);
+      if (data[31:0] != 256)
+        fail($sformatf("retired port: TIMEOUTS %0d with 256 NDRs lost on port %0d", data[31:0], port));
+      foreach (fill_flushes[i]) begin
+        wait_answered(fill_flushes[i].uid, 1000);
+        if (model.flushes[fill_flushes[i].uid].status != STATUS_TIMEOUT)
+          fail($sformatf("retired port: flush of stream %0d answered with status %0d", fill_flushes[i].stream,
+                         model.flushes[fill_flushes[i].uid].status));
+      end
+      config_read(REG_ERROR0, error0, status);
+      config_read(REG_ERROR1, data, status);
+      first_tag = int'(error0[13:6]);
+      if (error0[2:0] != ERR_TIMEOUT || error0[5:3] != 3'(port) || model.tag_owner[port][first_tag] < 0) begin
+        fail($sformatf("retired port: ERROR0 %h after the timeouts, expected kind 4 on port %0d", error0, port));
+      end else begin
+        w = model.writes[model.tag_owner[port][first_tag]];
+        if (error0[18:14] != w.stream || error0[20:19] != 2'(w.epoch % 4) || error0[21] != 1'b1 || data[43:0] != w.addr)
+          fail($sformatf("retired port: ERROR0 %h ERROR1 %h do not match write %0d (stream %0d epoch %0d addr %h)",
+                         error0, data[43:0], w.uid, w.stream, w.epoch, w.addr));
+      end
+      check_read(REG_STATUS, 64'hB, 64'hF, "retired port: error log after the timeouts");
+
+      // Writes of one stream at the full port and at another, and a flush with nothing to wait for
+      config_write(REG_STATUS, 3);
+      cycles(5);
+      at_port = make_write(stream, 1, 0, addr_for_port(port));
+      elsewhere = make_write(stream, 1, 1, addr_for_port(other));
+      idle_flush = make_flush(stream + 1, 2);
+      flush = make_flush(stream, 3);
+      send_pair(at_port, elsewhere);
+      send(idle_flush);
+      send(flush);
+      await_packet(elsewhere.uid, 0, 20, $sformatf("retired port: write of stream %0d to port %0d", stream, other));
+      await_packet(idle_flush.uid, 1, 40, $sformatf("retired port: flush of idle stream %0d", stream + 1));
+      if (model.flushes[idle_flush.uid].answered && model.flushes[idle_flush.uid].status != STATUS_OK)
+        fail($sformatf("retired port: flush of idle stream %0d answered with status %0d", stream + 1,
+                       model.flushes[idle_flush.uid].status));
+      await_packet(flush.uid, 1, 400, $sformatf("retired port: flush of stream %0d", stream));
+      if (model.writes[at_port.uid].issued)
+        fail($sformatf("retired port: write to port %0d sent a header with every tag retired", port));
+      if (model.flushes[flush.uid].answered && model.flushes[flush.uid].status != STATUS_TIMEOUT)
+        fail($sformatf("retired port: flush of stream %0d answered with status %0d, expected 1", stream,
+                       model.flushes[flush.uid].status));
+      cycles(10);
+      check_count(REG_TIMEOUTS, 257, 257, "retired port: TIMEOUTS after a write retired at the head");
+      check_read(REG_STATUS, 64'h9, 64'hF, "retired port: error log after a write retired at the head");
+      w = model.writes[at_port.uid];
+      check_read(REG_ERROR0, {42'h0, 1'b0, 2'(w.epoch % 4), 5'(stream), 8'd0, 3'(port), ERR_HEAD_RETIRE},
+                 64'h3F_FFFF, "retired port: ERROR0 of a write retired at the head");
+      check_read(REG_ERROR1, 64'(w.addr), 64'h0FFF_FFFF_FFFF, "retired port: ERROR1 of a write retired at the head");
+
+      // The write took no tag, so tag 0 keeps the log word of its retired write
+      if (model.tag_owner[port][0] >= 0) begin
+        w = model.writes[model.tag_owner[port][0]];
+        send(make_read(log_addr(port, 0), log_word(w), 64'h007F_FFFF_FFFF_FFFF, 2'b11, 2'b11));
+        wait_reads();
+      end else
+        fail($sformatf("retired port: tag 0 of port %0d free before any late NDR", port));
+
+      // A late NDR frees its tag, and the next write takes it
+      config_write(REG_STATUS, 3);
+      cycles(5);
+      config_read(REG_NDR_DROPPED, data, status);
+      dropped = int'(data[31:0]);
+      first_tag = $urandom_range(0, 255);
+      second_tag = (first_tag + $urandom_range(1, 255)) % 256;
+      inject_ndr(port, first_tag);
+      cycles(20);
+      check_count(REG_NDR_DROPPED, dropped + 1, dropped + 1, "retired port: NDR_DROPPED after a late NDR");
+      check_read(REG_STATUS, 64'h9, 64'hF, "retired port: error log after a late NDR");
+      check_read(REG_ERROR0, {50'h0, 8'(first_tag), 3'(port), ERR_TAG_LATE}, 64'h3FFF, "retired port: ERROR0 of a late NDR");
+      send(make_read(log_addr(port, first_tag), '0, '0, 2'b00, 2'b11));
+      wait_reads();
+      reissued = make_write(stream + 1, 1, 2, addr_for_port(port), NDR_HOLD);
+      reissued_flush = make_flush(stream + 1, 3);
+      send_pair(reissued, reissued_flush);
+      wait_issued(reissued.uid, 40);
+      if (model.writes[reissued.uid].issued && model.writes[reissued.uid].tag != first_tag)
+        fail($sformatf("retired port: write issued with tag %0d, only tag %0d is free", model.writes[reissued.uid].tag,
+                       first_tag));
+
+      // A late NDR for a tag still retired leaves the new write outstanding
+      inject_ndr(port, second_tag);
+      cycles(30);
+      if (model.flushes[reissued_flush.uid].answered)
+        fail("retired port: late NDR for another tag completed the write issued after a late NDR");
+      check_count(REG_NDR_DROPPED, dropped + 2, dropped + 2, "retired port: NDR_DROPPED after a second late NDR");
+      release_ndr(reissued.uid);
+      wait_answered(reissued_flush.uid, 100);
+      if (!model.writes[reissued.uid].delivered)
+        fail("retired port: write issued after a late NDR did not complete with its own NDR");
+
+      // pwr_fail with writes queued behind the two free tags
+      for (int i = 0; i < 6; i++) begin
+        queued.push_back(make_write(stream + 1, 1, i % 4, addr_for_port(port), NDR_LOST));
+        send(queued[$]);
+      end
+      wait_sent();
+      cycles($urandom_range(20, 60));
+      raise_pwr_fail();
+      sync_edge = pwr_fail_edge + 1;
+
+      // Bound of the integration notes: timeout, one tick and one sweep pass (at most 8,192 cycles)
+      // for the issued writes, then one cycle for each write queued at the port.
+      done_limit = sync_edge + longint'(2 * 1000.0 / period_ns) + 8192 + queued.size();
+      while (!done_high && cycle < done_limit)
+        cycles(1);
+      if (!done_high) begin
+        fail($sformatf("retired port: pwr_fail_done low %0d cycles after the synchronized pwr_fail", cycle - sync_edge));
+        return;
+      end
+      $display("retired port: pwr_fail_done %0d cycles after the synchronized pwr_fail", cycle - sync_edge);
+      issued = 0;
+      at_head = 0;
+      foreach (queued[i]) begin
+        if (model.writes[queued[i].uid].issued)
+          issued++;
+        if (model.writes[queued[i].uid].head_retired)
+          at_head++;
+      end
+      if (issued != 2 || at_head != queued.size() - 2)
+        fail($sformatf("retired port: of %0d writes queued, %0d issued and %0d retired at the head", queued.size(),
+                       issued, at_head));
+      cycles(20);
+      check_read(REG_STATUS, 64'h4, 64'h4, "retired port: STATUS after pwr_fail_done");
+      check_count(REG_TIMEOUTS, 257 + queued.size(), 257 + queued.size(), "retired port: TIMEOUTS after pwr_fail_done");
+
+      // Every tag of the port holds a retired write. TIMEOUTS counts these, the writes retired at the
+      // head and the two retired writes whose late NDRs freed their tags.
+      for (int t = 0; t < 256; t++) begin
+        if (model.tag_owner[port][t] >= 0)
+          dump.push_back(make_read(log_addr(port, t), log_word(model.writes[model.tag_owner[port][t]]),
+                                   64'h007F_FFFF_FFFF_FFFF, 2'b11, 2'b11));
+        else
+          dump.push_back(make_read(log_addr(port, t)));
+        send(dump[$]);
+      end
+      wait_reads(1000);
+      retired_entries = 0;
+      foreach (dump[i])
+        if (model.read_status[ticket_of[dump[i].uid]][1])
+          retired_entries++;
+      $display("retired port: %0d retired entries in the log of port %0d, %0d writes retired at the head",
+               retired_entries, port, at_head + 1);
+      if (257 + queued.size() - retired_entries != at_head + 1 + 2)
+        fail($sformatf("retired port: TIMEOUTS %0d less %0d retired entries does not give %0d writes retired at the head",
+                       257 + queued.size(), retired_entries, at_head + 1));
     endtask
 
     // Fills 256 tags on each port used with writes whose NDRs are held, then returns them one a port a
@@ -1837,7 +2157,69 @@
 
       // Lanes held by a port short of header credits when pwr_fail arrives
       slow_port_power_fail();
+
+      // Configuration packets offered from pwr_fail on
+      for (int variant = 0; variant < 3; variant++)
+        config_after_power_fail(variant);
     endtask
+
+    // With every write completed and nothing parked, pwr_fail_done must rise within 8 cycles of the
+    // synchronized pwr_fail, whatever configuration packets the lanes carry. Variant 0 offers a
+    // STATUS read on lane 0 in every cycle, variant 1 in every second cycle, and variant 2 writes
+    // to unlisted addresses on both lanes in every cycle, each for 3,000 cycles.
+    task automatic config_after_power_fail(int variant);
+      string where;
+      longint sync_edge;
+      longint done_cycle;
+      where = $sformatf("configuration flood %0d", variant);
+      apply_reset(4);
+      gen_mode = GEN_MIX;
+      mix_ordered = 30;
+      mix_flush = 10;
+      cycles(200);
+      close_all_streams(3000, where);
+      cycles(20);
+      check_read(REG_OCCUPANCY, 0, 64'h3FF, {where, ": OCCUPANCY before pwr_fail"});
+
+      for (int i = 0; i < 4; i++)
+        flood_packet(variant, 0);
+      raise_pwr_fail();
+      sync_edge = pwr_fail_edge + 1;
+      done_cycle = done_high ? cycle : -1;
+      for (int i = 0; i < 3000; i++) begin
+        while (lane0_queue.size() < 4)
+          flood_packet(variant, done_cycle >= 0 && cycle > done_cycle + 2);
+        cycles(1);
+        if (done_high && done_cycle < 0)
+          done_cycle = cycle;
+      end
+      wait_reads(200);
+      if (done_cycle < 0)
+        fail($sformatf("%s: pwr_fail_done still low 3,000 cycles after pwr_fail", where));
+      else begin
+        $display("%s: pwr_fail_done %0d cycles after the synchronized pwr_fail", where, done_cycle - sync_edge);
+        if (done_cycle > sync_edge + 8)
+          fail($sformatf("%s: pwr_fail_done %0d cycles after the synchronized pwr_fail, limit 8", where,
+                         done_cycle - sync_edge));
+      end
+      check_read(REG_STATUS, 64'h4, 64'h4, {where, ": STATUS after the flood"});
+      check_counters(where);
+    endtask
+
+    // Reads taken once pwr_fail_done is high must show STATUS bit 2.
+    function automatic void flood_packet(int variant, bit after_done);
+      fabric_packet read;
+      read = after_done ? make_read(REG_STATUS, 64'h4, 64'h4) : make_read(REG_STATUS);
+      case (variant)
+        0: send(read);
+        1: begin
+          send(read);
+          send(idle_packet());
+        end
+        default: send_pair(make_config_write(12'h00A + 12'($urandom_range(0, 5)), $urandom()),
+                           make_config_write(12'h015 + 12'($urandom_range(0, 1000)), $urandom()));
+      endcase
+    endfunction
 
     // Port 0 returns each header credit 200 cycles late, so its writes fill the block and the lanes
     // stop with ready low. pwr_fail is raised during the stop. Once the credits come back the lanes
