@@ -1416,7 +1416,8 @@
           dump.push_back(make_read(log_addr(port, t)));
         send(dump[$]);
       end
-      wait_reads(1000);
+      // Reads of one port's log are served one at a time, about four cycles apart.
+      wait_reads(3000);
       retired_entries = 0;
       foreach (dump[i])
         if (model.read_status[ticket_of[dump[i].uid]][1])
