@@ -43,13 +43,12 @@ endef
 # The function groups of sign-off, then the two own tests that observe the
 # mutants sign-off's two-state bench cannot: the gate check bound into the
 # clock gates (make bench) and the four-state reset check (make fourstate).
-# Then the 850 MHz stamps against release 1.0.1's, with their failing case,
-# and speed grade g1000's constraints, sign-off groups (the bench at 1.0 GHz
-# and its write-rate goal among them), four-state check and hold-buffer patch proof with its failing case.
-G1000_CI = stamps-check stamps-check-bad g1000-sdc-check g1000-design g1000-fourstate \
-           g1000-hold-equiv g1000-hold-equiv-bad
+# Then the 850 MHz stage stamps against flow/stage_stamps.txt, with their
+# failing case. Speed grade g1000 is deferred, and its patches apply to the
+# RTL of commit 0e70370, so its checks are not run here.
+STAMPS_CI = stamps-check stamps-check-bad
 ci-design:
-	$(call ci_part,design,$(DESIGN_RUN) && $(MAKE) --no-print-directory -j1 bench fourstate $(G1000_CI),$(DESIGN_CORES))
+	$(call ci_part,design,$(DESIGN_RUN) && $(MAKE) --no-print-directory -j1 bench fourstate $(STAMPS_CI),$(DESIGN_CORES))
 
 # The flow's makes take several stages as goals at once, so they must run with
 # -j1 and never take a slot of this make's jobserver.
