@@ -65,16 +65,27 @@ done for the occupancy and the owed credits.
 A lane packet is processed, parked or dropped. A write or flush is dropped
 when its late flag is set or its stream is ``NUM_STREAMS`` or higher (no
 stream decode hits). Both lanes advance only when every lane packet can be
-taken: processed packets need issue slots after the release, parks need
-``park_room``, and a configuration read needs ``cfg_read_room``. The release
-is committed whether the lanes advance or not.
+taken: processed packets need ``steer_room``, parks need ``park_room``, and
+a configuration read needs ``cfg_read_room``. The release is committed
+whether the lanes advance or not.
 
-A release defers when both lane packets would be processed without it,
-because the release would take one of their two issue slots and hold both
-lanes. This is always safe, since a lane packet of the release's stream sees
-a non-empty list and is not processed. A release defers at most 63 cycles in
-a row, so the parked lists keep moving under a steady flow of processed
-packets.
+The release has an issue slot of its own next to the two lane slots, so it
+never takes a slot from a lane packet and never holds the lanes. Only
+``steer_room`` and the ordering rules decide it. We gave it its own slot
+because with parks on both lanes a release confined to the slots that the
+lanes leave free cannot keep up:
+
+* Every packet needs one of the two lane slots at two packets a cycle, so
+  the free slots come exactly at the park rate. A free slot with no
+  releasable entry (all parking streams waiting for answers) is lost, and
+  the lists grow until the credits stop.
+* With one release a cycle, a row of two parks leaves one slot unused as
+  well. A second release from the fetch buffer into that slot took the
+  lanes from 1.836 to only 1.886 packets a cycle at 26% parked, because the
+  first cause remains.
+
+With its own slot the engine releases whenever it has a candidate, and
+steering takes up to three entries a cycle.
 
 Unit interfaces
 ---------------
@@ -193,7 +204,7 @@ A walk that finds the second buffer entry full pauses instead of ending, and
 reads on from where it stopped once that buffer entry is free. An arrival
 that found no room is read again. The pause is decided from the buffer
 registers alone, since ``release_accept`` comes too late in the cycle to
-steer a macro read. Without the pause, a release that defers every other
+steer a macro read. Without the pause, a release that waits every other
 cycle ends the walk every few entries.
 
 We end a walk at a flush because the ordered writes behind a released flush
@@ -214,18 +225,25 @@ lost to it.
 Steering
 --------
 
-The port of a write is ``addr[2:0] ^ addr[5:3]``. Steering pushes at most the
-two oldest entries a cycle, in order, and an entry waits while an older one
-waits. A marker needs ``port_room`` of all eight ports. Within a port, entry
-0 of ``push_valid`` is always the older, and entry 1 is used only together
-with entry 0.
+Admission fills three issue registers at fixed places: the release in slot
+0, lane 0 in slot 1 and lane 1 in slot 2, which is their age order. Any of
+them can be empty. The port of a write is ``addr[2:0] ^ addr[5:3]``.
+Steering pushes the three entries in order, and an entry waits while an
+older one waits. A marker needs ``port_room`` of all eight ports. A port
+queue takes two entries a cycle, so the third entry waits when all three go
+to one queue (two markers, or a marker and two writes to one port, or three
+writes to one port). Within a port, entry 0 of ``push_valid`` is always the
+older, and entry 1 is used only together with entry 0.
 
 ``steer_room`` is registered, while admission needs two cycles to see the
-effect of a full queue. To keep two entries a cycle without a wider buffer,
-admission holds its issue registers while ``steer_room`` is low and steering
-remembers which of them it has already pushed. With ``steer_room`` high the
-two slot registers are empty, and whatever could not be pushed moves into
-them. ``steer_room`` is the registered "slots empty".
+effect of a full queue. Admission holds its issue registers while
+``steer_room`` is low. With ``steer_room`` high the three slot registers are
+empty, the issue registers are pushed, and whatever could not be pushed
+moves into the slots in order. While the slots hold entries only the slots
+are pushed, so the held issue registers need no record of what was taken.
+``steer_room`` is the registered "slots empty". Each entry left in the slots
+holds the lanes for one cycle. In the lane-1 parking run at 24% this happens
+in 0.7% of the cycles, mostly for three writes to one port.
 
 Credit path
 -----------
@@ -270,8 +288,9 @@ below T(3)+65, which is 479 for T(3) = 414.
 Rules for the testbench
 -----------------------
 
-* A release takes an issue slot before the lanes, so the lanes can be held
-  for a cycle while a release is processed.
+* A release has an issue slot of its own and is older than the lane packets
+  of its cycle. The lanes are held only by ``steer_room``, ``park_room`` and
+  ``cfg_read_room``.
 * ``WRITES`` counts writes taken from the lanes and not dropped, one cycle
   after the decision. ``DROPPED`` counts writes and flushes dropped, also one
   cycle late.
@@ -296,24 +315,57 @@ testbench gives these figures at 24 streams:
 run                                         result
 =========================================== ==================================
 parking, no parks, 2,000 cycles             2.00 writes and 2.00 RwD headers a cycle
-parking, 24% parked, 20,000 cycles          1.967 writes and 1.967 headers a cycle, OCCUPANCY at most 50
-parking, 49% parked, 20,000 cycles          1.966 writes and 1.966 headers a cycle, OCCUPANCY at most 89
+parking, 24% parked, 20,000 cycles          1.945 writes and 1.945 headers a cycle, 1.985 packets, OCCUPANCY at most 30
+parking, 49% parked, 20,000 cycles          1.966 writes and 1.966 headers a cycle, OCCUPANCY at most 88
 credits, equal thresholds of 414            478 packets parked, every credit spent
 workload                                    108.8 GB/s
 flush latency                               7 cycles after the NDR
 =========================================== ==================================
 
-In the parked runs the lanes carry two packets a cycle, but about 3% of the
+In the parked runs the lanes carry two packets a cycle, but 3 to 4% of the
 lane-1 slots hold flushes, because the generator sends a parking stream a
-new flush as soon as its last one is answered. The run fails when the lanes
+new flush as soon as its last one is answered. With the release slot the
+answers come sooner, so the 24% run sends 795 flushes against 627 before
+and takes fewer writes. The run fails when the lanes
 take fewer than 1.98 packets a cycle, when the RwD headers fall more than
 0.01 a cycle behind the writes taken, or when an OCCUPANCY read every 1,000
 cycles reaches 224, the reset value of ``T(0)``. A release shortfall of 0.01
 a cycle parks 200 more packets over the window, so the occupancy bound
 catches it even where the rate check does not.
 
-A generic Yosys synthesis of ``wot_admit`` gives a longest path of 30 levels
-(49 before the decision was prepared for both outcomes), and an ``abc -D
-1176`` mapping to the ASAP7 RVT slow-corner cells gives 18 cell levels (23
-before) at 420 um2 (382 before). The stage-2 timing has not been run through
-STA yet.
+The parking run puts every parking packet on lane 1. We also measured with a
+local variant of its generator that is not part of the testbench: two
+packets offered a cycle with line addresses round robin over the ports,
+NDRs 8 to 24 cycles after each header, returned credits used 1 to 2 cycles
+later, and each lane packet from one of four parking streams with a fixed
+chance. The parking streams send ordered writes with a flush after every 16
+writes, the others relaxed writes. The same pass rule applies over 12,000
+cycles (seeds 1 to 3):
+
+=================== ============= ============= ============ ==============
+parked              packets       writes        RwD headers  OCCUPANCY max
+                    a cycle       a cycle       a cycle
+=================== ============= ============= ============ ==============
+26%, shared slots   1.836         1.808         1.787        413
+26%                 1.996-1.997   1.953-1.954   1.953-1.954  27
+49-50%              1.899-1.940   1.841-1.882   1.840-1.882  64-80
+=================== ============= ============= ============ ==============
+
+At 50% the rule is not met. The lanes are held by ``park_room`` in 350 to
+600 cycles of the window, while the engine offers a release in 98% of the
+cycles. The banks are the limit. Each park writes one bank and each release
+reads one, and with a flush parked behind every 16 writes the parks reach
+1.03 a cycle at two packets a cycle and 50% of the writes parked. That is
+2.06 accesses a cycle on two single-port banks, so 50% cannot be carried on
+both lanes without a way to release a packet without its two accesses. About
+49% is the highest fraction the banks can carry at 1.98 packets a cycle, and
+only with no bank cycle lost.
+
+A generic Yosys synthesis of ``wot_admit`` (24 streams, clock gates as
+black boxes) gives a longest path of 31 levels, and an ``abc -D 1176``
+mapping to the ASAP7 RVT slow-corner cells gives 17 levels by ``ltp`` (29
+and 17 in the same count before the release slot, which earlier counts gave
+as 30 and 18). Its longest path still runs from ``lane_packet`` through
+``lanes_advance``. ``wot_steer`` maps to 11 levels (12 before) and grows from
+175 to 363 um2 in the same mapping. The stage-2 timing has not been run
+through STA yet.

@@ -35,7 +35,7 @@ cycle work
 1     ``wot_ingress`` registers the lanes (``lane_valid``, ``lane_packet``)
 2     ``wot_admit`` decides process, park or drop for both lanes and for a
       release candidate, updates stream state, occupancy and owed credits,
-      and registers up to two issue slots (``issue_valid``, ``issue_entry``)
+      and registers up to three issue slots (``issue_valid``, ``issue_entry``)
 3     ``wot_steer`` computes the port of each write and pushes writes and
       markers into the port issue queues
 4+    ``wot_port`` issues from its queue head when it holds an M2S credit and
@@ -72,7 +72,8 @@ credits a cycle). Decides in one cycle:
   (issue slot, park room, configuration read room).
 * A processed write becomes an ``issue_t`` with ``marker = 0``; a processed
   flush becomes a marker (``marker = 1``) of the epoch that it closes. At most
-  two issue slots a cycle, releases first. ``steer_room`` permits two.
+  three issue slots a cycle: slot 0 for the release, slots 1 and 2 for lanes
+  0 and 1. ``steer_room`` permits three.
 * Configuration packets go to ``wot_cfg`` on ``cfg_valid`` and
   ``cfg_access`` in lane order. A read needs ``cfg_read_room``.
 * ``answer_left_valid`` and ``answer_left_stream`` free the stream's oldest
@@ -108,12 +109,12 @@ pending.
 ``wot_steer``
 -------------
 
-Two issue-slot registers. The port of a write is
-``addr[2:0] ^ addr[5:3]``. A marker goes to all eight queues in one cycle or
-waits. ``push_valid[p][j]`` and ``push_entry[p][j]`` write up to two entries
-into queue p a cycle, entry 0 older. ``port_room[p]`` (registered by the
-port) permits two. ``steer_room`` is registered. ``steer_idle`` is high with
-both slots empty.
+Three issue-slot registers, up to three entries pushed a cycle in order.
+The port of a write is ``addr[2:0] ^ addr[5:3]``. A marker goes to all eight
+queues in one cycle or waits. ``push_valid[p][j]`` and ``push_entry[p][j]``
+write up to two entries into queue p a cycle, entry 0 older.
+``port_room[p]`` (registered by the port) permits two. ``steer_room`` is
+registered. ``steer_idle`` is high with all slots empty.
 
 ``wot_port``
 ------------

@@ -26,7 +26,7 @@ unit            work
 ``wot_ingress`` lane registers with skid, one shared ready for both lanes
 ``wot_admit``   per-stream epoch state, process or park, occupancy, credit return
 ``wot_hold``    hold buffer, per-stream lists, free list, release engine
-``wot_steer``   address interleave, two issue slots into eight port queues
+``wot_steer``   address interleave, three issue slots into eight port queues
 ``wot_port``    issue queue, tags, M2S credits, write log, NDR path, count bank, timeout sweep (eight copies)
 ``wot_merge``   pending map by stream, epoch and port, done chain, answers
 ``wot_cfg``     registers, counters, error log, response queue, power-failure sequencing

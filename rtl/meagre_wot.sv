@@ -155,8 +155,8 @@ module meagre_wot
   logic release_blocked;
   logic answer_left_valid;
   logic [STREAM_BITS-1:0] answer_left_stream;
-  logic [1:0] issue_valid;
-  issue_t [1:0] issue_entry;
+  logic [2:0] issue_valid;
+  issue_t [2:0] issue_entry;
   logic steer_room;
   logic [1:0] cfg_valid;
   cfg_access_t [1:0] cfg_access;

@@ -28,8 +28,8 @@ module wot_admit
   input  logic [STREAM_BITS-1:0]                       answer_left_stream,
 
   // STEERING
-  output logic [1:0]                                   issue_valid,
-  output issue_t [1:0]                                 issue_entry,
+  output logic [2:0]                                   issue_valid,
+  output issue_t [2:0]                                 issue_entry,
   input  logic                                         steer_room,
 
   // CONFIGURATION
@@ -124,14 +124,11 @@ module wot_admit
   // RELEASE CANDIDATE
   logic release_write;
   logic release_allowed;
-  logic release_ready;
-  logic release_yield;
   logic release_closes;
 
   assign release_write = release_packet.kind == KIND_WRITE;
   assign release_allowed = release_write ? (release_packet.attr[ATTR_RELAXED] | release_ordered) : release_flush;
-  assign release_ready = release_valid & release_allowed & steer_room;
-  assign release_accept = release_ready & ~release_yield;
+  assign release_accept = release_valid & release_allowed & steer_room;
   assign release_blocked = release_valid & ~release_allowed;
   assign release_closes = release_accept & ~release_write;
 
@@ -212,7 +209,8 @@ module wot_admit
 
   // DECISIONS WITH AND WITHOUT THE RELEASE
   // Both outcomes of the release are decided in parallel and picked by
-  // release_accept, which keeps the release off the lane decision path.
+  // release_accept, which keeps the release off the lane decision path. The
+  // release has an issue slot of its own, so it never holds the lanes.
   logic [1:0] lane0_allowed_if;
   logic [1:0] lane1_allowed_if;
   logic [1:0] lane0_process_if;
@@ -221,14 +219,17 @@ module wot_admit
   logic [1:0] lane1_park_if;
   logic [1:0] advance_if;
   logic reads_ok;
+  logic slots_ok;
 
   assign reads_ok = ~(lane0_read | lane1_read) | cfg_read_room;
+  // A release is accepted only with steer_room high, so only the outcome
+  // without it can lack slots.
+  assign slots_ok = ~(lane0_process_if[0] | lane1_process_if[0]) | steer_room;
 
   for (genvar taken = 0; taken < 2; taken++) begin : g_outcome
     logic after_release0;
     logic after_release1;
     logic after_flush;
-    logic slots_ok;
     logic parks_ok;
 
     assign after_release0 = (taken == 1) & lane0_same_release;
@@ -245,28 +246,8 @@ module wot_admit
 
     // Both lanes are held when either cannot be taken, so no packet passes
     // an older one of its stream.
-    assign slots_ok = ~(lane0_process_if[taken] | lane1_process_if[taken])
-                    | (steer_room & ~((taken == 1) & lane0_process_if[taken] & lane1_process_if[taken]));
     assign parks_ok = ~(lane0_park_if[taken] | lane1_park_if[taken]) | park_room;
     assign advance_if[taken] = slots_ok & parks_ok & reads_ok;
-  end
-
-  // RELEASE YIELD
-  // A release defers when both lanes would be processed without it, so a
-  // lane pair on other streams is not held for its slot. It defers at most
-  // 63 cycles in a row, so the parked lists keep moving.
-  logic [5:0] yield_count_q;
-
-  assign release_yield = lane0_process_if[0] & lane1_process_if[0] & ~&yield_count_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      yield_count_q <= '0;
-    end else if (release_ready & release_yield) begin
-      yield_count_q <= yield_count_q + 1'b1;
-    end else begin
-      yield_count_q <= '0;
-    end
   end
 
   // OUTCOME
@@ -337,39 +318,25 @@ module wot_admit
   assign lane1_entry.data_id = lane_packet[1].data_id;
 
   // ISSUE SLOTS
-  // Slots are packed from slot 0, releases first. The registers hold while
-  // steer_room is low, and steering tracks which entries it has taken.
-  logic [1:0] issue_valid_q;
-  issue_t [1:0] issue_entry_held;
-  logic [1:0] issue_valid_d;
-  issue_t [1:0] issue_entry_d;
+  // Slot 0 carries the release and slots 1 and 2 the lanes, in age order.
+  // The registers hold while steer_room is low.
+  logic [2:0] issue_valid_q;
+  issue_t [2:0] issue_entry_held;
+  logic [2:0] issue_valid_d;
+  issue_t [2:0] issue_entry_d;
 
-  always_comb begin
-    issue_valid_d[0] = release_accept | lane0_issue | lane1_issue;
-    issue_valid_d[1] = (release_accept & (lane0_issue | lane1_issue)) | (lane0_issue & lane1_issue);
-    if (release_accept) begin
-      issue_entry_d[0] = release_entry;
-    end else if (lane0_process) begin
-      issue_entry_d[0] = lane0_entry;
-    end else begin
-      issue_entry_d[0] = lane1_entry;
-    end
-    if (release_accept & lane0_process) begin
-      issue_entry_d[1] = lane0_entry;
-    end else begin
-      issue_entry_d[1] = lane1_entry;
-    end
-  end
+  assign issue_valid_d = {lane1_issue, lane0_issue, release_accept};
+  assign issue_entry_d = {lane1_entry, lane0_entry, release_entry};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_valid_q <= 2'b00;
+      issue_valid_q <= 3'b000;
     end else if (steer_room) begin
       issue_valid_q <= issue_valid_d;
     end
   end
 
-  for (genvar slot = 0; slot < 2; slot++) begin : g_issue
+  for (genvar slot = 0; slot < 3; slot++) begin : g_issue
     logic issue_clk;
     issue_t issue_entry_q;
 
