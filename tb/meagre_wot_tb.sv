@@ -233,7 +233,8 @@ module meagre_wot_tb;
   longint window_ready_low = 0;
   longint window_short_offer = 0;
   longint window_held_max = 0;               // writes taken and not yet sent as RwD headers
-  longint window_waiting = 0;                // writes taken while an older epoch of their stream is unanswered
+  longint window_waiting = 0;                // writes counted as parked, see take()
+  int     last_parked[32] = '{default: -1};   // uid of the last write counted as parked, per stream
 
   // ---------------------------------------------------------------------------
   // PACKET CONSTRUCTORS
@@ -491,9 +492,16 @@ module meagre_wot_tb;
         model.take_write(p.uid, p.stream, p.class_id, p.attr, p.addr, 12'(p.uid), state);
         ndr_mode_of[p.uid] = p.ndr_mode;
         writes_taken++;
+        // A write parks while an older epoch of its stream is unanswered, or behind a parked write of
+        // its stream that has not been processed. Processing is seen here as the header leaving, a
+        // few cycles later, so the count is slightly high.
+        if ((model.writes[p.uid].need_answers > model.answered[p.stream])
+            || (last_parked[p.stream] >= 0 && model.writes.exists(last_parked[p.stream])
+                && model.writes[last_parked[p.stream]] != null && !model.writes[last_parked[p.stream]].issued))
+          last_parked[p.stream] = p.uid;
         if (window_start >= 0 && window_end < 0) begin
           window_writes++;
-          if (model.writes[p.uid].need_answers > model.answered[p.stream])
+          if (last_parked[p.stream] == p.uid)
             window_waiting++;
         end
       end

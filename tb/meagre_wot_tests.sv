@@ -969,9 +969,11 @@
     // park until it is answered. Each lane packet comes from one of them with the target's chance,
     // so both lanes can park in one cycle. The other streams send relaxed writes, and the addresses
     // go round the ports. A write counts as parked when it is taken while an older epoch of its
-    // stream is still unanswered, which leaves out the writes parked behind a release.
+    // stream is still unanswered, which leaves out the writes parked behind a release. The chance
+    // that gives each target depends on how soon flushes are answered, so the parked share is checked.
     task automatic either_lane_parking();
       int targets[2] = '{25, 50};
+      int chances[2] = '{400, 520};      // per mille of lane packets from a parking stream
       int length = 12000;
       int sample_cycles = 1000;
       int occupancy_limit = 224;             // reset value of T(0)
@@ -998,7 +1000,7 @@
       gen_mode = GEN_PARK_EITHER;
       foreach (targets[i]) begin
         name = $sformatf("park%0d_either", targets[i]);
-        park_chance = 10 * targets[i];
+        park_chance = chances[i];
         cycles(700);
         window_start = cycle;
         window_end = -1;
@@ -1035,6 +1037,9 @@
         $display("FIGURE %s_parked_fraction %0.3f", name, parked_fraction);
 
         // CHECKS
+        if (parked_fraction < targets[i] / 100.0 - 0.02)
+          fail($sformatf("%s: %0.3f of the writes parked against a target of %0d%%", name, parked_fraction,
+                         targets[i]));
         if (packets_per_cycle < 1.98)
           fail($sformatf("%s: %0.3f packets a cycle taken with %0.3f of the writes parked, below 1.98", name,
                          packets_per_cycle, parked_fraction));
