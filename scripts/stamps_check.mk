@@ -1,4 +1,4 @@
-# STAGE STAMPS OF RELEASE 1.0.1
+# STAGE STAMPS
 # The 850 MHz stamps are made without running a stage and compared with
 # flow/stage_stamps.txt. scripts/stage_stamps_check.sh --write renews it.
 .PHONY: stamps-check stamps-check-bad
