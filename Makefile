@@ -15,6 +15,7 @@ include scripts/clock_targets.mk
 include eco/a1.mk
 include g1000/g1000.mk
 include scripts/stamps_check.mk
+include scripts/bench_misses.mk
 
 # SIGN-OFF GROUPS USED BY CI
 # ci.mk runs them in two phases side by side and sets their cores.
@@ -44,7 +45,7 @@ include ci.mk
 # views. Each line writes its own log under build/signoff-lines.
 # Both sign-off runs write their main figures into runs/signoff.csv
 # (--record), which CI and a release compare with; commit it after the run.
-OWN_CHECKS = route-check bench fourstate scan-shift clock-targets final-check a1-trial
+OWN_CHECKS = route-check bench-listed fourstate scan-shift clock-targets final-check a1-trial
 A1_CHECKS = a1-slack a1-scan-shift a1-fourstate a1-clock-targets
 SIGNOFF_CORES = 8
 SIGNOFF_A1_CORES = 7

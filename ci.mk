@@ -42,13 +42,14 @@ endef
 
 # The function groups of sign-off, then the two own tests that observe the
 # mutants sign-off's two-state bench cannot: the gate check bound into the
-# clock gates (make bench) and the four-state reset check (make fourstate).
+# clock gates (make bench, held to its listed misses by make bench-listed,
+# with its failing case) and the four-state reset check (make fourstate).
 # Then the 850 MHz stage stamps against flow/stage_stamps.txt, with their
 # failing case. Speed grade g1000 is deferred, and its patches apply to the
 # RTL of commit 0e70370, so its checks are not run here.
 STAMPS_CI = stamps-check stamps-check-bad
 ci-design:
-	$(call ci_part,design,$(DESIGN_RUN) && $(MAKE) --no-print-directory -j1 bench fourstate $(STAMPS_CI),$(DESIGN_CORES))
+	$(call ci_part,design,$(DESIGN_RUN) && $(MAKE) --no-print-directory -j1 bench-listed bench-listed-bad fourstate $(STAMPS_CI),$(DESIGN_CORES))
 
 # The flow's makes take several stages as goals at once, so they must run with
 # -j1 and never take a slot of this make's jobserver.

@@ -175,17 +175,30 @@ Throughput
 The block takes two packets a cycle. With every write relaxed, or with
 ordered writes whose older epochs are answered, two writes a cycle leave on
 the ports (108.8 GB/s of 64-byte lines at 850 MHz) while each port holds
-credits and tags. Two writes a cycle are also sustained while at most half of
-them are parked and released, since the hold buffer carries at most one park
-and one release a cycle on average. These rates need the addresses to spread
+credits and tags. Parked packets are released through an issue slot of their own.
+With parking packets on either lane, the lanes take two packets a cycle
+(writes and the flushes among them) while up to about 44% of the writes are
+parked. Beyond that the two hold-buffer banks are the limit, because every
+park writes one and every release reads one, and at 50% parked two packets a
+cycle would need about 2.06 accesses a cycle of their two. The testbench's
+parking run gives these rates:
+
+=========================== ======= ================= ================
+parking packets on          parked  packets a cycle   writes a cycle
+=========================== ======= ================= ================
+lane 1                      24%     1.985             1.945
+lane 1                      49%     1.998             1.966
+either lane                 28%     1.995             1.948
+either lane                 50%     1.901             1.844
+=========================== ======= ================= ================ These rates need the addresses to spread
 over the ports. Writes that all steer to one port leave at 15 in 16 cycles
 (every cycle with the timeout at 0), and at about one in two cycles while
 their NDRs return on that port.
 
 Flushes are taken at two a cycle while the port queues have room, and at one
 a cycle on average (15 in 16 with the timeout enabled), because each marker
-takes an issue slot in every port. Under a steady flow of processed packets,
-a parked list still releases at least one packet in every 72 cycles.
+takes an issue slot in every port. A release never waits for processed lane
+packets, so a steady flow of them does not hold a parked list.
 
 Timeouts
 --------
