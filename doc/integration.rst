@@ -20,6 +20,16 @@ Clocks and resets
 * ``ref_clk`` is a free-running 100 MHz clock with no phase relation to
   ``clk``. It must run whenever the block is out of reset, because it drives
   the completion timeout.
+* In ``shift``, ``ref_clk`` must be the same 10 ns test clock as ``clk``, with
+  each rising edge within 4.5 ns of ``clk``'s, early or late. Scan chain 7
+  runs from ``clk`` flops through the ``ref_clk`` flops and back, through
+  two lockup latches, and both the shift constraints and the scan-shift
+  simulation take the two clocks as one. If the chip's test clock control
+  kept the 100 MHz reference on ``ref_clk`` during shift, chain 7 would skip
+  or lose bits. The window was read on the clock-tree database of route-13
+  with placement parasitics, at SS and FF, in steps of 500 ps
+  (``scripts/shift_window.sh``): the setup margin through the latches is
+  47 ps at 4.5 ns early and 486 ps at 4.5 ns late at SS.
 * ``rst_n`` must reset the fabric's credit counters for this block (to 16 a
   class) and the eight port controllers together with the block. The block
   starts with 16 M2S credits a port and no tag in use, and NDRs or credits for

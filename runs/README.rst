@@ -47,6 +47,8 @@ g1000-t2  be31a34                global route, DRT 0 -272.8   -73,418  -15.1    
 g1000-b0  25a166f                global route        -18.5    -181     +5.5      0        n/a    the trial's RTL (one-hot patch only) on the grade's outline, 147,522 cells, 52.9% at global route: the t2 figure was that run's placement
 g1000-c1  25a166f                global route, DRT 0 -20.5    -148     +3.9      0        41,351 four RTL patches on the grade's outline (56,339 um2): 151,058 cells, 53.6%, SLVT 4.7%; IR 2.14% placed, 2.15% on the tree; insertion 380.2 ps est.
 r6-mmap   25a166f                DRT iteration 0     n/a      n/a      n/a       0        41,351 g1000-c1's first iteration on 6 threads: 44,866,704 kB resident, 44,273,316 kB with the mmap threshold fixed; projected route peak 1.6 GiB under free memory
+bench-5   97bdf7a                testbench, sign-off n/a      n/a      n/a       n/a      n/a    three mends; 11 of 12 runs, the listed miss fails: either-lane parking 1.995 packets a cycle at 28% parked, 1.901 at 50%
+route-13  922f8ee                global route        +20.1    0        +10.0     0        n/a    mended RTL, release 1.0.1's recipe: 148,572 cells, 54.5%, SLVT 3.27%, spares 2.23%; ref_clk shift window 4.5 ns
 ========= ====================== =================== ======== ======== ========= ======== ====== ===================================================================
 
 The records: ``synth-1.rst``, ``place.rst`` (place-0 and place-1),

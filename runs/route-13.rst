@@ -1,0 +1,97 @@
+route-13: the mended RTL through global route
+==============================================
+
+route-13 is the committed recipe (``make groute``, 12 threads a stage) on the
+RTL of commit 922f8ee: release 1.0.1's RTL with the head retirement at a port
+whose tags are all retired, the admission idle flag that leaves out
+configuration packets, and the release's own issue slot with three pushes a
+cycle in steering. Every flow script and setting is release 1.0.1's, so only
+the synthesis stamp differs (``flow/stage_stamps.txt``). Detailed routing was
+not started: it needs the machine to itself for about two hours, and the work
+had to land first.
+
+Stages
+------
+
+=================================== =========== ==================
+stage                               elapsed     peak memory
+=================================== =========== ==================
+synthesis                           not read    not read
+floorplan (four steps)              2:37        1.4 GB
+global placement (three steps)      14:27       2.5 GB
+resize and detailed placement       5:30        1.7 GB
+clock tree with its repair          25:59       3.0 GB
+global route with its repair        47:27       4.7 GB
+=================================== =========== ==================
+
+``runs/route-13/placed.png`` is the detailed placement (``make picture``),
+with the grid drawn over the cells.
+
+Global route took 47 minutes against 27 in rebuild-1. Most of it is the
+setup repair (1,144 s in the tree stage's repair, 1,485 s in the hold repair
+after global route), which works to a 20 ps setup and 10 ps hold margin.
+
+Figures
+-------
+
+These are the repair's own readings with global-route parasitics, setup at
+func SS and hold at FF, and the floorplan check (``scripts/check_floorplan.py``
+on ``5_1_grt.odb``).
+
+================================ ============================ ====================================
+figure                           route-13                     rebuild-1 (release 1.0.1)
+================================ ============================ ====================================
+synthesized area                 25,453 um2 with the macros   see ``runs/rebuild-1.rst``
+cells after global route         148,572                      145,032 placed
+setup after the tree's repair    +18.0 ps                     not compared
+hold after the tree's repair     -7.4 ps                      not compared
+setup after global route         +20.1 ps (margin met)        met
+hold after global route          +10.0 ps                     met
+overflow                         0, 27.23% of the resources    0
+utilization                      54.5%, aspect 1.601          54.4% (final)
+SLVT                             3.27% (4,806 of 146,856)     3.07% (final)
+spares                           2.23%, worst point 26.7 um   2.06%, 27.1 um (final)
+================================ ============================ ====================================
+
+.. code-block:: text
+
+    final |  0 | 1021 | 81 | 3 | 50 | +0.0% | 20.068 | 0.0 | 0.0 | 0 | u_hold/g_bank\[1\].u_header/u_macro/addr_in[0]
+    final |  0 |  335 |  0 |   |    | +0.2% | 10.010 | 0.000 |       | u_ingress/lane_packet[40]$_SDFF_PN0_/D
+    [INFO RSZ-0032] Inserted 513 hold buffers.      (tree stage)
+    [INFO FLW-0948] 7415 scan input hold buffers.   (tree stage)
+    [INFO RSZ-0032] Inserted 335 hold buffers.      (global route)
+    Total          6417557       1747326           27.23%             0 /  0 /  0
+
+The floorplan check passes 353 items on the global-route database and fails
+one: 3,468 supply pins of repair buffers are on no supply net. The recipe
+connects them in the final stage, as in release 1.0.1, so the check that
+counts is the one on the final database.
+
+Scan shift window of ref_clk
+----------------------------
+
+``scripts/shift_window.sh`` reads the tree database with placement
+parasitics in shift, one corner a session, with ``ref_clk``'s edges moved
+against ``clk``'s in steps of 500 ps, and gives the worst setup and hold
+through chain 7's two lockup latches (``runs/route-13/shift_window_SS.csv``
+and ``_FF.csv``, written by that script). The first reading left
+``scan_en`` at 1, which stops every clock at the gates in OpenSTA, so the
+paths from the ``ref_clk`` latch into gated ``clk`` flops had no check and
+only the ``clk`` latch was read; the script now leaves ``scan_en`` free.
+
+======= ============ =========== ============ ===========
+offset  SS setup     SS hold     FF setup     FF hold
+======= ============ =========== ============ ===========
+-4.5 ns 46.6 ps      358.3 ps    172.9 ps     369.3 ps
+0       4,546.6 ps   4,858.3 ps  4,672.9 ps   4,869.3 ps
++4.5 ns 485.5 ps     810.0 ps    515.9 ps     719.4 ps
+======= ============ =========== ============ ===========
+
+Both checks are met from 4.5 ns early to 4.5 ns late at both corners, which
+the integration notes give as the window.
+
+Not run
+-------
+
+Detailed routing, the final stage and its ECO, A1's stepping, sign-off,
+the own checks on a final database, static drop and the views.

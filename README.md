@@ -23,27 +23,89 @@ the fabric pins on the north edge and the port pins on the south edge.
 ## Status
 
 **Release 1.0.1 is commit d792e22. A0: SIGNOFF PASS. A1: SIGNOFF PASS.**
-Both on rebuild-1 (`runs/rebuild-1.rst`): one plain `make signoff` at
-d792e22 in a fresh clone, with `build/` linked to an empty folder, the lock
-folder beside the clone, an empty HOME and no variable on the command line,
-run without a stop from 10:02:56 to 15:51:33 (5:48:37). It rebuilt release 1.0
-(route-12, commit 26d7018, `runs/route-12.rst`) exactly: every stage's
-result and every figure below equals route-12's. A0: 28 checks pass,
-`lock` included; A1: 29 pass, `lock` and `frozen` included. Every own
-check of both lines passes. Both also pass `signoff run --release`.
-`signoff/pending` is empty.
+Its figures and recipe are under "Release 1.0.1" below. **The RTL at this
+commit is not release 1.0.1's and is not signed off: it carries three
+mends, and its layout (run route-13) has reached global route, with setup and hold met at its estimates.**
 
-The commits after d792e22 change the router's whole-die check and the end
-check of `make a1`, both of which read a finished database and write
-nothing into it, CI's report of its parts and its steps (the GDS judge's test is gone with
-the judge), and documents and run records, and add speed grade g1000 in
-files that only it reads. No input of an 850 MHz stage changed (`make
-stamps-check`), and the later checks ran on rebuild-1's databases
-(`runs/rebuild-1.rst`).
+The mends, in the RTL of A0 and so of A1:
 
-### Rebuilding the release
+- A port whose 256 tags are all retired by lost NDRs retires a write that
+  reaches the head of its queue there, without a header (error kind 6,
+  counted in `TIMEOUTS`, its flush answered with status 1). Before, that
+  write waited for good, and every flush of every stream waited behind its
+  markers, so `pwr_fail_done` never rose. A retired tag is still never given
+  to a new write before its late NDR frees it.
+- Configuration packets no longer count as work for `pwr_fail_done`, which
+  now rises at most 8 cycles after the synchronized `pwr_fail` once nothing
+  is parked and every write has completed or been retired.
+- A release has an issue slot of its own, and steering pushes up to three
+  entries a cycle, so parks on either lane no longer lose issue slots.
 
-`make signoff` in a fresh clone rebuilds release 1.0.1. It needs a machine
+Figures of the RTL at this commit (`make bench`, sign-off's design and bench
+groups, run bench-5):
+
+| target (the specification's) | figure | run |
+|---|---|---|
+| two writes a cycle, 108.8 GB/s | 108.80 GB/s | sign-off bench |
+| NDR to flush response at most 8 cycles | 7 cycles | sign-off bench |
+| two writes a cycle while parks are released (lane 1 only) | 1.945 writes (1.985 packets) a cycle at 24% parked, 1.966 (1.998) at 49%, OCCUPANCY at most 30 and 88 | `make bench`, parking run |
+| the same with parking packets on either lane | 1.948 writes (1.995 packets) a cycle at 28% parked, OCCUPANCY at most 29: **met**; 1.844 writes (1.901 packets) at 50%: **listed miss** | `make bench`, parking run |
+| a port with every tag retired keeps the block working | the completions run's case passes: TIMEOUTS 256 after 2,070 cycles, the flushes behind it answered, 5 writes retired at the head, `pwr_fail_done` 1,204 cycles after the synchronized `pwr_fail` | `make bench`, completions run |
+| `pwr_fail_done` under configuration packets | rises 2 cycles after the synchronized `pwr_fail` with STATUS reads every cycle, every second cycle, and unlisted writes on both lanes | `make bench`, power run |
+
+Open at this commit, and why:
+
+- **Parked rate at 50% on either lane, a listed miss.** Three attempts
+  were made: two releases a cycle into the slots the lanes leave free
+  (1.886 and 1.504 packets a cycle at 25% and 52%), the release's own issue
+  slot, kept (25% met, 50% at 1.901), and 16-entry park queues on top
+  (1.938 to 1.966 at 49% to 50%, not kept). Every park writes one of the two
+  single-port hold-buffer banks and every release reads one, so at 50%
+  parked two packets a cycle need about 2.06 accesses a cycle of their two;
+  the rule holds up to about 44% parked. The case stays in the bench and
+  fails (`tb/misses.txt`); `make bench-listed` accepts exactly that failure.
+  `signoff/pending` lists the bench, and the coverage, mutant and gate-level
+  groups, which need every run to pass and so are not judged while the miss
+  stands. The interface specification ("Throughput") gives the measured
+  rates.
+- **The layout of the mended RTL.** Run route-13 (`runs/route-13.rst`) built the
+  mended RTL through global route with the committed recipe: setup repaired
+  to its 20 ps margin at func SS and hold to +10.0 ps at FF with global-route
+  parasitics (the repair's own readings), and no overflow. Detailed routing,
+  the final stage with its ECO, A1's stepping on the new A0 database, the
+  sign-off of both revisions, the own checks and the views are still to
+  come. Detailed routing needs the machine to itself for about two hours,
+  and was not started at this commit because it would not have ended
+  before the commit had to land.
+- `signoff run --release` cannot pass while `signoff/pending` has rows.
+- The Murphi pipeline model (`model/pipeline.m`, `make model`, outside CI)
+  still has two shared issue slots; it was not run on the new admission.
+- The `ref_clk` window in scan shift (integration notes, "Clocks and
+  resets") was read on route-13's tree database with placement parasitics;
+  the extracted figure waits for the final database.
+
+### Release 1.0.1 (commit d792e22)
+
+Both revisions passed sign-off on rebuild-1 (`runs/rebuild-1.rst`): one
+plain `make signoff` at d792e22 in a fresh clone, with `build/` linked to an
+empty folder, the lock folder beside the clone, an empty HOME and no
+variable on the command line, run without a stop from 10:02:56 to 15:51:33
+(5:48:37). It rebuilt release 1.0 (route-12, commit 26d7018,
+`runs/route-12.rst`) exactly: every stage's result and every figure below
+equals route-12's. A0: 28 checks pass, `lock` included; A1: 29 pass, `lock`
+and `frozen` included. Every own check of both lines passes. Both also pass
+`signoff run --release`, with `signoff/pending` empty at that commit.
+
+Up to commit 0e70370, the commits after d792e22 changed only checks that
+read a finished database, CI's report, documents and run records, and added
+speed grade g1000 in files that only it reads. The mends after 0e70370
+change the RTL, so `make signoff` at this commit builds the mended design,
+not release 1.0.1. The ECO and A1 scripts of release 1.0.1 (`eco/`,
+`flow/scripts/route_eco*.tcl`) are the same at both commits.
+
+#### Rebuilding release 1.0.1
+
+`make signoff` in a fresh clone of commit d792e22 rebuilds release 1.0.1. It needs a machine
 of 15 cores and 47.2 GiB of memory, at least 46.3 GiB of it free when
 detailed routing starts (the router's peak on its 12 threads, 46.0 GiB,
 plus 256 MiB; `scripts/route_memory_check.sh` fails the make at once on a
@@ -86,7 +148,7 @@ Figures of release 1.0.1, rebuild-1's final databases, equal to route-12's
 | about 108,000 cells (size check's count), at most 216,000 | 130,072 synthesized (109,142 by the size count), 145,032 placed | 128,992 synthesized from the patched RTL (108,294), 145,032 placed | sign-off size, placement |
 | A1 changes under 30 gates, metal only | - | admission 12 spare cells, sticky flag 9 gates and a spare flop; frozen: 0 cells added, removed, resized or moved | `make a1`, sign-off frozen |
 
-Closed at this commit:
+Closed for release 1.0.1:
 
 - One uninterrupted `make signoff` from a clean checkout (rebuild-1): each
   stage's thread count is fixed and part of its stamp, so the plain command
@@ -129,13 +191,12 @@ Closed at this commit:
   rebuild-1's final databases: A0 SIGNOFF PASS (29 passed), A1 SIGNOFF
   PASS (30 passed), `record` within its tolerance of `runs/signoff.csv`
   in both (`runs/rebuild-1.rst`, section "Release runs").
-- The 850 MHz stages are kept as released: `make stamps-check` (in CI)
-  makes the eight stage stamps without running a stage and compares them
-  with d792e22's (`flow/stage_stamps.txt`), and `make stamps-check-bad`
-  shows it failing, naming the floorplan alone, on a comment added to the
-  grid script.
+- At d792e22, `make stamps-check` (in CI) made the eight stage stamps
+  without running a stage and compared them with the release's; the
+  stamps now held in `flow/stage_stamps.txt` are those of the mended RTL,
+  whose synthesis stamp alone differs.
 
-Open:
+Open in release 1.0.1:
 
 - The ECO's own check around the nets of each repair round
   (`flow/scripts/route_eco_check.tcl`, also in `make a1`) reads marks in
@@ -145,84 +206,13 @@ Open:
 - The SRAM figures rest on typical-only Liberty models
   (`doc/integration.rst`, section "Figures on typical SRAM models").
 
-### Speed grade g1000 (release 1.1, in progress)
+### Speed grade g1000 (deferred)
 
-The next grade is the block at a **1.0 GHz main clock at SS, 0.63 V,
-100 C**, a full-layer tapeout that carries the A1 function in its RTL:
-the A0 sources with both A1 patches, and the bench with the A1 sequences.
-Every other target of the specification holds unchanged. Its limits are
-`signoff/meagre_wot_g1000.limits.toml` (clk at 1.000 ns, SRAM powers
-scaled by 1000/850, `write_gbps_at_1ghz` at least 128.0, flush latency at
-most 7, die area 54,400 to 58,500 um2). It is built by `make g1000-*`
-under `build/g1000`, from files that only it reads (`g1000/`: settings on
-top of `flow/config.mk`, its outline, constraints generated from the
-850 MHz ones with every one-period bound at 1000 ps, grid, stamps, scripts
-and four RTL patches after the A1 patches), so `make signoff` stays release
-1.0.1's recipe and `make stamps-check` holds it.
-
-**State: the grade is on its own outline and through global routing with
-its final RTL, and the router's first iteration has been read
-(`runs/g1000-outline.rst`, runs g1000-c1 and g1000-b0; the trial before it
-is `runs/g1000-trial.rst`). It has no routed database and is not signed
-off; nothing of release 1.1 is declared.** Figures are run g1000-c1's
-(stages built from the content of commit 25a166f, `build/g1000`), all
-estimates before extraction:
-
-| target (the specification's) | g1000-c1 | run |
-|---|---|---|
-| main clock 1.0 GHz at SS | global route -20.5 ps at func SS, 19 failing endpoints (port 10: the timeout limit into a port; gate 1; hold buffer 8, ending at the pick register), TNS -0.15 ns, with the global route made again in the report's session; placed -27.4 ps (413), tree -88.0 ps (472) before the global route's repair | `make g1000-timing` |
-| hold at FF | +3.9 ps at global route; 13,034 hold buffers and 7,406 scan-input buffers, about 14,800 of them on the scan shift path | `make g1000-timing`, `g1000/scripts/hold_families.tcl` |
-| insertion at most 350 ps, skew at most 80 ps | 380.2 ps max and 62.2 ps at SS, placement estimates (missing the insertion bar; extraction decides) | `make g1000-clock-targets` |
-| static drop at most 3% a rail (2.5% aimed at before routing) | VDD 2.144% placed, 2.153% on the tree database, 143.7 mW at TT with 1.0 GHz workload power | `make g1000-ir` |
-| utilization 53 +- 2 at 1.6:1, die 54,400 to 58,500 um2 | die 298.944 x 188.460 um (56,339 um2); 49.1% placed (52.1% projected), 53.1% after the tree, 53.6% after global route | `make g1000-stage-check`, `g1000-floorplan-check` |
-| SLVT at most 28% | 4.73% at global route | `make g1000-stage-check` |
-| spares 2 to 3% | 2.20% at global route, every point within 30 um of a cluster | `make g1000-stage-check` |
-| routing M1 to M7 | global route with no overflow, M2 48.35%, 25.11% in all; every supply pin on a net | global route |
-| two writes a cycle, 128.0 GB/s | `write_gbps_at_1ghz` 128 (the bench's 108.80 x 1.0 / 0.85), 12 of 12 bench runs at 1.0 ns | `make g1000-design`, `g1000-bench` |
-| NDR to flush response at most 7 cycles | 7 at 1.0 ns on the RTL | `make g1000-bench` |
-| detailed routing | first iteration on the outline: 41,351 violations (g1000-t2 42,547, release 1.0 41,501), two thirds on M2, most of them end-of-line keep-outs; 40:39 on 6 threads; peak 44,866,704 kB resident, 44,273,316 kB with the C library's mmap threshold fixed (same violations); projected whole-route peak 47,168,791 kB, 1.6 GiB under the memory free at the router's start | `make g1000-route-trial` |
-
-Open for the grade, and why:
-
-- Detailed routing has not started. The plan asks for the projected peak
-  to be at least 2 GB under the free memory, and it is 1.6 GiB under
-  (`make g1000-route-memory-check` fails its state check on that margin).
-  The router's memory grows through the first iteration with the share of
-  the die routed and hardly follows the thread count (6 to 12 threads) or
-  the allocator's mmap threshold (1.3%); the next step is to shrink the
-  design the router sees, starting with the scan-shift hold buffering
-  below.
-- Hold buffering: of 20,440 hold and scan-input buffers after the tree,
-  about 14,800 serve the scan shift (a neighbour's output into a scan
-  input), and 2,688 the port queues' entries across their clock gates.
-  Both come from the tree and the stitching, not the LVT logic. Buffering
-  the scan inputs before the repair was tried and inserts more (15,229
-  before the repair against 14,785 in all on g1000-c1), so the fix must
-  take the skew between neighbouring scan flops and the queues' gated
-  domains at the tree; it has not been made. Release 1.0.1's tree database holds
-  10,950 hold buffers by the same count, not the 7,548 of its stage log.
-- Setup at global route: -20.5 ps (19 endpoints), within the aim; the
-  largest family is the timeout limit read by every port, left to the repair
-  after extraction. The RTL is frozen with the four patches.
-- Insertion delay reads 380.2 ps at SS with placement estimates, over the
-  350 ps bar; the extracted figure of the full run decides it.
-- The tree and global-route repair work on the worst 10% of the endpoints
-  under the setup margin, for run time.
-- Still to come after routing: extraction, the ECO as a scripted stage, the
-  final stage and GDS, sign-off's run on `signoff/meagre_wot_g1000.toml`,
-  the grade's own checks on the final database, the hand-off views, the
-  clean rebuild (`make signoff-g1000`, not yet written) and release 1.1.
-- The proof of the offer decode holds together with the one-hot patch
-  against A1, not on top of it (the record says why); both proofs are
-  limited to 24 streams. The release engine's pick changes when streams
-  are selected and has the bench and the review, not a proof.
-
-**RTL freeze:** the RTL was frozen at commit 7819c81. One change has come
-since: 9fe0865, in `wot_hold`, for the failing parking run.
-
-The previous signed-off database, route-10 (SIGNOFF PASS on the frozen RTL,
-built by hand from route-6's folder), is recorded in `runs/route.rst`; its
-figures are not this design's.
+The 1.0 GHz grade (`g1000/`, `doc/g1000.rst`, `runs/g1000-outline.rst`)
+is deferred. It reached global route and the router's first iteration on
+its own outline at commit 0e70370, where its patches and `make g1000-*`
+targets apply and run; they are not brought onto the mended RTL, and CI no
+longer runs them.
 
 ## Documents
 
@@ -245,8 +235,9 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in two phases that each use the 15 cores: `signoff run --only lock,design,bench,coverage,mutants` on 3 threads followed by `make bench`, `make fourstate`, the stamp check with its failing case and speed grade g1000's checks (constraints, sign-off groups lock, design and bench, four-state, the hold-buffer proofs and their failing case), beside the flow through global placement on its 12 threads, then `signoff run --early` on the placed database beside the floorplan and scan check (utilization projected for the tree and repair); each part's log is in `build/ci`, and each part's threads, start and end in `build/ci/parts.txt` |
+| `make ci` | the test command, in two phases that each use the 15 cores: `signoff run --only lock,design,bench,coverage,mutants` on 3 threads followed by `make bench-listed` with its failing case, `make fourstate` and the stamp check with its failing case, beside the flow through global placement on its 12 threads, then `signoff run --early` on the placed database beside the floorplan and scan check (utilization projected for the tree and repair); each part's log is in `build/ci`, and each part's threads, start and end in `build/ci/parts.txt` |
 | `make bench` | the twelve testbench runs with Verilator, with the clock-gate check bound into the design (`tb/meagre_wot_assert.sv`), which sign-off's bench leaves out |
+| `make bench-listed` | `make bench`, passing only when every failure is a listed miss of `tb/misses.txt` and every listed miss fails (`scripts/bench_misses.sh`); `make bench-listed-bad` passes only when the same summary fails against an empty list |
 | `make fourstate` | the four-state reset simulation with Icarus: every register known after the first edge of its clock under reset |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `place-detail`, `cts`, `groute`, `route`, `final` | the flow stages, each saving its database under `build/flow`, on the fixed thread counts of `flow/flow.mk` (12 up to detailed routing, 8 for `final`); a stage reruns when the content of its inputs, its thread count among them, changes; `final` is `make route-eco` and streams the GDS too |
@@ -265,14 +256,14 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 | `make views` | GDS, abstract LEF, netlist, SPEF, Liberty at SS, TT and FF (one session a corner), an integration SDC of each mode with port delays as numbers, and the spare map, for A0 in `build/views/a0` and A1 in `build/views/a1` |
 | `make views-check` | checks that no text view of A0 names an absolute path of the checkout or build folder (`scripts/views_paths_check.sh`), then reads the A0 integration SDCs into OpenSTA and compares port slacks with the project's constraints |
 | `make picture-final` | the layout picture of the routed design, drawn by OpenROAD with the supply nets hidden |
-| `make stamps-check` | makes the eight 850 MHz stage stamps without running a stage and compares them with release 1.0.1's (`flow/stage_stamps.txt`, written by `scripts/stage_stamps_check.sh --write`); `make stamps-check-bad` passes only when the check fails on a copy with a comment added to the grid script and names the floorplan alone |
-| `make g1000-synth`, `g1000-floorplan`, `g1000-place`, `g1000-place-detail`, `g1000-cts`, `g1000-groute` | speed grade g1000's stages under `G1000_WORK` (default `build/g1000`), on 8 threads, from the patched sources of `make g1000-source` |
-| `make g1000-design`, `g1000-bench`, `g1000-fourstate`, `g1000-sdc-check` | g1000's sign-off groups lock, design and bench; the bench on its RTL at 1.0 ns; the four-state check; its constraints against their generator |
-| `make g1000-gate-bench` | the bench's latency and workload runs at 1.0 ns on a g1000 netlist (`G1000_GATE_NETLIST`, default the synthesized one; `g1000/scripts/gate_bench.sh`) |
-| `make g1000-hold-equiv`, `g1000-hold-equiv-bad` | the proofs that g1000's one-hot patch alone, and with the offer decode, leave every output of `wot_hold` unchanged from reset against the A1 RTL, and their failing case (an inverted released stream) |
-| `make g1000-timing`, `g1000-floorplan-check`, `g1000-stage-check`, `g1000-clock-targets`, `g1000-picture` | the trial's reports on a stage (`G1000_TRIAL_STAGE`): setup at func SS with failing endpoints by path family and the families read early, the floorplan check (projected on the placement), insertion and interface skew with placement estimates, and the layout picture |
-| `make g1000-route-trial`, `g1000-route-memory-check`, `g1000-route` | the router's first iteration on g1000's global route at `G1000_ROUTE_TRIAL_CORES` threads with `G1000_ROUTE_TRIAL_ENV` (its folder named by `G1000_ROUTE_TRIAL_TAG`), its violations by type, layer and region (`g1000/scripts/drc_summary.py`) and its peak memory, which needs the machine to itself; the memory check of g1000's detailed routing (6 threads, the projected peak plus 2 GiB); the detailed-routing stage, which starts only when that check passes |
-| `make g1000-ir` | static drop of a g1000 stage (`G1000_TRIAL_STAGE`) at TT with 1.0 GHz workload power from the stage's own netlist (`g1000/scripts/ir_stage.sh`) |
+| `make stamps-check` | makes the eight 850 MHz stage stamps without running a stage and compares them with `flow/stage_stamps.txt` (written by `scripts/stage_stamps_check.sh --write`, now for the mended RTL); `make stamps-check-bad` passes only when the check fails on a copy with a comment added to the grid script and names the floorplan alone |
+| `make g1000-synth`, `g1000-floorplan`, `g1000-place`, `g1000-place-detail`, `g1000-cts`, `g1000-groute` | deferred, runs at commit 0e70370: speed grade g1000's stages under `G1000_WORK` (default `build/g1000`), on 8 threads, from the patched sources of `make g1000-source` |
+| `make g1000-design`, `g1000-bench`, `g1000-fourstate`, `g1000-sdc-check` | deferred, runs at commit 0e70370: g1000's sign-off groups lock, design and bench; the bench on its RTL at 1.0 ns; the four-state check; its constraints against their generator |
+| `make g1000-gate-bench` | deferred, runs at commit 0e70370: the bench's latency and workload runs at 1.0 ns on a g1000 netlist (`G1000_GATE_NETLIST`, default the synthesized one; `g1000/scripts/gate_bench.sh`) |
+| `make g1000-hold-equiv`, `g1000-hold-equiv-bad` | deferred, runs at commit 0e70370: the proofs that g1000's one-hot patch alone, and with the offer decode, leave every output of `wot_hold` unchanged from reset against the A1 RTL, and their failing case (an inverted released stream) |
+| `make g1000-timing`, `g1000-floorplan-check`, `g1000-stage-check`, `g1000-clock-targets`, `g1000-picture` | deferred, runs at commit 0e70370: the trial's reports on a stage (`G1000_TRIAL_STAGE`): setup at func SS with failing endpoints by path family and the families read early, the floorplan check (projected on the placement), insertion and interface skew with placement estimates, and the layout picture |
+| `make g1000-route-trial`, `g1000-route-memory-check`, `g1000-route` | deferred, runs at commit 0e70370: the router's first iteration on g1000's global route at `G1000_ROUTE_TRIAL_CORES` threads with `G1000_ROUTE_TRIAL_ENV` (its folder named by `G1000_ROUTE_TRIAL_TAG`), its violations by type, layer and region (`g1000/scripts/drc_summary.py`) and its peak memory, which needs the machine to itself; the memory check of g1000's detailed routing (6 threads, the projected peak plus 2 GiB); the detailed-routing stage, which starts only when that check passes |
+| `make g1000-ir` | deferred, runs at commit 0e70370: static drop of a g1000 stage (`G1000_TRIAL_STAGE`) at TT with 1.0 GHz workload power from the stage's own netlist (`g1000/scripts/ir_stage.sh`) |
 
 `build/` may be a link to a folder outside the checkout. CI runs `.ci/run`,
 which calls `make ci`.
