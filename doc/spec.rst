@@ -140,7 +140,9 @@ resource on the write path carries at least two writes a cycle at this rate:
   its single-port write log half free for the sweep and its count bank half
   free for markers.
 * The hold buffer carries one park and one release a cycle on average (see
-  below), so at most half of the writes may be parked.
+  below) on two single-port banks, so at most half of the writes could be
+  parked if no bank cycle were lost. With parks on either lane the rate
+  holds up to about 44% parked (interface specification, "Throughput").
 
 The stream count does not enter this figure.
 
