@@ -49,6 +49,7 @@ g1000-c1  25a166f                global route, DRT 0 -20.5    -148     +3.9     
 r6-mmap   25a166f                DRT iteration 0     n/a      n/a      n/a       0        41,351 g1000-c1's first iteration on 6 threads: 44,866,704 kB resident, 44,273,316 kB with the mmap threshold fixed; projected route peak 1.6 GiB under free memory
 bench-5   97bdf7a                testbench, sign-off n/a      n/a      n/a       n/a      n/a    three mends; 11 of 12 runs, the listed miss fails: either-lane parking 1.995 packets a cycle at 28% parked, 1.901 at 50%
 route-13  922f8ee                global route        +20.1    0        +10.0     0        n/a    mended RTL, release 1.0.1's recipe: 148,572 cells, 54.5%, SLVT 3.27%, spares 2.23%; ref_clk shift window 4.5 ns
+ci-9      fede28b                global placement    n/a      n/a      n/a       n/a      n/a    clean-clone CI in 25:35 on the mended RTL: design 4:36 on 3 threads, place 22:32 on 12, early 3:02 on 14
 ========= ====================== =================== ======== ======== ========= ======== ====== ===================================================================
 
 The records: ``synth-1.rst``, ``place.rst`` (place-0 and place-1),

@@ -171,3 +171,27 @@ patched grade, and no longer the write-rate step; sign-off's goal
 The design part's log shows the two failing cases failing as they must
 (``stage_stamps_check: FAILED: changed: floorplan`` and the prover's
 refutation of the inverted stream) and passing as checks.
+
+ci-9
+----
+
+A fresh clone of commit fede28b with an empty HOME and nothing else
+running, the first CI run of the mended RTL. The design part runs
+``make bench-listed`` with its failing case in place of ``make bench``,
+and no longer speed grade g1000's checks; sign-off's function groups end
+in SIGNOFF PARTIAL with bench, coverage and mutants open on the listed
+miss:
+
+.. code-block:: text
+
+    design           passed in 4:36, 3 threads, 20:25:04 to 20:29:40
+    place            passed in 22:32, 12 threads, 20:25:04 to 20:47:36
+    floorplan-check  passed in 0:05, 1 threads, 20:47:36 to 20:47:41
+    early            passed in 3:02, 14 threads, 20:47:36 to 20:50:38
+    ci: make ci exit 0 after 25:35
+
+The run is over the aim of 20 minutes. Global placement of the mended RTL
+takes 727 s of the place part (``3_3_place_gp``, the same database as
+route-13's), and its cause has not been read. The design part's log shows
+both failing cases failing as they must (``bench_misses: FAILED`` with an
+empty list, ``stage_stamps_check: FAILED: changed: floorplan``).

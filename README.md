@@ -78,6 +78,9 @@ Open at this commit, and why:
   and was not started at this commit because it would not have ended
   before the commit had to land.
 - `signoff run --release` cannot pass while `signoff/pending` has rows.
+- CI took 25:35 in a clean clone of fede28b (`runs/ci-1.rst`, ci-9),
+  over the aim of 20 minutes: global placement of the mended RTL takes
+  727 s, and its cause has not been read.
 - The Murphi pipeline model (`model/pipeline.m`, `make model`, outside CI)
   still has two shared issue slots; it was not run on the new admission.
 - The `ref_clk` window in scan shift (integration notes, "Clocks and
