@@ -67,6 +67,29 @@ one: 3,468 supply pins of repair buffers are on no supply net. The recipe
 connects them in the final stage, as in release 1.0.1, so the check that
 counts is the one on the final database.
 
+Clock targets and static drop before routing
+--------------------------------------------
+
+``scripts/clock_targets.sh --estimate`` on the global-route database reads
+insertion and interface skew with placement estimates. At SS, clk's
+insertion is 281.6 / 328.5 / 366.0 ps (least, mean, most) in both modes,
+over the 350 ps bar, with 56.5 ps interface skew against 80. TT and FF pass
+(283.3 and 241.2 ps at most). Release 1.0.1's tree read 348.0 ps by the same
+estimate and 315.3 ps extracted (``runs/route-12.rst``), so the extracted
+figure of the final database decides this one.
+
+.. code-block:: text
+
+    func   SS  clk  estimate  17388  281.6  328.5  366.0  56.5  84.4  ...  1148  0  fail  insertion
+    MISS insertion at func SS clk
+    MISS insertion at shift SS clk
+
+``make ir-placed`` (vectorless, the tool's default activity at SS) gives
+730 mW and a worst VDD drop of 88.3 mV (14.02%) on the placed database,
+against 731 mW and 102 mV for trial-11's placement on the same grid
+(``runs/trial-11.rst``). Sign-off's figure comes from the workload's
+activity on the final database.
+
 Scan shift window of ref_clk
 ----------------------------
 
@@ -94,4 +117,5 @@ Not run
 -------
 
 Detailed routing, the final stage and its ECO, A1's stepping, sign-off,
-the own checks on a final database, static drop and the views.
+the own checks on a final database, extracted clock targets, sign-off's
+static drop and the views.

@@ -71,7 +71,10 @@ Open at this commit, and why:
 - **The layout of the mended RTL.** Run route-13 (`runs/route-13.rst`) built the
   mended RTL through global route with the committed recipe: setup repaired
   to its 20 ps margin at func SS and hold to +10.0 ps at FF with global-route
-  parasitics (the repair's own readings), and no overflow. Detailed routing,
+  parasitics (the repair's own readings), and no overflow. Its clock
+  insertion at SS reads 366.0 ps with placement estimates, over the 350 ps
+  bar (release 1.0.1's tree read 348.0 by the same estimate and 315.3
+  extracted). Detailed routing,
   the final stage with its ECO, A1's stepping on the new A0 database, the
   sign-off of both revisions, the own checks and the views are still to
   come. Detailed routing needs the machine to itself for about two hours,
