@@ -29,7 +29,9 @@ type
   list_length_t: 0..LIST_SIZE;
   queue_index_t: 0..QUEUE_SIZE-1;
   queue_length_t: 0..QUEUE_SIZE;
-  issue_count_t: 0..2;
+  issue_index_t: 0..2;          -- 0 release, 1 lane 0, 2 lane 1
+  issue_count_t: 0..3;
+  park_count_t: 0..2;
 
   -- WRITE RECORD, GHOST
   write_state_t: enum { WRITE_LANE, WRITE_PARKED, WRITE_PROCESSED, WRITE_ISSUED,
@@ -112,8 +114,11 @@ var
   open: open_t;
   parked: list_length_t;
 
+  issue: array [issue_index_t] of entry_t;
+  issue_valid: array [issue_index_t] of boolean;
+
   -- STEER
-  slots: array [issue_count_t] of entry_t;
+  slots: array [issue_index_t] of entry_t;     -- left over, in age order
   slot_count: issue_count_t;
 
   -- HOLD BUFFER AND RELEASE ENGINE
@@ -178,33 +183,30 @@ begin
   return 0;
 end;
 
--- Issue slots drain into the queue only when it has room for two, which is
--- the registered port room of the block.
-function steer_pushes(): boolean;
-begin
-  return slot_count > 0 & QUEUE_SIZE - queue_length >= 2;
-end;
-
+-- steer_room is the registered "slots empty" of the block.
 function steer_room(): boolean;
 begin
-  return slot_count = 0 | steer_pushes();
+  return slot_count = 0;
 end;
 
--- Admission of the lanes, as the lanes_advance term: every lane packet must
--- be taken, by a park or an issue slot, or both lanes wait.
+-- The registered port room, taken from the fill at the start of the cycle.
+function port_room(): boolean;
+begin
+  return QUEUE_SIZE - queue_length >= 2;
+end;
+
+-- Admission of the lanes, as the lanes_advance term. The release has a slot
+-- of its own, so only a processed lane packet needs steer_room.
 function lanes_advance(): boolean;
 var
-  slots_free: issue_count_t;
   window: open_t;
   waiting: list_length_t;
 begin
-  if steer_room() then slots_free := 2; else slots_free := 0; end;
   window := open;
   waiting := parked;
 
-  if engine = ENGINE_OFFER then
-    if !blocked(list[0], window) & slots_free > 0 then
-      slots_free := slots_free - 1;
+  if engine = ENGINE_OFFER & steer_room() then
+    if !blocked(list[0], window) then
       waiting := waiting - 1;
       if list[0].flush then window := window + 1; end;
     end;
@@ -214,11 +216,10 @@ begin
     if lanes[i].valid then
       if waiting > 0 | blocked(lanes[i], window) then
         waiting := waiting + 1;
-      elsif slots_free > 0 then
-        slots_free := slots_free - 1;
-        if lanes[i].flush then window := window + 1; end;
-      else
+      elsif !steer_room() then
         return false;
+      elsif lanes[i].flush then
+        window := window + 1;
       end;
     end;
   end;
@@ -230,6 +231,7 @@ begin
   return writes_taken = MAX_WRITES & flushes_taken = MAX_FLUSHES
     & parked = 0 & open = 1 & epoch_now = flushes_of
     & !lanes[0].valid & !lanes[1].valid & slot_count = 0 & queue_length = 0
+    & (forall i: issue_index_t do !issue_valid[i] end)
     & !response.valid & !answer.valid
     & forall w: write_id_t do
         writes[w].state = WRITE_COMPLETED | writes[w].state = WRITE_LATE
@@ -252,20 +254,18 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
   ==>
   var
     -- admission
-    slots_free: issue_count_t;
+    room: boolean;
     window: open_t;
     waiting: list_length_t;
     advance: boolean;
     release_accept: boolean;
     release_blocked: boolean;
-    outputs: array [issue_count_t] of entry_t;
-    output_count: issue_count_t;
-    parks: array [issue_count_t] of packet_t;
-    park_count: issue_count_t;
+    next_issue: array [issue_index_t] of entry_t;
+    next_valid: array [issue_index_t] of boolean;
+    parks: array [lane_t] of packet_t;
+    park_count: park_count_t;
     lane_current: slot_t;
     lane_epoch: epoch_t;
-    lane_outputs: issue_count_t;
-    lane_parks: issue_count_t;
     new_mark: boolean;
     released_flush: boolean;
     packet: packet_t;
@@ -279,15 +279,23 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
     next_drained: event_t;
     row: row_t;
     bank: array [slot_t] of row_t;
-    pushed: boolean;
     port_pop: boolean;
     tag: tag_choice_t;
+
+    -- steer
+    queue_room: boolean;
+    candidates: array [issue_index_t] of entry_t;
+    candidate_valid: array [issue_index_t] of boolean;
+    pushes: issue_count_t;
+    kept: issue_count_t;
+    waits: boolean;
 
     -- merge
     next_answer: event_t;
   begin
 
     bank := rows;
+    queue_room := port_room();
 
     -- RESPONSE LEAVES
     new_mark := false;
@@ -487,8 +495,11 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
 
     -- ADMISSION
     advance := lanes_advance();
-    if steer_room() then slots_free := 2; else slots_free := 0; end;
-    output_count := 0;
+    room := steer_room();
+    undefine next_issue;
+    for i: issue_index_t do
+      next_valid[i] := false;
+    end;
     park_count := 0;
     release_accept := false;
     release_blocked := false;
@@ -498,9 +509,8 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
       packet := list[0];
       if blocked(packet, open) then
         release_blocked := true;
-      elsif slots_free > 0 then
+      elsif room then
         release_accept := true;
-        slots_free := slots_free - 1;
         parked := parked - 1;
         if packet.flush then
           released_flush := true;
@@ -522,8 +532,8 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
           entry.slot := current;
           entry.epoch := epoch_now;
         end;
-        outputs[output_count] := entry;
-        output_count := output_count + 1;
+        next_issue[0] := entry;
+        next_valid[0] := true;
       end;
     end;
 
@@ -533,8 +543,6 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
     waiting := parked;
     lane_current := current;
     lane_epoch := epoch_now;
-    lane_outputs := 0;
-    lane_parks := 0;
     if advance then
       for i: lane_t do
         if lanes[i].valid then
@@ -550,8 +558,7 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
               writes[packet.write].state := WRITE_PARKED;
             end;
           else
-            assert slots_free > 0 "lane processed without an issue slot";
-            slots_free := slots_free - 1;
+            assert room "lane processed without an issue slot";
             if packet.flush then
               entry.marker := true;
               undefine entry.write;
@@ -572,8 +579,8 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
               entry.slot := lane_current;
               entry.epoch := lane_epoch;
             end;
-            outputs[output_count] := entry;
-            output_count := output_count + 1;
+            next_issue[i + 1] := entry;
+            next_valid[i + 1] := true;
           end;
         end;
       end;
@@ -597,29 +604,49 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
       queue_length := queue_length - 1;
       undefine queue[queue_length];
     end;
-    pushed := steer_pushes();
-    if pushed then
-      for i: issue_count_t do
-        if i < slot_count then
-          assert queue_length < QUEUE_SIZE "issue queue overflow";
-          queue[queue_length] := slots[i];
-          queue_length := queue_length + 1;
-        end;
+
+    -- STEER
+    -- The issue registers are the candidates while steer_room is high, and
+    -- the slots otherwise. Every entry goes to the one queue, which takes
+    -- two a cycle, so the third of three candidates waits.
+    undefine candidates;
+    for i: issue_index_t do
+      if room then
+        candidate_valid[i] := issue_valid[i];
+        if issue_valid[i] then candidates[i] := issue[i]; end;
+      else
+        candidate_valid[i] := i < slot_count;
+        if i < slot_count then candidates[i] := slots[i]; end;
       end;
     end;
 
-    -- STEER SLOTS
-    if pushed | slot_count = 0 then
-      undefine slots;
-      slot_count := 0;
-      for i: issue_count_t do
-        if i < output_count then
-          slots[i] := outputs[i];
-          slot_count := slot_count + 1;
+    undefine slots;
+    pushes := 0;
+    kept := 0;
+    waits := false;
+    for i: issue_index_t do
+      if candidate_valid[i] then
+        if !waits & queue_room & pushes < 2 then
+          assert queue_length < QUEUE_SIZE "issue queue overflow";
+          queue[queue_length] := candidates[i];
+          queue_length := queue_length + 1;
+          pushes := pushes + 1;
+        else
+          waits := true;
+          slots[kept] := candidates[i];
+          kept := kept + 1;
         end;
       end;
+    end;
+    slot_count := kept;
+
+    -- ISSUE REGISTERS
+    -- held while steer_room is low
+    if room then
+      issue := next_issue;
+      issue_valid := next_valid;
     else
-      assert output_count = 0 "issue slot overwritten";
+      assert forall i: issue_index_t do !next_valid[i] end "issue register overwritten";
     end;
 
     -- RELEASE ENGINE
@@ -677,7 +704,7 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
     end;
 
     -- HOLD BUFFER PARKS
-    for i: issue_count_t do
+    for i: lane_t do
       if i < park_count then
         assert list_length < LIST_SIZE "hold list overflow";
         list[list_length] := parks[i];
@@ -757,6 +784,10 @@ begin
   current := 0;
   open := 1;
   parked := 0;
+  undefine issue;
+  for i: issue_index_t do
+    issue_valid[i] := false;
+  end;
   undefine slots;
   slot_count := 0;
   undefine list;
