@@ -31,7 +31,7 @@ type
 
   -- WRITE RECORD, GHOST
   write_state_t: enum { WRITE_PARKED, WRITE_QUEUED, WRITE_ISSUED, WRITE_COMPLETED,
-                        WRITE_RETIRED, WRITE_LATE };
+                        WRITE_RETIRED, WRITE_LATE, WRITE_LOST, WRITE_HEAD_RETIRED };
   write_t: record
     state: write_state_t;
     stream: stream_t;
@@ -405,6 +405,27 @@ ruleset p: port_t; t: tag_t do
   end;
 end;
 
+-- A port with every tag retired has no tag to issue with, so the head write
+-- is retired there and the markers behind it pass.
+ruleset p: port_t do
+  rule "port retires the head write"
+    ports[p].queue_length > 0 & !ports[p].queue[0].marker
+    & forall t: tag_t do ports[p].retired[t] end
+  ==>
+  var
+    entry: entry_t;
+  begin
+    entry := ports[p].queue[0];
+    alias w: writes[entry.write] do
+      assert w.state = WRITE_QUEUED "write issued twice";
+      use_row(p, entry.stream, entry.slot, entry.epoch);
+      ports[p].rows[entry.stream][entry.slot].failed := true;
+      w.state := WRITE_HEAD_RETIRED;
+    end;
+    pop_entry(p);
+  end;
+end;
+
 ruleset p: port_t do
   rule "marker passes the port"
     ports[p].queue_length > 0 & ports[p].queue[0].marker
@@ -462,6 +483,20 @@ ruleset p: port_t; t: tag_t do
     undefine writes[id];
     writes[id].state := WRITE_RETIRED;
   end;
+
+  -- The tag of a lost NDR stays retired until reset.
+  rule "NDR lost"
+    ports[p].controller[t] & ports[p].retired[t]
+  ==>
+  var
+    id: write_id_t;
+  begin
+    id := ports[p].log[t].write;
+    assert writes[id].state = WRITE_RETIRED "lost NDR for a write not retired";
+    writes[id].state := WRITE_LOST;
+    ports[p].controller[t] := false;
+    undefine ports[p].log[t];
+  end;
 end;
 
 -- MERGE AND RESPONSE
@@ -511,9 +546,17 @@ begin
   for w: write_id_t do
     if w < writes_taken then
       if writes[w].state != WRITE_COMPLETED & writes[w].state != WRITE_RETIRED
-         & writes[w].state != WRITE_LATE then
+         & writes[w].state != WRITE_LATE & writes[w].state != WRITE_LOST
+         & writes[w].state != WRITE_HEAD_RETIRED then
         assert writes[w].stream != answer.stream | writes[w].epoch > epoch
           "flush answered with a write of its epoch outstanding";
+      end;
+      if writes[w].state = WRITE_HEAD_RETIRED then
+        if writes[w].stream = answer.stream & writes[w].epoch = epoch then
+          assert answer.failed "head retirement answered without failure";
+          undefine writes[w];
+          writes[w].state := WRITE_COMPLETED;
+        end;
       end;
     end;
   end;
@@ -537,6 +580,7 @@ rule "traffic finished"
     end
   & forall w: write_id_t do
       writes[w].state = WRITE_COMPLETED | writes[w].state = WRITE_LATE
+      | writes[w].state = WRITE_LOST | writes[w].state = WRITE_HEAD_RETIRED
     end
 ==>
 begin

@@ -35,7 +35,8 @@ type
 
   -- WRITE RECORD, GHOST
   write_state_t: enum { WRITE_LANE, WRITE_PARKED, WRITE_PROCESSED, WRITE_ISSUED,
-                        WRITE_COMPLETED, WRITE_RETIRED, WRITE_LATE };
+                        WRITE_COMPLETED, WRITE_RETIRED, WRITE_LATE, WRITE_LOST,
+                        WRITE_HEAD_RETIRED };
   write_t: record
     state: write_state_t;
     relaxed: boolean;
@@ -81,7 +82,8 @@ type
     slot: slot_t;
   end;
 
-  operation_t: enum { OP_INCREMENT, OP_MARKER, OP_COMPLETE, OP_RETIRE, OP_LATE };
+  operation_t: enum { OP_INCREMENT, OP_MARKER, OP_HEAD_RETIRE, OP_COMPLETE, OP_RETIRE,
+                      OP_LATE };
 
   update_t: record
     valid: boolean;
@@ -133,6 +135,7 @@ var
   queue: array [queue_index_t] of entry_t;
   queue_length: queue_length_t;
   flags: array [tag_t] of flags_t;
+  all_retired: boolean;         -- registered AND of the retired flags
   log: array [tag_t] of log_word_t;
   controller: array [tag_t] of boolean;    -- NDR owed by the controller
   rows: array [slot_t] of row_t;
@@ -234,7 +237,8 @@ begin
     & (forall i: issue_index_t do !issue_valid[i] end)
     & !response.valid & !answer.valid
     & forall w: write_id_t do
-        writes[w].state = WRITE_COMPLETED | writes[w].state = WRITE_LATE
+        writes[w].state = WRITE_COMPLETED | writes[w].state = WRITE_LOST
+        | writes[w].state = WRITE_HEAD_RETIRED
       end;
 end;
 
@@ -281,6 +285,7 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
     bank: array [slot_t] of row_t;
     port_pop: boolean;
     tag: tag_choice_t;
+    next_all_retired: boolean;
 
     -- steer
     queue_room: boolean;
@@ -297,6 +302,11 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
     bank := rows;
     queue_room := port_room();
 
+    -- The flag is loaded from the tag flags before this edge's write back.
+    -- With the model's stage offsets this is the block's timing: the head
+    -- write in the cycle after a late NDR's write back is still retired.
+    next_all_retired := forall t: tag_t do flags[t].retired end;
+
     -- RESPONSE LEAVES
     new_mark := false;
     if response.valid then
@@ -304,9 +314,17 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
       for w: write_id_t do
         if w < writes_taken then
           if writes[w].state != WRITE_COMPLETED & writes[w].state != WRITE_RETIRED
-             & writes[w].state != WRITE_LATE then
+             & writes[w].state != WRITE_LATE & writes[w].state != WRITE_LOST
+             & writes[w].state != WRITE_HEAD_RETIRED then
             assert writes[w].epoch > answers_left
               "flush answered with a write of its epoch outstanding";
+          end;
+          if writes[w].state = WRITE_HEAD_RETIRED then
+            if writes[w].epoch = answers_left then
+              assert response.failed "head retirement answered without failure";
+              undefine writes[w];
+              writes[w].state := WRITE_COMPLETED;
+            end;
           end;
         end;
       end;
@@ -349,16 +367,19 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
     if update.valid then
       row := update.data;
       switch update.operation
-      case OP_INCREMENT, OP_MARKER:
+      case OP_INCREMENT, OP_MARKER, OP_HEAD_RETIRE:
         if isundefined(row.epoch) then
           row.epoch := update.epoch;
         end;
         assert row.epoch = update.epoch "slot used by two epochs";
         assert !row.passed "entry behind the marker of its slot";
-        if update.operation = OP_INCREMENT then
+        switch update.operation
+        case OP_INCREMENT:
           row.count := row.count + 1;
-        else
+        case OP_MARKER:
           row.passed := true;
+        else
+          row.failed := true;
         end;
       case OP_COMPLETE, OP_RETIRE:
         assert row.count > 0 "decrement of a zero count";
@@ -387,7 +408,8 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
     next_update.valid := false;
     if claim.valid then
       forwarded := flags[claim.tag];
-      if update.valid & update.operation != OP_MARKER & update.tag = claim.tag then
+      if update.valid & update.operation != OP_MARKER & update.operation != OP_HEAD_RETIRE
+         & update.tag = claim.tag then
         switch update.operation
         case OP_COMPLETE, OP_LATE:
           forwarded.in_use := false;
@@ -425,6 +447,18 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
       if entry.marker then
         next_update.valid := true;
         next_update.operation := OP_MARKER;
+        next_update.slot := entry.slot;
+        next_update.epoch := entry.epoch;
+        undefine next_update.tag;
+        port_pop := true;
+      elsif !ndr_in.valid & sweep = 0 & all_retired then
+        -- retirement at the head, with no tag or log word
+        alias w: writes[entry.write] do
+          assert w.state = WRITE_PROCESSED "write issued twice";
+          w.state := WRITE_HEAD_RETIRED;
+        end;
+        next_update.valid := true;
+        next_update.operation := OP_HEAD_RETIRE;
         next_update.slot := entry.slot;
         next_update.epoch := entry.epoch;
         undefine next_update.tag;
@@ -741,6 +775,7 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
     drained := next_drained;
     update := next_update;
     claim := next_claim;
+    all_retired := next_all_retired;
     if !response.valid then undefine response.slot; undefine response.failed; end;
     if !answer.valid then undefine answer.slot; undefine answer.failed; end;
     if !merge_in.valid then undefine merge_in.slot; undefine merge_in.failed; end;
@@ -758,6 +793,23 @@ ruleset lane0: lane_choice_t; lane1: lane_choice_t; ndr: tag_choice_t;
         end;
       end;
     end;
+  end;
+end;
+
+-- LOST NDRS
+
+-- The controller may never return the NDR of a retired write. The tag then
+-- stays retired until reset.
+ruleset t: tag_t do
+  rule "NDR lost"
+    controller[t] & flags[t].retired
+  ==>
+  begin
+    assert writes[log[t].write].state = WRITE_RETIRED "lost NDR for a write not retired";
+    undefine writes[log[t].write];
+    writes[log[t].write].state := WRITE_LOST;
+    controller[t] := false;
+    undefine log[t];
   end;
 end;
 
@@ -804,6 +856,7 @@ begin
     flags[t].retired := false;
     controller[t] := false;
   end;
+  all_retired := false;
   for slot: slot_t do
     rows[slot].count := 0;
     rows[slot].passed := false;
