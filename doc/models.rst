@@ -22,7 +22,10 @@ port queue and a processed flush sends a marker of the epoch it closes to
 every port queue. A port issues the head write on a free tag, counts it in
 the row (stream, slot), and passes markers. The controller returns the NDR of
 any header it holds, in any order, and the timeout sweep can retire any write
-in use at any time. A row with its marker passed and a zero count reports
+in use at any time. The controller may also lose the NDR of a retired write,
+whose tag then stays retired. A port whose tags are all retired retires the
+write at its queue head without a tag, which sets the row's failed flag and
+leaves the count. A row with its marker passed and a zero count reports
 drained to the merge unit, which answers the oldest epoch of a stream once
 every port has reported it. The answer goes into the response queue, and its
 departure frees the slot and marks the stream.
@@ -55,11 +58,19 @@ The invariants are checked at the step where they can break:
   its stream have left;
 * an answer leaves in flush order with slot ``n mod 2``, and only when every
   write of its epoch and of older epochs has completed or been retired;
-* every write is issued once and completed, retired or dropped as late once;
+* every write is issued or retired at the head once, and an issued write is
+  completed, retired or dropped as late once;
+* a write retired at the head has its epoch answered as failed;
 * a row is never used by two epochs at one port;
 * every parked packet is processed and every flush answered. A rule that
   is enabled only when all traffic has been answered toggles a flag, so
-  rumur's deadlock check reports any state that cannot reach that end.
+  rumur's deadlock check reports any state where traffic stops short of
+  that end.
+
+The NDR rule is enabled for every header the controller holds, so without
+lost NDRs a stopped port can always move on by an NDR and is never reported.
+The rule for a lost NDR makes a port with every tag retired reachable with no
+NDR to come, and the end rule then needs the retirement at the head.
 
 Pipeline model
 --------------
@@ -70,26 +81,41 @@ sweep read (none or a tag in use). Every register of the pipeline is a
 variable, and each stage reads the values of the previous edge.
 
 * Ingress: two lane registers, refilled only when both lanes advance.
-* Admission: the stream state (current slot, open count, parked count). The
-  release candidate is decided first, then lane 0 and lane 1 on a copy of the
-  state, which is committed only when both lanes can be taken. Issue slots
-  are granted two or none a cycle.
-* Steer: two slot registers, pushed into the port queue when it has room for
-  two.
+* Admission: the stream state (current slot, open count, parked count) and
+  three issue registers, for the release, lane 0 and lane 1 in age order.
+  The release candidate is decided first, then lane 0 and lane 1 on a copy
+  of the state, which is committed only when both lanes can be taken. A
+  release is accepted only with ``steer_room`` and never holds the lanes,
+  which need ``steer_room`` only when one of them is processed. The issue
+  registers are loaded while ``steer_room`` is high and held otherwise.
+* Steer: three slot registers for the entries left over. The candidates are
+  the issue registers while ``steer_room`` is high and the slots otherwise,
+  and they are pushed in age order with none passing one that waits. With
+  one port every entry goes to the one queue, which takes two a cycle when
+  its room (at most two entries held at the start of the cycle) is high, so
+  the third of three candidates waits. ``steer_room`` is "slots empty".
 * Hold: the list, the mark, the recheck, and the engine in three states
   (idle, read, offer) with the next-pointer register. A walk ends at a
   released flush, and the stream keeps a recheck that is served when the
   engine is idle.
-* Port: the queue, tag flags, write log, count bank, and the completion path
-  (NDR input register and log read, claim and count-bank read, write back
-  and drained event).
+* Port: the queue, tag flags, the every-tag-retired flag, write log, count
+  bank, and the completion path (NDR input register and log read, claim and
+  count-bank read, write back and drained event). A head write that finds
+  the flag set is retired in the head's cycle with the same stalls as an
+  issue, and its write back sets the row's failed flag.
 * Merge and response: event capture, pending map, answer register and the
   ``fab_rsp`` register, whose valid is ``answer_left_valid``.
 
 The count bank returns the row as it was before the write of the same edge,
 and the claim stage reads the tag flags as they were before the write back of
-the same edge, so both bypasses are explicit in the model. The checks are
-the same as in the message model, and the same end rule is used for deadlock.
+the same edge, so both bypasses are explicit in the model. The
+every-tag-retired flag is loaded from the tag flags before the write back of
+its edge. The model's flags are written a cycle after the block's claim edge
+and its head decides a cycle after the block's slot, so this gives the
+block's timing: the flag is set two cycles after the claim that retires the
+last tag, and a head write in the cycle after a late NDR's write back is
+still retired. The checks, the lost NDRs and the end rule are those of the
+message model.
 
 =================== ======= ===================================
 parameter           model   block
@@ -98,7 +124,10 @@ streams, ports      1, 1    32, 8
 epoch slots         2       4
 tags                2       256
 writes, flushes     3, 3    unbounded
+issue registers     3       3
+steer slots         3       3
 port queue          4       8
+room while held     0 to 2  0 to 6
 =================== ======= ===================================
 
 Decisions the models forced
@@ -126,19 +155,48 @@ specification.
    claim retires only a tag that is in use and not retired after
    forwarding. An NDR claim completes a tag in use, frees a retired tag
    without a count update, and is dropped for a free tag.
-#. An issue or marker waits in any cycle with a valid claim, whether or not
-   the claim updates the count. A write also waits while the NDR input
-   register or a sweep read holds the log.
+#. An issue, head retirement or marker waits in any cycle with a valid
+   claim, whether or not the claim updates the count. A write also waits
+   while the NDR input register or a sweep read holds the log.
 #. A retired tag is out of use until its NDR arrives. An NDR that never
-   comes leaks the tag until ``rst_n``.
+   comes leaks the tag until ``rst_n``. While every tag of a port is
+   retired, the write at its queue head is retired there without a tag, so
+   the markers behind it pass and the flush is answered with status 1.
+#. The every-tag-retired flag is registered, so it trails the tag flags by a
+   cycle. A write that reaches the head in the cycle after a late NDR has
+   freed a tag is still retired.
 
 Counterexamples
 ---------------
 
-The models as written pass. Each stall and bypass was then removed in turn
-from a copy, and every removal but two gave a counterexample. These traces
-are the bench cases listed below. Cycle numbers count from the first cycle of
-the trace.
+The models as written pass. Each rule of the issue slots and of the
+retirement at the head was removed in turn from a copy, with these results.
+
+=================================== =========================================== ==========
+change to the model                 result                                      states
+=================================== =========================================== ==========
+pipeline, no retirement at the      deadlock, flush behind a write at a port    644,084
+head                                with both NDRs lost, 10 cycles
+messages, no retirement at the      deadlock, as above                          1,266,476
+head
+pipeline, retirement at the head    head-retired write answered without         328,574
+leaves the failed flag              failure, 31 cycles
+messages, the same                  the same                                    381,607
+pipeline, release shares the two    no error                                    2,770,090
+lane slots again
+=================================== =========================================== ==========
+
+The shared slots cost throughput but not order, so the model passes with
+them, as it did before the release had its own slot.
+
+The table below was made on the models before the release had its own slot
+and before the retirement at the head, and has not been repeated since.
+Each stall and bypass was removed in turn from a copy, and every removal
+but two gave a counterexample. These traces are the bench cases listed
+below. With its own slot the release no longer takes a slot from a lane, and
+the lanes can then be split only by ``park_room`` and ``cfg_read_room``,
+which the models leave out, so the R1 trace cannot occur in them now. Cycle
+numbers count from the first cycle of the trace.
 
 =================================== =========================================== ==========
 change to the model                 result                                      states
@@ -161,7 +219,29 @@ log after the write back of the same edge had cleared it, so a sweep read of
 a tag that completed in that cycle found no log word. The log read now comes
 first in the rule. The first pipeline model also read the count bank after
 its write, which hid the forwarding hazard. The bank is now copied at the
-start of the edge.
+start of the edge. A third error came with the retirement at the head: the
+end rule accepted only completed and lost writes, so a head-retired write of
+an epoch that no flush closes kept the end rule disabled and was reported as
+a deadlock. Such a write now counts as done once its epoch has no answer to
+wait for.
+
+Lost NDRs at a port
+~~~~~~~~~~~~~~~~~~~
+
+Without the retirement at the head, the pipeline model stops in ten cycles.
+
+* Cycle 1: relaxed writes W0 and W1 on the two lanes. Cycle 5: relaxed write
+  W2 on lane 0.
+* W0 and W1 issue on tags 0 and 1. Flushes F0 and F1 come on both lanes in
+  cycle 6 and F2 in cycle 9, and the sweep reads tag 0 in cycle 6 and tag 1
+  in cycle 7, so both writes are retired.
+* The controller loses both NDRs.
+
+W2 waits at the head with no free tag, and the markers of F0, F1 and F2 wait
+behind it. No NDR is owed, so nothing can move and no flush is answered. The
+message model stops in the same way on one port. With the retirement at the
+head, W2 is retired once the flag is set, the markers pass and F0 is answered
+with status 1.
 
 NDR during its own timeout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,21 +326,27 @@ closes this window against any later retiming of the answer path.
 Runs
 ----
 
-Both models were run with rumur 2025.02.02, compiled with ``cc -O2 -mcx16``,
-the message model with 4 threads and the pipeline model, after the release
-engine's change of walk (a walk ends at a released flush), with 3.
+Both models were run by ``make model`` with rumur 2025.02.02, compiled with
+``cc -O2 -mcx16`` and 4 threads, one model at a time. Neither needed smaller
+parameters. The seconds are rumur's search time. With the generation and
+compilation of both checkers, ``make model`` took 4 minutes.
 
-=========== ========== ============ ========== ===========
-model       states     rules fired  seconds    state bits
-=========== ========== ============ ========== ===========
-messages    8,295,918  42,531,576   73 to 86   405
-pipeline    2,058,698  8,500,397    81         287
-=========== ========== ============ ========== ===========
+=========== =========== ============ ========== ===========
+model       states      rules fired  seconds    state bits
+=========== =========== ============ ========== ===========
+messages    13,222,152  69,603,421   120        408
+pipeline    2,771,988   11,127,339   91         326
+=========== =========== ============ ========== ===========
 
-The message model with a queue of three also passed rumur's own liveness
-check (every state reaches the end of traffic), which took 418 seconds in
-total. It was replaced by the end rule and the deadlock check to stay under
-the limit.
+The pipeline model with the issue slots alone, before the retirement at the
+head and the lost NDRs, took 2,081,517 states, 8,568,362 rules and 78
+seconds at 321 bits. Before this change the models took 8,295,918 states
+(messages) and 2,058,698 states (pipeline).
+
+An earlier message model with a queue of three also passed rumur's own
+liveness check (every state reaches the end of traffic), which took 418
+seconds in total. It was replaced by the end rule and the deadlock check to
+stay under the limit, and it has not been run on the present models.
 
 What the models leave out
 -------------------------
@@ -271,6 +357,15 @@ What the models leave out
   always find ``fab_rsp`` free.
 * M2S header credits. The controller takes every header.
 * Power failure, resets and the count-bank init.
+* NDRs lost for a write still in use. A lost NDR is modelled only after the
+  sweep has retired its write, which gives the same states, because the sweep
+  may retire any write in use at any time.
+* The registered free-tag pick. A tag freed at the write back can be issued
+  in the next cycle, one cycle earlier than in the block. M2S credits are
+  also left out, so an issue needs only a free tag.
+* In the message model the retirement at the head is enabled exactly while
+  every tag is retired, without the flag's one-cycle lag, which only the
+  pipeline model has.
 * Duplicate NDRs and NDRs for tags never issued. A duplicate that arrives
   after its tag is reused completes the new write, and no tag check can tell
   it apart.
@@ -282,7 +377,10 @@ What the models leave out
   issue.
 * The pipeline model has one stream and one port, so marks of several
   streams, engine arbitration and markers to eight queues are checked only
-  in the message model, without cycle timing.
+  in the message model, without cycle timing. The message model pushes each
+  processed packet into its queues at once, so steering's slots with
+  several queues (a marker waiting for room in every queue, three entries
+  sharing one queue, entries held behind one that waits) are not checked.
 * The eight-cycle completion budget. The pipeline model answers six cycles
   after the NDR on the pins, and the bench measures the budget.
 * A lane 1 packet with lane 0 empty, which admission treats like a lone
