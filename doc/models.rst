@@ -403,7 +403,10 @@ watchdog on parked packets and unanswered flushes.
    later. The answer must follow the NDR.
 #. Lanes held together. Fill both issue slots with releases and lane 0, put
    a relaxed write on lane 1 and a flush on lane 0 in the next offer, and
-   the reverse order. Check the epoch of every write by the answers.
+   the reverse order. Check the epoch of every write by the answers. The
+   release now has an issue slot of its own, so the lanes are held together
+   only while steering has no room. The case runs as written and no longer
+   reaches the state of its trace.
 #. Append around the last release. Park one ordered write behind an open
    epoch, then send a flush of the same stream at offsets of -3 to +3 cycles
    around the answer that releases it. Every flush must be answered.

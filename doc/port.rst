@@ -61,10 +61,9 @@ before the reset is never counted.
 With every tag retired the head does not wait for a tag. It is retired in
 its slot instead, as described under "Retirement at the head".
 
-``room`` is registered and high while at most four entries are held after
-the edge. This covers a pair of pushes already on its way in the cycle that
-``room`` is seen and a second pair in the cycle after, whichever of the two
-the steering stage uses.
+``room`` is registered from the fill after the edge, and is high while at
+most six entries are held. That leaves space for the two pushes that the
+steering stage can make in a cycle in which it sees ``room`` high.
 
 Completion pipeline
 -------------------
