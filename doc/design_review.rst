@@ -389,7 +389,12 @@ rows are added as they are found.
        released database.
      - the check failing with 1.3 GB held by another process and with a
        larger peak set, and passing in rebuild-1 (46.8 GiB free at the
-       router's start, 0.83 GiB at its peak)
+       router's start, 0.83 GiB at its peak). The mended design's route
+       outgrew the machine (route-13's first start, killed at 49.0 GB in
+       its second iteration, after the check had passed on release 1.0.1's
+       peak). The check now counts swap with memory and holds the mended
+       design's peak, and the machine needs a swap file
+       (``runs/route-13.rst``)
    * - D3
      - ``make signoff`` had never run uninterrupted (C3).
      - major

@@ -99,15 +99,21 @@ $(STAMPS)/final: FORCE
 	  flow/scripts/layer_rc.tcl $(wildcard flow/scripts/route_eco*.tcl)
 
 # MEMORY FOR DETAILED ROUTING
-# The router on its 12 threads peaked at 48,244,680 kB resident (46.0 GiB) in
-# the clean rebuild of release 1.0, on a machine of 47.2 GiB. Its thread count
-# is fixed (above), so the need is stated and checked, not worked round:
+# The router on its 12 threads needs more than the machine's 47.2 GiB for the
+# mended design: its first start in route-13 was killed by the kernel at
+# 49,002,900 kB resident in its second iteration, with no swap. With a 32 GiB
+# swap file the second start held at most 50,538,072 kB resident and
+# swapped together (a sample every 30 s), with at most 1,794,944 kB in swap.
+# Most of the router's memory holds windows it has routed and seldom reads
+# again, so the kernel can page them out: in five readings of vmstat in the
+# second iteration no page moved in or out of swap. Its thread count is fixed
+# (above), so the need is stated and checked, not worked round:
 # scripts/route_memory_check.sh fails a make that will route at once on a
-# machine whose memory cannot hold it, and fails the stage before the router
-# starts when less than that is free. The margin covers the makes and shells
-# around the router.
-ROUTE_MEMORY_PEAK_KB = 48244680
-ROUTE_MEMORY_MARGIN_KB = 262144
+# machine whose memory and swap cannot hold it, and fails the stage before
+# the router starts when less than that is free. The margin covers the makes
+# and shells around the router and the peak between samples.
+ROUTE_MEMORY_PEAK_KB = 50538072
+ROUTE_MEMORY_MARGIN_KB = 2097152
 ROUTE_MEMORY_CHECK = ROUTE_MEMORY_PEAK_KB=$(ROUTE_MEMORY_PEAK_KB) ROUTE_MEMORY_MARGIN_KB=$(ROUTE_MEMORY_MARGIN_KB) \
                      ROUTE_THREADS=$(FLOW_STAGE_CORES) scripts/route_memory_check.sh
 ifneq ($(filter route final signoff,$(MAKECMDGOALS)),)

@@ -113,9 +113,75 @@ offset  SS setup     SS hold     FF setup     FF hold
 Both checks are met from 4.5 ns early to 4.5 ns late at both corners, which
 the integration notes give as the window.
 
+Detailed routing out of memory
+------------------------------
+
+The first start of detailed routing (``make route``, 12 threads, 21:31) was
+killed by the kernel after 2:08:34, in the second iteration at about 70% of
+its windows, with the router at 49,002,900 kB resident on a machine of
+49,487,516 kB and no swap. The memory check had passed, because it held
+release 1.0.1's peak (48,244,680 kB), and this design needs more. The first
+iteration ended with 43,672 violations (release 1.0.1: 41,501) after
+53:57 at 41.6 GB, and the second grew the router by about 5 GB in an hour.
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 43672.
+    [INFO DRT-0267] cpu time = 10:16:13, elapsed time = 00:53:57, memory = 41645.54 (MB), peak = 44515.50 (MB)
+        Completing 70% with 24113 violations.
+        elapsed time = 01:00:04, memory = 47021.43 (MB).
+    Out of memory: Killed process 29346 (openroad.bin) total-vm:49929408kB, anon-rss:49002900kB
+
+The least memory free was 31,788 kB a few minutes before the kill. The
+run record of the 1.0 GHz grade found that most of the router's memory holds
+the windows it has already routed and that it hardly follows the thread
+count, so fewer threads would save little and would change the database.
+We added a 32 GiB swap file instead, so that the kernel can page out
+windows that the router no longer reads, and ``scripts/route_memory_check.sh``
+now counts swap with memory. Detailed routing was started again on the same
+global-route database at 23:40. That start still ran the old check, which
+passed on memory alone; the check was changed while the router ran.
+
+Detailed routing with swap
+--------------------------
+
+The second start ran the same stage on the same database with the 32 GiB
+swap file. Its first two iterations repeated the first start's counts, and
+the second ran at the first start's pace while the kernel moved up to
+1,794,944 kB into swap. In each of five ``vmstat`` readings taken in
+the second iteration, no page moved in or out of swap in that second:
+
+============ ============ =========== ============= =============================
+iteration    violations   elapsed     router's peak memory and swap
+============ ============ =========== ============= =============================
+0            43,672       1:01:30     44,292 MB     none swapped
+1            6,164        1:27:58     47,699 MB     up to 1,794,944 kB swapped
+2            not ended    0:35:33+    not read      stopped, 60% done
+============ ============ =========== ============= =============================
+
+The second start was stopped after 3:22, in the third iteration (60% of its
+windows done), because the work had to land and a stop ends every run. This
+design's detailed routing therefore takes over three and a half hours on its
+12 threads, against 2:00:16 for release 1.0.1, and the stage is still to be
+run to its end. Its first two iterations took 2:29:28 for 43,672 and 6,164
+violations, where release 1.0.1's first two iterations left 41,501 and
+5,276.
+
+The peak of the router's resident and swapped memory together, sampled
+every 30 s, was 50,538,072 kB, which ``flow/flow.mk`` now holds as the
+need, with a margin of 2 GiB for the processes around the router and the
+peak between samples. The check fails on a machine without swap and passes
+on this one:
+
+.. code-block:: text
+
+    route-memory: FAILED: MemTotal plus SwapTotal 49487516 kB (47.2 GiB), need 52635224 kB (50.2 GiB): ...
+        SwapTotal 0 kB of 0 kB; ... short by 3147708 kB
+    route-memory: machine passed: MemTotal plus SwapTotal 83041944 kB (79.2 GiB), need 52635224 kB (50.2 GiB): ...
+
 Not run
 -------
 
-Detailed routing, the final stage and its ECO, A1's stepping, sign-off,
-the own checks on a final database, extracted clock targets, sign-off's
-static drop and the views.
+Detailed routing to its end. The final stage and its ECO, A1's stepping,
+sign-off, the own checks on a final database, extracted clock targets,
+sign-off's static drop and the views.

@@ -6,12 +6,13 @@
 #            at once and not hours later.
 #   state:   the memory free for use now (MemAvailable) must hold the need;
 #            run just before detailed routing starts.
-# The need is ROUTE_MEMORY_PEAK_KB, the router's peak resident size at its
-# fixed thread count, plus ROUTE_MEMORY_MARGIN_KB for the processes around
-# it. Swap is reported and not counted: a router that pages would not end in
-# the hours the stage is given. MEMINFO names the file read (default
-# /proc/meminfo), so that the check can be shown to fail on a state that
-# falls short. Any figure that cannot be read fails the check.
+# The need is ROUTE_MEMORY_PEAK_KB, the router's peak size (resident plus
+# swapped) at its fixed thread count, plus ROUTE_MEMORY_MARGIN_KB for the
+# processes around it. Swap counts: most of the router's memory holds the
+# windows it has already routed, which it seldom reads again, so the kernel
+# can page it out. MEMINFO names the file read
+# (default /proc/meminfo), so that the check can be shown to fail on a state
+# that falls short. Any figure that cannot be read fails the check.
 set -euo pipefail
 mode=${1:-}
 meminfo=${MEMINFO:-/proc/meminfo}
@@ -22,8 +23,8 @@ threads=${ROUTE_THREADS:-?}
 fail() { echo "route-memory: FAILED: $*" >&2; exit 1; }
 
 case $mode in
-  machine) field=MemTotal ;;
-  state) field=MemAvailable ;;
+  machine) field=MemTotal swap_field=SwapTotal ;;
+  state) field=MemAvailable swap_field=SwapFree ;;
   *) fail "mode must be machine or state, not '$mode'" ;;
 esac
 [[ $peak =~ ^[0-9]+$ ]] || fail "ROUTE_MEMORY_PEAK_KB is '$peak', not a number of kB"
@@ -37,14 +38,15 @@ read_kb() {
   [[ $value =~ ^[0-9]+$ ]] || fail "'$1' in $meminfo is '$value'"
   echo "$value"
 }
-have=$(read_kb "$field")
+memory=$(read_kb "$field")
+swap=$(read_kb "$swap_field")
 total=$(read_kb MemTotal)
 swap_total=$(read_kb SwapTotal)
-swap_free=$(read_kb SwapFree)
+have=$((memory + swap))
 need=$((peak + margin))
 gib() { awk -v kb="$1" 'BEGIN { printf "%.1f GiB", kb / 1048576 }'; }
 
-summary="$field $have kB ($(gib "$have")), need $need kB ($(gib "$need")): router peak $peak kB on $threads threads plus $margin kB; MemTotal $total kB ($(gib "$total")), swap $swap_free of $swap_total kB free (not counted); cores $(nproc)"
+summary="$field plus $swap_field $have kB ($(gib "$have")), need $need kB ($(gib "$need")): router peak $peak kB on $threads threads plus $margin kB; $field $memory kB, $swap_field $swap kB of $swap_total kB; MemTotal $total kB ($(gib "$total")); cores $(nproc)"
 if (( have < need )); then
   fail "$summary; short by $((need - have)) kB"
 fi

@@ -25,7 +25,7 @@ the fabric pins on the north edge and the port pins on the south edge.
 **Release 1.0.1 is commit d792e22. A0: SIGNOFF PASS. A1: SIGNOFF PASS.**
 Its figures and recipe are under "Release 1.0.1" below. **The RTL at this
 commit is not release 1.0.1's and is not signed off: it carries three
-mends, and its layout (run route-13) has reached global route, with setup and hold met at its estimates.**
+mends, and its layout (run route-13) has reached global route, with setup and hold met at its estimates. Its detailed routing was started and stopped unfinished.**
 
 The mends, in the RTL of A0 and so of A1:
 
@@ -52,6 +52,7 @@ groups, run bench-5):
 | the same with parking packets on either lane | 1.948 writes (1.995 packets) a cycle at 28% parked, OCCUPANCY at most 29: **met**; 1.844 writes (1.901 packets) at 50%: **listed miss** | `make bench`, parking run |
 | a port with every tag retired keeps the block working | the completions run's case passes: TIMEOUTS 256 after 2,070 cycles, the flushes behind it answered, 5 writes retired at the head, `pwr_fail_done` 1,204 cycles after the synchronized `pwr_fail` | `make bench`, completions run |
 | `pwr_fail_done` under configuration packets | rises 2 cycles after the synchronized `pwr_fail` with STATUS reads every cycle, every second cycle, and unlisted writes on both lanes | `make bench`, power run |
+| ordering rules, clock by clock (Murphi models) | both models follow the present RTL (the release's own issue slot, head retirement, NDRs of retired writes that may be lost) and find no error: 13,222,152 and 2,771,988 states; without head retirement each ends in a deadlock (`doc/models.rst`) | `make model`, rumur 2025.02.02 |
 
 Open at this commit, and why:
 
@@ -74,18 +75,24 @@ Open at this commit, and why:
   parasitics (the repair's own readings), and no overflow. Its clock
   insertion at SS reads 366.0 ps with placement estimates, over the 350 ps
   bar (release 1.0.1's tree read 348.0 by the same estimate and 315.3
-  extracted). Detailed routing,
-  the final stage with its ECO, A1's stepping on the new A0 database, the
-  sign-off of both revisions, the own checks and the views are still to
-  come. Detailed routing needs the machine to itself for about two hours,
-  and was not started at this commit because it would not have ended
-  before the commit had to land.
+  extracted). Detailed routing of this design takes over three and a half hours on its 12 threads. Its second start ran iterations 0 and 1 (43,672 and 6,164 violations, 1:01:30 and 1:27:58) and had done 60% of iteration 2 after 3:22 when the work had to land, so it was stopped, and it is still to be run to its end. The final stage with its ECO, A1's stepping on the
+  new A0 database, the sign-off of both revisions, the own checks and the
+  views are still to come.
+- **Memory for detailed routing.** The router on its 12 threads needs more
+  memory for the mended design than the machine's 47.2 GiB: its first start
+  was killed by the kernel at 49,002,900 kB resident, in the second
+  iteration, although the memory check had passed on release 1.0.1's peak.
+  A machine that builds this commit needs swap. A swap file of 32 GiB was
+  added for the second start (`fallocate`, `mkswap` and `swapon`, as root),
+  and `scripts/route_memory_check.sh` now counts swap with memory. In its first three iterations the router held at most 50,538,072 kB resident and swapped together (a sample every 30 s), with up to 1,794,944 kB in swap. `flow/flow.mk` holds that figure as the need, with a 2 GiB margin. The later iterations were not run, so the need may still grow.
 - `signoff run --release` cannot pass while `signoff/pending` has rows.
 - CI took 25:35 in a clean clone of fede28b (`runs/ci-1.rst`, ci-9),
-  over the aim of 20 minutes: global placement of the mended RTL takes
-  727 s, and its cause has not been read.
-- The Murphi pipeline model (`model/pipeline.m`, `make model`, outside CI)
-  still has two shared issue slots; it was not run on the new admission.
+  over the aim of 20 minutes. Global placement of the mended RTL takes
+  727 s. Its log shows four routability passes, each of which reverts to
+  its snapshot because the weighted congestion stays at 1.08 to 1.09 over
+  its target, and 354 of its 698 iterations are in that mode. Release
+  1.0.1's log of the step was not kept, so whether it did the same was not
+  read. Changing the step's settings changes the layout, so it was left.
 - The `ref_clk` window in scan shift (integration notes, "Clocks and
   resets") was read on route-13's tree database with placement parasitics;
   the extracted figure waits for the final database.
@@ -250,7 +257,7 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 | `make route-eco` | the ECO on the routed database, which `make final` runs: extraction in a session that keeps no database (`flow/scripts/route_eco_extract.tcl`), the change (`route_eco.tcl`: scan-input buffers, tie split, clock-leaf twins, design, setup and hold repair, legalization, global routing of the changed nets and of the nets whose M1/M2 wiring lies over a changed cell), which keeps the database unchanged when extraction shows nothing to repair; otherwise detailed routing of the changed nets alone with every other net held as STRIPE special boxes (`route_eco_held.tcl`), the copy of their wires into the changed database (`route_eco_splice.tcl`) and `route-eco-tail`, the router's check around the nets just routed with repair rounds (`route_eco_check.tcl`, `route_eco_repair.tcl`, at most `ECO_REPAIR_ROUNDS`, default 8; `ECO_FIRST_ROUND` resumes a stopped tail at that round's check); then `route-eco-finish`: the final report and GDS. `ECO_STEPS` picks the changes; setup is repaired to `ECO_SETUP_MARGIN_PS` (20) and hold to `ECO_HOLD_MARGIN_PS` (5) |
 | `make route-check` | the router's check over the whole final database in tiles (`flow/scripts/route_check_full.tcl`), then each place it marks checked again in a box under 1.4 um (four sessions side by side), where only rule workers that read every shape around it run; fails on any place marked again. `make signoff` runs it as the first own check of A0 |
 | `make route-check-bad` | the check on a real violation: a copy of the final database with a new net's M3 wire 9 nm from another net's wire (`scripts/route_check_bad.sh`); passes only when `make route-check` fails there and marks the wire |
-| `make route-memory-check` | the memory check of detailed routing: the machine's memory, then the memory free now, against the router's peak plus 256 MiB (`scripts/route_memory_check.sh`) |
+| `make route-memory-check` | the memory check of detailed routing: the machine's memory and swap, then the memory and swap free now, against the router's peak plus 2 GiB (`scripts/route_memory_check.sh`) |
 | `make ir-placed` | the tool's static drop analysis on the placed database, to judge the grid before routing |
 | `make route-more` | continues detailed routing on `5_2_route.odb` (`ROUTE_MORE_END_ITERATION`, default 20), with a snapshot after each iteration; never run by the stages above. On route-3 it stopped with DRT-1231 (`runs/route.rst`) |
 | `make signoff` | A0 to its final database, then two lines side by side (8 and 7 cores): the whole `signoff` run on A0, every own check below (the router's whole-die check first), A0's views and their check; and A1 (`make a1`), its own sign-off (`signoff/meagre_wot_a1.toml`), its own checks and A1's views; each line's log is in `build/signoff-lines`; fails if any part fails |
