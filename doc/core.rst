@@ -80,9 +80,8 @@ lanes leave free cannot keep up:
   releasable entry (all parking streams waiting for answers) is lost, and
   the lists grow until the credits stop.
 * With one release a cycle, a row of two parks leaves one slot unused as
-  well. A second release from the fetch buffer into that slot took the
-  lanes from 1.836 to only 1.886 packets a cycle at 26% parked, because the
-  first cause remains.
+  well. A second release from the fetch buffer into that slot leaves the
+  first cause.
 
 With its own slot the engine releases whenever it has a candidate, and
 steering takes up to three entries a cycle.
@@ -315,57 +314,41 @@ testbench gives these figures at 24 streams:
 run                                         result
 =========================================== ==================================
 parking, no parks, 2,000 cycles             2.00 writes and 2.00 RwD headers a cycle
-parking, 24% parked, 20,000 cycles          1.945 writes and 1.945 headers a cycle, 1.985 packets, OCCUPANCY at most 30
-parking, 49% parked, 20,000 cycles          1.966 writes and 1.966 headers a cycle, OCCUPANCY at most 88
+parking, lane 1, 24% parked, 20,000 cycles  1.945 writes and 1.945 headers a cycle, 1.985 packets, OCCUPANCY at most 30
+parking, lane 1, 49% parked, 20,000 cycles  1.966 writes and 1.966 headers a cycle, 1.998 packets, OCCUPANCY at most 88
+parking, either lane, 28% parked, 12,000    1.948 writes and 1.946 headers a cycle, 1.995 packets, OCCUPANCY at most 29
+parking, either lane, 50% parked, 12,000    1.844 writes and 1.843 headers a cycle, 1.901 packets, OCCUPANCY at most 89: fails, a listed miss
 credits, equal thresholds of 414            478 packets parked, every credit spent
 workload                                    108.8 GB/s
 flush latency                               7 cycles after the NDR
 =========================================== ==================================
 
-In the parked runs the lanes carry two packets a cycle, but 3 to 4% of the
-lane-1 slots hold flushes, because the generator sends a parking stream a
-new flush as soon as its last one is answered. With the release slot the
-answers come sooner, so the 24% run sends 795 flushes against 627 before
-and takes fewer writes. The run fails when the lanes
-take fewer than 1.98 packets a cycle, when the RwD headers fall more than
-0.01 a cycle behind the writes taken, or when an OCCUPANCY read every 1,000
-cycles reaches 224, the reset value of ``T(0)``. A release shortfall of 0.01
-a cycle parks 200 more packets over the window, so the occupancy bound
-catches it even where the rate check does not.
+The parking run offers two packets a cycle. In its lane-1 cases every
+parking packet is on lane 1, and 3 to 4% of the lane-1 slots hold flushes,
+because the generator sends a parking stream a new flush as soon as its last
+one is answered. In its either-lane cases each lane packet comes from one of
+four parking streams with a fixed chance; these send ordered writes with a
+flush after every 16, the other streams relaxed writes, with line addresses
+round the ports and NDRs 8 to 24 cycles after each header. A case fails when
+the lanes take fewer than 1.98 packets a cycle, when the RwD headers fall
+more than 0.01 a cycle behind the writes taken, or when an OCCUPANCY read
+every 1,000 cycles reaches 224, the reset value of ``T(0)``. A release
+shortfall of 0.01 a cycle parks 200 more packets over a 20,000-cycle
+window, so the occupancy bound catches it even where the rate check does
+not.
 
-The parking run puts every parking packet on lane 1. We also measured with a
-local variant of its generator that is not part of the testbench: two
-packets offered a cycle with line addresses round robin over the ports,
-NDRs 8 to 24 cycles after each header, returned credits used 1 to 2 cycles
-later, and each lane packet from one of four parking streams with a fixed
-chance. The parking streams send ordered writes with a flush after every 16
-writes, the others relaxed writes. The same pass rule applies over 12,000
-cycles (seeds 1 to 3):
-
-=================== ============= ============= ============ ==============
-parked              packets       writes        RwD headers  OCCUPANCY max
-                    a cycle       a cycle       a cycle
-=================== ============= ============= ============ ==============
-26%, shared slots   1.836         1.808         1.787        413
-26%                 1.996-1.997   1.953-1.954   1.953-1.954  27
-49-50%              1.899-1.940   1.841-1.882   1.840-1.882  64-80
-=================== ============= ============= ============ ==============
-
-At 50% the rule is not met. The lanes are held by ``park_room`` in 350 to
-600 cycles of the window, while the engine offers a release in 98% of the
-cycles. The banks are the limit. Each park writes one bank and each release
-reads one, and with a flush parked behind every 16 writes the parks reach
-1.03 a cycle at two packets a cycle and 50% of the writes parked. That is
-2.06 accesses a cycle on two single-port banks, so 50% cannot be carried on
-both lanes without a way to release a packet without its two accesses. About
-49% is the highest fraction the banks can carry at 1.98 packets a cycle, and
-only with no bank cycle lost.
+At 50% parked on either lane the rule is not met, and the lanes' ready is
+low in 580 cycles of the 12,000. The banks are the limit. Each park writes
+one bank and each release reads one, and with a flush parked behind every
+16 writes the parks reach 1.03 a cycle at two packets a cycle and 50% of the
+writes parked. That is 2.06 accesses a cycle on two single-port banks. The
+interface specification ("Throughput") gives the highest parked share that
+the banks can carry.
 
 A generic Yosys synthesis of ``wot_admit`` (24 streams, clock gates as
 black boxes) gives a longest path of 31 levels, and an ``abc -D 1176``
-mapping to the ASAP7 RVT slow-corner cells gives 17 levels by ``ltp`` (29
-and 17 in the same count before the release slot, which earlier counts gave
-as 30 and 18). Its longest path still runs from ``lane_packet`` through
-``lanes_advance``. ``wot_steer`` maps to 11 levels (12 before) and grows from
-175 to 363 um2 in the same mapping. The stage-2 timing has not been run
-through STA yet.
+mapping to the ASAP7 RVT slow-corner cells gives 17 levels by ``ltp``. Its
+longest path runs from ``lane_packet`` through ``lanes_advance``.
+``wot_steer`` maps to 11 levels and 363 um2 in the same mapping. The
+stage-2 timing has not been run through STA on its own; the block's layout
+runs time it.

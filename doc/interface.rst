@@ -176,12 +176,12 @@ The block takes two packets a cycle. With every write relaxed, or with
 ordered writes whose older epochs are answered, two writes a cycle leave on
 the ports (108.8 GB/s of 64-byte lines at 850 MHz) while each port holds
 credits and tags. Parked packets are released through an issue slot of their own.
-With parking packets on either lane, the lanes take two packets a cycle
-(writes and the flushes among them) while up to about 44% of the writes are
-parked. Beyond that the two hold-buffer banks are the limit, because every
-park writes one and every release reads one, and at 50% parked two packets a
-cycle would need about 2.06 accesses a cycle of their two. The testbench's
-parking run gives these rates:
+With parking packets on either lane, the two hold-buffer banks are the
+limit, because every park writes one and every release reads one: at 50%
+parked two packets a cycle would need about 2.06 accesses a cycle of their
+two, so about 49% parked is the most they can carry at 1.98 packets a cycle,
+and only with no bank cycle lost. The testbench's parking run gives these
+rates:
 
 =========================== ======= ================= ================
 parking packets on          parked  packets a cycle   writes a cycle
@@ -190,10 +190,11 @@ lane 1                      24%     1.985             1.945
 lane 1                      49%     1.998             1.966
 either lane                 28%     1.995             1.948
 either lane                 50%     1.901             1.844
-=========================== ======= ================= ================ These rates need the addresses to spread
-over the ports. Writes that all steer to one port leave at 15 in 16 cycles
-(every cycle with the timeout at 0), and at about one in two cycles while
-their NDRs return on that port.
+=========================== ======= ================= ================
+
+These rates need the addresses to spread over the ports. Writes that all
+steer to one port leave at 15 in 16 cycles (every cycle with the timeout at
+0), and at about one in two cycles while their NDRs return on that port.
 
 Flushes are taken at two a cycle while the port queues have room, and at one
 a cycle on average (15 in 16 with the timeout enabled), because each marker
@@ -241,7 +242,8 @@ at most 8 cycles after the synchronized ``pwr_fail`` is set, nothing is
 parked and every accepted write has completed or been retired, whatever
 configuration packets arrive, and stays high until ``rst_n``. No RwD header leaves after it rises.
 Configuration reads of the write log then give the platform the writes that
-never completed.
+never completed and held a tag. A write retired at the head (kind 6) has no
+log word and is counted in ``TIMEOUTS``.
 
 Responses
 ---------
@@ -279,7 +281,8 @@ address       name         access contents
 
 Error kinds: 1 NDR for a free tag, 2 NDR for a retired tag, 3 decrement of a
 zero count, 4 timeout retirement, 5 NDR opcode other than Cmp, 6 write retired
-at the head of a port whose tags are all retired. An NDR for a free or retired
+at the head of a port whose tags are all retired. A retirement at the head is
+logged with bit 21 at 0, and in A1 it sets the timeout flag. An NDR for a free or retired
 tag is logged as kind 1 or 2 whatever its opcode. The error log keeps the
 first error after STATUS bit 0 is cleared, and a later error sets bit 1.
 ERROR0 and ERROR1 keep the last logged error until the next one is logged.

@@ -223,25 +223,25 @@ slot arbitration to log address and flag lookup  needs a tree  fan-out 274 net
 The claim decision drives every flag flop, and the slot arbitration drives the
 256-way flag lookup, so both need buffer trees from placement before these
 paths can be signed off. The logic ahead of each high-fan-out net is within
-half the cycle. Placed timing has not been run.
+half the cycle. Placed timing of the port alone has not been run; the block's
+layout runs time these paths.
 
 Size
 ----
 
-Generic Yosys synthesis of one port gives 7,543 cells (1,438 flops, 15 clock
-gates, one ``wot_sram_256x64`` and one ``wot_rf_128x64``). Mapped to ASAP7 RVT
-it is 7,714 cells and about 905 um2 without the macros, so the eight ports
-alone take about 7,200 um2 of the 8,000 um2 of cells in the first floorplan
-estimate. The tag flags with their lookup and pick are about 5,100 generic
-cells, and the issue queue about 1,700.
+Generic Yosys synthesis (Yosys 0.69, ``synth -flatten``, 24 streams, the
+memories and clock gates as black boxes) of one port gives 7,877 cells:
+1,441 flops, 15 clock gates, one ``wot_sram_256x64`` and one
+``wot_rf_128x64``. Mapped to ASAP7 RVT slow-corner cells with ``abc -D
+1176`` it is 7,559 cells and about 1,009 um2 without the macros, so the
+eight ports take about 8,100 um2. The tag flags with their lookup and pick
+are about 5,100 generic cells, and the issue queue about 1,700. The
+every-tag-retired flag is a 256-input AND tree of eight levels and its flop,
+252 generic cells.
 
-The every-tag-retired flag adds 252 generic cells to the tags (a 256-input
-AND tree of eight levels and its flop). With the Yosys release now in use the
-whole port goes from 7,585 to 7,871 generic cells and from 1,438 to 1,441
-flops. The free-tag pick stays at 25 generic levels when ``wot_port_tags``
-is mapped alone. Mapped as a whole port, the longest path is 26 levels before
-and 27 after, and the extra level is on that unchanged pick, so it comes from
-the mapping. The flag as an OR input of ``head_go`` adds one level from the
-slot arbitration to the flag lookup (25 to 26), and the head retirement's kind
-adds one from the claim decision to the detail clock gate (20 to 21). Placed
-timing has not been run on the change.
+The free-tag pick is 25 generic levels when ``wot_port_tags`` is mapped
+alone, and 27 when the whole port is mapped; that path is the port's
+longest. The flag as an OR input of ``head_go`` gives 26 levels from the
+slot arbitration to the flag lookup, and the head retirement's kind 21 from
+the claim decision to the detail clock gate. The port's placed timing is
+read only in the block's layout runs.

@@ -31,15 +31,14 @@ The mends, in the RTL of A0 and so of A1:
 
 - A port whose 256 tags are all retired by lost NDRs retires a write that
   reaches the head of its queue there, without a header (error kind 6,
-  counted in `TIMEOUTS`, its flush answered with status 1). Before, that
-  write waited for good, and every flush of every stream waited behind its
-  markers, so `pwr_fail_done` never rose. A retired tag is still never given
-  to a new write before its late NDR frees it.
-- Configuration packets no longer count as work for `pwr_fail_done`, which
-  now rises at most 8 cycles after the synchronized `pwr_fail` once nothing
-  is parked and every write has completed or been retired.
+  counted in `TIMEOUTS`, its flush answered with status 1), so the flushes
+  behind its markers are answered and `pwr_fail_done` rises. A retired tag
+  is never given to a new write before its late NDR frees it.
+- Configuration packets do not count as work for `pwr_fail_done`, which
+  rises at most 8 cycles after the synchronized `pwr_fail` once nothing is
+  parked and every write has completed or been retired.
 - A release has an issue slot of its own, and steering pushes up to three
-  entries a cycle, so parks on either lane no longer lose issue slots.
+  entries a cycle, so parks on either lane lose no issue slots.
 
 Figures of the RTL at this commit (`make bench`, sign-off's design and bench
 groups, run bench-5):
@@ -62,8 +61,8 @@ Open at this commit, and why:
   slot, kept (25% met, 50% at 1.901), and 16-entry park queues on top
   (1.938 to 1.966 at 49% to 50%, not kept). Every park writes one of the two
   single-port hold-buffer banks and every release reads one, so at 50%
-  parked two packets a cycle need about 2.06 accesses a cycle of their two;
-  the rule holds up to about 44% parked. The case stays in the bench and
+  parked two packets a cycle need about 2.06 accesses a cycle of their two
+  (the interface specification, "Throughput", gives the share they carry). The case stays in the bench and
   fails (`tb/misses.txt`); `make bench-listed` accepts exactly that failure.
   `signoff/pending` lists the bench, and the coverage, mutant and gate-level
   groups, which need every run to pass and so are not judged while the miss
