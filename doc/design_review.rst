@@ -393,7 +393,9 @@ rows are added as they are found.
        outgrew the machine (route-13's first start, killed at 49.0 GB in
        its second iteration, after the check had passed on release 1.0.1's
        peak). The check now counts swap with memory and holds the mended
-       design's peak, and the machine needs a swap file
+       design's peak, and the machine needs a swap file; route-13's third
+       start ran to its end with 0 violations at a sampled peak of
+       50,425,624 kB resident and swapped, within the held need
        (``runs/route-13.rst``)
    * - D3
      - ``make signoff`` had never run uninterrupted (C3).

@@ -1,14 +1,14 @@
-route-13: the mended RTL through global route
-==============================================
+route-13: the mended RTL through detailed route
+================================================
 
 route-13 is the committed recipe (``make groute``, 12 threads a stage) on the
 RTL of commit 922f8ee: release 1.0.1's RTL with the head retirement at a port
 whose tags are all retired, the admission idle flag that leaves out
 configuration packets, and the release's own issue slot with three pushes a
 cycle in steering. Every flow script and setting is release 1.0.1's, so only
-the synthesis stamp differs (``flow/stage_stamps.txt``). Detailed routing was
-not started: it needs the machine to itself for about two hours, and the work
-had to land first.
+the synthesis stamp differs (``flow/stage_stamps.txt``). Detailed routing
+ran three times: killed for memory, stopped in its third iteration, and run
+to its end with 0 violations (the sections below).
 
 Stages
 ------
@@ -160,10 +160,7 @@ iteration    violations   elapsed     router's peak memory and swap
 ============ ============ =========== ============= =============================
 
 The second start was stopped after 3:22, in the third iteration (60% of its
-windows done), because the work had to land and a stop ends every run. This
-design's detailed routing therefore takes over three and a half hours on its
-12 threads, against 2:00:16 for release 1.0.1, and the stage is still to be
-run to its end. Its first two iterations took 2:29:28 for 43,672 and 6,164
+windows done), because the work had to land and a stop ends every run. Its first two iterations took 2:29:28 for 43,672 and 6,164
 violations, where release 1.0.1's first two iterations left 41,501 and
 5,276.
 
@@ -179,9 +176,57 @@ on this one:
         SwapTotal 0 kB of 0 kB; ... short by 3147708 kB
     route-memory: machine passed: MemTotal plus SwapTotal 83041944 kB (79.2 GiB), need 52635224 kB (50.2 GiB): ...
 
-Not run
--------
+Detailed routing to its end
+---------------------------
 
-Detailed routing to its end. The final stage and its ECO, A1's stepping,
-sign-off, the own checks on a final database, extracted clock targets,
-sign-off's static drop and the views.
+The third start (``make route``, 12 threads, on the same global-route
+database, with the 32 GiB swap file and nothing else running) ran from
+04:31 to 08:59 and ended with 0 violations. Its first two iterations gave
+the earlier starts' counts again (43,672 and 6,164):
+
+============================ ============ =========== =================
+step                         violations   elapsed     router's peak
+============================ ============ =========== =================
+pin access                                0:10:23     2,288 MB
+iteration 0                  43,672       1:08:38     45,567 MB
+iteration 1                  6,164        1:26:10     47,844 MB
+iteration 2                  3,951        1:01:48     47,844 MB
+iteration 3                  77           0:26:22     47,844 MB
+iteration 4 (guides tiles)   4            0:03:34     47,844 MB
+iteration 5 (guides tiles)   4            0:00:18     47,844 MB
+iteration 6 (stubborn tiles) 0            0:06:51     47,844 MB
+detailed route in all        0            4:13:50     47,844 MB
+stage with fill              0            4:28:41     48,991,944 kB
+============================ ============ =========== =================
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 01:17:00, elapsed time = 00:06:51, memory = 43698.68 (MB), peak = 47843.70 (MB)
+    Total wire length = 1010306 um.
+    Total number of vias = 1542858.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 47:42:53, elapsed time = 04:13:50, memory = 43698.85 (MB), peak = 47843.70 (MB)
+    Elapsed time: 4:28:00[h:]min:sec. CPU time: user 178003.03 sys 2069.55 (1119%). Peak memory: 48991944KB.
+    5_3_fillcell                      41           1374 76c6916f6497f9821dce
+
+Wire length is 1,010,306 um, most of it on M3 (323,992 um), M4 (246,751)
+and M2 (205,680), with 5,781 um on M7 and none above. Release 1.0.1's
+detailed routing took 2:00:16, so this design takes more than twice as
+long on the same 12 threads.
+
+A sample every 30 s of the router's resident and swapped memory gave a
+peak of 50,425,624 kB together (at 07:08, in iteration 2), with at most
+1,732,544 kB in swap, while the kernel's available memory reached 0. That
+is below the need that ``flow/flow.mk`` holds (50,538,072 kB, read in the
+second start), so the need and its 2 GiB margin stand for the whole stage.
+
+``runs/route-13/routed.png`` is the routed database with the supply nets
+hidden (``flow/scripts/picture_routed.tcl`` on ``5_route.odb``).
+
+Not run in this record
+----------------------
+
+The final stage and its ECO, A1's stepping, sign-off, the own checks on a
+final database, extracted clock targets, sign-off's static drop and the
+views. They follow in their own run records.

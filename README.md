@@ -25,7 +25,7 @@ the fabric pins on the north edge and the port pins on the south edge.
 **Release 1.0.1 is commit d792e22. A0: SIGNOFF PASS. A1: SIGNOFF PASS.**
 Its figures and recipe are under "Release 1.0.1" below. **The RTL at this
 commit is not release 1.0.1's and is not signed off: it carries three
-mends, and its layout (run route-13) has reached global route, with setup and hold met at its estimates. Its detailed routing was started and stopped unfinished.**
+mends, and its layout (run route-13) has been routed to 0 router violations, with setup and hold met at global route's estimates; its final stage and sign-off are still to run.**
 
 The mends, in the RTL of A0 and so of A1:
 
@@ -74,7 +74,9 @@ Open at this commit, and why:
   parasitics (the repair's own readings), and no overflow. Its clock
   insertion at SS reads 366.0 ps with placement estimates, over the 350 ps
   bar (release 1.0.1's tree read 348.0 by the same estimate and 315.3
-  extracted). Detailed routing of this design takes over three and a half hours on its 12 threads. Its second start ran iterations 0 and 1 (43,672 and 6,164 violations, 1:01:30 and 1:27:58) and had done 60% of iteration 2 after 3:22 when the work had to land, so it was stopped, and it is still to be run to its end. The final stage with its ECO, A1's stepping on the
+  extracted). Its detailed routing ran to its end with 0 violations in
+  4:13:50 on its 12 threads (release 1.0.1: 2:00:16); `runs/route-13/routed.png`
+  is the routed database. The final stage with its ECO, A1's stepping on the
   new A0 database, the sign-off of both revisions, the own checks and the
   views are still to come.
 - **Memory for detailed routing.** The router on its 12 threads needs more
@@ -83,7 +85,11 @@ Open at this commit, and why:
   iteration, although the memory check had passed on release 1.0.1's peak.
   A machine that builds this commit needs swap. A swap file of 32 GiB was
   added for the second start (`fallocate`, `mkswap` and `swapon`, as root),
-  and `scripts/route_memory_check.sh` now counts swap with memory. In its first three iterations the router held at most 50,538,072 kB resident and swapped together (a sample every 30 s), with up to 1,794,944 kB in swap. `flow/flow.mk` holds that figure as the need, with a 2 GiB margin. The later iterations were not run, so the need may still grow.
+  and `scripts/route_memory_check.sh` now counts swap with memory. `flow/flow.mk` holds 50,538,072 kB, resident and swapped together (a
+  sample every 30 s of the second start's first three iterations), as the
+  need, with a 2 GiB margin. The start that ran to the end peaked at
+  50,425,624 kB, with at most 1,732,544 kB in swap, so the need holds for
+  the whole stage.
 - `signoff run --release` cannot pass while `signoff/pending` has rows.
 - CI took 25:35 in a clean clone of fede28b (`runs/ci-1.rst`, ci-9),
   over the aim of 20 minutes. Global placement of the mended RTL takes
