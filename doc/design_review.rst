@@ -402,7 +402,10 @@ rows are added as they are found.
      - major
      - None needed in the flow: the stages take under six hours on this
        machine once nothing else runs beside detailed routing.
-     - rebuild-1
+     - rebuild-1 (release 1.0.1: 5:48:37 in all). The mended design's
+       stages take longer: detailed routing 4:28:41 and the final stage
+       2:08 in route-13, so a whole ``make signoff`` of it takes about
+       nine and a half hours; not yet run in one piece
    * - D4
      - The README named a tag, which does not travel with the repository.
      - minor
@@ -436,6 +439,23 @@ rows are added as they are found.
        ``make views-check`` (A0) and the A1 line fail on any absolute path
        of the checkout or build folder in a text view.
      - the views of rebuild-1
+   * - D8
+     - The ECO's clock-leaf step moves to a leaf's twin the half of the
+       sinks with the larger coordinate, whatever side the driver is on, so
+       a leaf whose driver lies beyond its sinks keeps the farthest ones.
+     - major
+     - Open: the twin is to take the half of the sinks farther from the
+       driver, and the final stage runs again from the routed database.
+     - route-13's A0 sign-off: 3 clock pins at 105.96 ps of slew at TT,
+       against 60 (``runs/route-13.rst``, section "Sign-off of A0")
+   * - D9
+     - The final stage repairs hold on estimates before the changed nets
+       are routed, and only logs the hold that extraction reads after the
+       splice.
+     - major
+     - Open: a hold repair, or a failure, on the splice's extraction.
+     - route-13: +5.1 ps at the repair, -5.7 ps at FF after the splice
+       and in sign-off, on 3 endpoints (``runs/route-13.rst``)
 
 Speed grade g1000
 -----------------

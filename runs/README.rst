@@ -48,7 +48,7 @@ g1000-b0  25a166f                global route        -18.5    -181     +5.5     
 g1000-c1  25a166f                global route, DRT 0 -20.5    -148     +3.9      0        41,351 four RTL patches on the grade's outline (56,339 um2): 151,058 cells, 53.6%, SLVT 4.7%; IR 2.14% placed, 2.15% on the tree; insertion 380.2 ps est.
 r6-mmap   25a166f                DRT iteration 0     n/a      n/a      n/a       0        41,351 g1000-c1's first iteration on 6 threads: 44,866,704 kB resident, 44,273,316 kB with the mmap threshold fixed; projected route peak 1.6 GiB under free memory
 bench-5   97bdf7a                testbench, sign-off n/a      n/a      n/a       n/a      n/a    three mends; 11 of 12 runs, the listed miss fails: either-lane parking 1.995 packets a cycle at 28% parked, 1.901 at 50%
-route-13  922f8ee                detailed route      +20.1    0        +10.0     0        0      mended RTL, release 1.0.1's recipe: 148,572 cells, 54.5%, SLVT 3.27%, spares 2.23%; ref_clk shift window 4.5 ns; router killed at 49.0 GB without swap; with swap 0 violations in 4:13:50, 50.4 GB resident and swapped
+route-13  922f8ee, 5412010       GDS, sign-off run   +20.6    0        -5.7      0        0      mended RTL, release 1.0.1's recipe; router 0 violations in 4:13:50 with swap (50.4 GB); A0 and A1 SIGNOFF FAIL: hold at FF on 3 endpoints, clock slew 106 ps at TT on 3 pins, both from the final stage's ECO
 ci-9      fede28b                global placement    n/a      n/a      n/a       n/a      n/a    clean-clone CI in 25:35 on the mended RTL: design 4:36 on 3 threads, place 22:32 on 12, early 3:02 on 14
 ========= ====================== =================== ======== ======== ========= ======== ====== ===================================================================
 
@@ -58,9 +58,8 @@ trials, cts-1 and cts-2), ``route.rst`` (route-1 to route-10, eco-1), ``trial-11
 ``signoff.rst`` (the whole sign-off run on route-3). route-5's WNS, TNS
 and hold are sign-off's (``--only`` some checks, listed in its record), and
 its DRC figure is the router's count; route-7's, route-8's and route-10's DRC figures are sign-off drc's judged markers in its 105 sampled windows, and route-12's in 114 of 570 windows. From route-3 on, WNS,
-TNS and hold are sign-off's, after extraction, except route-13's, which are
-the repair's readings at global route; the rows above route-3 are the
-flow's estimates. Route-13's DRC figure is the router's count at the end of detailed routing, and route-3's the router's count after its first
+TNS and hold are sign-off's, after extraction; the rows above route-3 are the
+flow's estimates. Route-13's DRC figure is sign-off drc's, and route-3's the router's count after its first
 iteration.
 
 ``signoff.csv`` is generated: ``signoff run --record`` wrote it in

@@ -1,5 +1,5 @@
-route-13: the mended RTL through detailed route
-================================================
+route-13: the mended RTL through the final stage and sign-off
+==============================================================
 
 route-13 is the committed recipe (``make groute``, 12 threads a stage) on the
 RTL of commit 922f8ee: release 1.0.1's RTL with the head retirement at a port
@@ -221,12 +221,149 @@ peak of 50,425,624 kB together (at 07:08, in iteration 2), with at most
 is below the need that ``flow/flow.mk`` holds (50,538,072 kB, read in the
 second start), so the need and its 2 GiB margin stand for the whole stage.
 
-``runs/route-13/routed.png`` is the routed database with the supply nets
-hidden (``flow/scripts/picture_routed.tcl`` on ``5_route.odb``).
+Final stage
+-----------
 
-Not run in this record
-----------------------
+``make final`` (the ECO on the routed database, 8 threads) ran from 14:29
+to 16:37 on 29 December (2:08 against 1:18:41 in rebuild-1), with the
+router's database and stamps of the sections above. Extraction of the
+filled database left hold to repair:
 
-The final stage and its ECO, A1's stepping, sign-off, the own checks on a
-final database, extracted clock targets, sign-off's static drop and the
-views. They follow in their own run records.
+.. code-block:: text
+
+    [INFO FLW-0960] Before the ECO: setup 20.6 ps, hold 2.0 ps, slew violations 0, capacitance violations 0
+    [INFO RSZ-0034] Found 13 slew violations.
+    [INFO RSZ-0038] Inserted 13 buffers in 13 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 18 endpoints with hold violations.
+        final |       0 |      24 |            0 |    +0.0% |   5.134 |   0.000 | g_port[0].u_port/dump_data[5]$_SDFF_PN0_/SI
+    [INFO RSZ-0032] Inserted 24 hold buffers.
+    [INFO FLW-0968] 41 new, resized or moved cells; 45 nets with wires over them are routed again.
+    [INFO FLW-0964] 126 nets changed and are routed again.
+
+Four clock leaves got an ECO twin (``FLW-0963``, 61.8 to 79.2 ps at their
+sinks). The 126 nets were routed with every other net held (264, 29, 14,
+5, 5, 0 violations in the held session) and the tail ran two repair rounds:
+
+.. code-block:: text
+
+    Round 1: 1182 violations in 49 boxes, 25 new (Corner Spacing 8, Lef58SpacingEndOfLine 2, Lef58EolKeepOut 13, Metal Spacing 1, Min Width 1); 20 nets
+    Round 2:  773 violations in 26 boxes, 16 new (Metal Spacing 1, Lef58EolKeepOut 10, Lef58SpacingEndOfLine 3, Min Width 1, Corner Spacing 1); 7 nets
+    Round 3:  461 violations in 15 boxes,  0 new; 0 nets; 7 found again where the last round had them
+
+Round 3's seven marks lie on two places of M3 (``g_port[1].u_port/u_count``
+at (99.72, 31.52) um and ``u_hold`` at (116.73, 151.60) um) and are listed
+in ``6_1_eco_persistent_3.txt`` for the whole-die check of sign-off, which
+checks each mark again in a small box.
+
+``runs/route-13/layout.png`` is the final database with the supply nets
+hidden (``make picture-final``).
+
+Sign-off of A0
+--------------
+
+``make signoff`` at commit 5412010 (the final database above, A0 line on 8
+threads beside the A1 line on 7) started at 17:21. A0's whole run ended at
+18:22 with **SIGNOFF FAIL**: 22 checks pass, ``slack`` and ``clocks`` fail,
+and ``bench``, ``coverage``, ``mutants`` and ``gatesim`` are open on the
+rows of ``signoff/pending`` (the bench's listed miss, ``park50_either`` at
+1.901 packets a cycle).
+
+.. code-block:: text
+
+    fail hold/func/FF: -0.005654 ns (at least 0), u_hold/release_packet[32]$_SDFF_PN0_/QN to u_admit/issue_entry[0]$_SDFF_PN0_/D; 3 of 35893 endpoints miss, by 0.00702 ns in all
+    fail hold/shift/FF: (the same)
+    fail slew/func/TT: 105.96 ps (at most 60), u_hold/release_packet[91]$_SDFF_PN0_/CLK; 3 of 17371 pins over
+    fail slew/shift/TT: (the same)
+    SIGNOFF FAIL meagre_wot (not signed off): 22 passed; failed: slack, clocks; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+**Clock slew.** The three pins over the bar are release-path flops of the
+hold buffer on the leaf ``clkbuf_3_4_0_u_hold/buffer0_clk``. The ECO's
+clock-leaf step gave that leaf a twin because its sinks read 78.9 ps at SS
+(``FLW-0963``). The step orders a leaf's sinks along the longer axis of
+their spread and moves the half with the larger coordinate to the twin,
+placed at their centre, whatever side the driver is on. Here the driver
+sits at x = 175.4 um, east of all its sinks, so the step moved the three
+nearest sinks (x = 101 to 123 um) to the twin at x = 115.1 um and left the
+three farthest, near x = 82 um, on the driver 94 um away, which made their
+slew worse. This was read from the final database (``release_packet[91]``
+at x = 81.7 um on ``clknet_3_4_0_u_hold/buffer0_clk``, driver at
+x = 175.4 um). The fix is in the step: the half farther from the driver
+goes to the twin.
+
+**Hold at FF.** Three endpoints of the release's issue slot, from
+``u_hold/release_packet`` to ``u_admit/issue_entry[0]``, ``[10]`` and
+``[4]``, miss by 5.7, 1.1 and 0.3 ps. Extraction before the ECO read hold
+at +2.0 ps; after the clock-leaf and scan steps the hold repair started at
+-19.3 ps (``issue_entry[12]``) and reached +5.1 ps on its estimates, with
+``EST-0027`` (wire-load models) in its log. After the 126 nets were routed,
+the splice's extraction read -5.7 ps, and the tail's rounds repair only
+router marks, not timing:
+
+.. code-block:: text
+
+    [INFO FLW-0960] After the ECO: setup 20.7 ps, hold -5.7 ps, slew violations 0, capacitance violations 0   (6_1_eco_splice)
+    [INFO FLW-0960] After the ECO: setup 20.6 ps, hold -5.7 ps, ...                                         (after rounds 1 and 2)
+
+The final stage wrote its database with the miss, since it logs the
+figure without failing on it. Why the routed paths came out 10.8 ps below
+the repair's estimate was not traced; the three paths have no new cell,
+so the change is in their clocks or in the wires routed again. Both
+misses are for the final stage to repair from the routed database: the
+twin's choice of sinks, and a hold repair after the splice's extraction.
+
+Passing figures of A0 (sign-off's run):
+
+================================ ==========================================================
+figure                           route-13 A0
+================================ ==========================================================
+setup at func SS                 +20.6 ps (``g_port[1]`` queue room to ``g_port[7]`` queue entry)
+setup at TT, FF; shift SS        +289.4, +395.2; +234.9 ps
+hold at SS, TT                   +19.5, +4.0 ps
+port skew at SS                  25.8 ps (at most 58.8), mean clock arrival 299.8 ps
+routing, lvs, drc                pass: 0 opens, shorts, rule violations; nothing above M7
+static drop                      VDD 2.54% (17.8 mV), VSS 2.32%, at 121.7 mW
+die                              295.650 x 186.300 um, 55,080 um2; core 291.330 x 181.980 um
+utilization (sign-off's count)   54.6%
+cells                            132,659 synthesized (111,585 by the size count), 148,613 placed
+wire                             1,010,223 um, 1,543,468 vias
+bench goals                      108.8 GB/s, flush latency 7 cycles
+================================ ==========================================================
+
+This run's ``--record`` wrote route-13's figures into ``runs/signoff.csv``
+(without the parking figures, which the failing bench run does not give).
+That copy is not committed: the file keeps release 1.0.1's figures until a
+sign-off of the mended layout passes.
+
+A1
+--
+
+A1's line (``make a1`` on 7 threads on the final database above) connected
+both changes from spares, metal and via only: admission 12 spare cells,
+sticky flag 10 (``FLW-0980``), 61 nets routed again, and one repair round
+whose check found no new mark. Its sign-off ended at about 19:20 with
+**SIGNOFF FAIL**: 23 checks pass, ``frozen`` among them (12 of 12), and
+``slack`` and ``clocks`` fail on A0's misses, which A1 keeps (hold at FF
+-5.656 ps on 3 of 35,894 endpoints, the same 3 clock pins at 105.96 ps);
+the bench, coverage, mutant and gate-level groups are open on the listed
+miss.
+
+Own checks and views
+--------------------
+
+When this record was written (19:30), A0's line had run these of its own
+checks after its sign-off:
+
+* ``make route-check``: the tiles marked 1,584 places on the final
+  database and none was marked again in its box (648 boxes in four parts):
+  passes.
+* ``make bench-listed``: every failure of the 12 runs is the listed miss
+  ``park50_either`` (1.901 packets a cycle at 50.1% parked): passes.
+* ``make fourstate`` and ``make scan-shift`` were running; their results,
+  ``clock-targets``, ``final-check``, ``a1-trial``, the views and their
+  check, and A1's own checks and views, were not read before the work had
+  to land, and the stop ends those runs. They run again with the next
+  final stage. The A1 trial on ``5_route.odb`` (not the final database)
+  fitted both changes: admission 12 gates, sticky flag 9 gates and a flop,
+  both cones proven, credit path +510.8 ps and status path +348.5 ps at SS
+  with placement parasitics.

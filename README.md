@@ -25,7 +25,18 @@ the fabric pins on the north edge and the port pins on the south edge.
 **Release 1.0.1 is commit d792e22. A0: SIGNOFF PASS. A1: SIGNOFF PASS.**
 Its figures and recipe are under "Release 1.0.1" below. **The RTL at this
 commit is not release 1.0.1's and is not signed off: it carries three
-mends, and its layout (run route-13) has been routed to 0 router violations, with setup and hold met at global route's estimates; its final stage and sign-off are still to run.**
+mends. Its layout, run route-13 (`runs/route-13.rst`, final database at
+commit 5412010), is built through the final stage and A1's stepping. A0's
+sign-off gives SIGNOFF FAIL: hold at FF misses by 5.7 ps on three
+endpoints of the release's issue slot, and three clock pins read 106 ps
+of slew at TT against 60, both left by the final stage's ECO; the bench,
+coverage, mutant and gate-level groups are open on the bench's listed
+miss.**
+
+![Layout of the mended RTL](runs/route-13/layout.png)
+
+`runs/route-13/layout.png` is route-13's final database, drawn with the
+supply nets hidden (`make picture-final`).
 
 The mends, in the RTL of A0 and so of A1:
 
@@ -68,17 +79,27 @@ Open at this commit, and why:
   groups, which need every run to pass and so are not judged while the miss
   stands. The interface specification ("Throughput") gives the measured
   rates.
-- **The layout of the mended RTL.** Run route-13 (`runs/route-13.rst`) built the
-  mended RTL through global route with the committed recipe: setup repaired
-  to its 20 ps margin at func SS and hold to +10.0 ps at FF with global-route
-  parasitics (the repair's own readings), and no overflow. Its clock
-  insertion at SS reads 366.0 ps with placement estimates, over the 350 ps
-  bar (release 1.0.1's tree read 348.0 by the same estimate and 315.3
-  extracted). Its detailed routing ran to its end with 0 violations in
-  4:13:50 on its 12 threads (release 1.0.1: 2:00:16); `runs/route-13/routed.png`
-  is the routed database. The final stage with its ECO, A1's stepping on the
-  new A0 database, the sign-off of both revisions, the own checks and the
-  views are still to come.
+- **The layout of the mended RTL: two sign-off misses from the final
+  stage.** Route-13 (`runs/route-13.rst`) built the mended RTL with the
+  committed recipe: no overflow at global route, detailed routing to 0
+  violations in 4:13:50 on 12 threads (release 1.0.1: 2:00:16), and the
+  final stage's ECO in 2:08. A0's sign-off (commit 5412010) passes 22
+  checks, setup among them (+20.6 ps at func SS), with the static drop at
+  2.54% and port skew 25.8 ps, and fails two:
+  - `clocks`: 3 of 17,371 clock pins read 105.96 ps of slew at TT (bar
+    60). The ECO's clock-leaf step (`flow/scripts/route_eco.tcl`) gives a
+    slow leaf a twin and moves to it the half of the sinks with the larger
+    coordinate, whatever side the driver is on; on one hold-buffer leaf
+    the driver lies east of every sink, so the farthest sinks stayed on it.
+  - `slack`: hold at FF is -5.7 ps on 3 of 35,893 endpoints, from
+    `u_hold/release_packet` to `u_admit/issue_entry` (total 7.0 ps). The
+    ECO's repair reached +5.1 ps on its estimates, the routed nets read
+    -5.7 ps after extraction, and the stage has no hold repair after that.
+  Both are for the final stage to repair on the routed database: the twin
+  takes the sinks far from the driver, and hold is repaired again after
+  the splice's extraction. A rerun of the final stage (about 2 hours) and
+  of sign-off (about 1 hour 10 minutes) follows from `5_route.odb`; neither
+  could run before this work had to land.
 - **Memory for detailed routing.** The router on its 12 threads needs more
   memory for the mended design than the machine's 47.2 GiB: its first start
   was killed by the kernel at 49,002,900 kB resident, in the second
