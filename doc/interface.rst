@@ -176,12 +176,13 @@ The block takes two packets a cycle. With every write relaxed, or with
 ordered writes whose older epochs are answered, two writes a cycle leave on
 the ports (108.8 GB/s of 64-byte lines at 850 MHz) while each port holds
 credits and tags. Parked packets are released through an issue slot of their own.
-With parking packets on either lane, the two hold-buffer banks are the
-limit, because every park writes one and every release reads one: at 50%
+With parking packets on either lane the lanes take two packets a cycle up
+to about 44% of the writes parked. Above that the two hold-buffer banks
+bind, because every park writes one and every release reads one: at 50%
 parked two packets a cycle would need about 2.06 accesses a cycle of their
-two, so about 49% parked is the most they can carry at 1.98 packets a cycle,
-and only with no bank cycle lost. The testbench's parking run gives these
-rates:
+two, so about 49% parked at 1.98 packets a cycle is their ceiling, with no
+bank cycle lost, and the design does not reach it. The testbench's parking
+run gives these rates:
 
 =========================== ======= ================= ================
 parking packets on          parked  packets a cycle   writes a cycle

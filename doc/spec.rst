@@ -142,7 +142,8 @@ resource on the write path carries at least two writes a cycle at this rate:
 * The hold buffer carries one park and one release a cycle on average (see
   below) on two single-port banks, so at most half of the writes could be
   parked if no bank cycle were lost. The interface specification
-  ("Throughput") gives the share the banks carry with parks on either lane.
+  ("Throughput") gives the parked share up to which two packets a cycle
+  hold with parks on either lane.
 
 The stream count does not enter this figure.
 

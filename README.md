@@ -73,7 +73,8 @@ Open at this commit, and why:
   (1.938 to 1.966 at 49% to 50%, not kept). Every park writes one of the two
   single-port hold-buffer banks and every release reads one, so at 50%
   parked two packets a cycle need about 2.06 accesses a cycle of their two
-  (the interface specification, "Throughput", gives the share they carry). The case stays in the bench and
+  (the interface specification, "Throughput", gives the parked share up to
+  which two packets a cycle hold). The case stays in the bench and
   fails (`tb/misses.txt`); `make bench-listed` accepts exactly that failure.
   `signoff/pending` lists the bench, and the coverage, mutant and gate-level
   groups, which need every run to pass and so are not judged while the miss
