@@ -95,8 +95,8 @@ $(STAMPS)/route: FORCE
 	@STAMP_TEXT="threads $(FLOW_STAGE_CORES)" $(STAMP) $@ "ROUTING|DETAILED ROUTING"
 
 $(STAMPS)/final: FORCE
-	@STAMP_TEXT="$(ECO_REPAIR_ROUNDS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) threads $(FLOW_FINAL_CORES)" $(STAMP) $@ "ROUTING|DETAILED ROUTING|FINISHING" \
-	  flow/scripts/layer_rc.tcl $(wildcard flow/scripts/route_eco*.tcl)
+	@STAMP_TEXT="$(ECO_REPAIR_ROUNDS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_TIMING_PASSES) $(ECO_TIMING_FLOOR_PS) threads $(FLOW_FINAL_CORES)" $(STAMP) $@ "ROUTING|DETAILED ROUTING|FINISHING" \
+	  flow/scripts/layer_rc.tcl $(wildcard flow/scripts/route_eco*.tcl) scripts/eco_timing_state.sh
 
 # MEMORY FOR DETAILED ROUTING
 # The router on its 12 threads needs more than the machine's 47.2 GiB for the
@@ -208,7 +208,7 @@ ECO_FIRST_ROUND ?= 1
 .PHONY: route-eco route-eco-tail route-eco-finish route-check
 route-eco:
 	test -s $(FLOW_RESULTS)/5_route.odb
-	rm -f $(FLOW_RESULTS)/6_1_eco_nets.txt $(FLOW_RESULTS)/6_1_eco_repair_*.txt
+	rm -f $(FLOW_RESULTS)/6_1_eco_nets.txt $(FLOW_RESULTS)/6_1_eco_repair_*.txt $(FLOW_RESULTS)/6_1_eco_state.txt
 	$(ORFS_FINAL) do-6_1_fill do-6_1_fill.sdc
 	$(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_extract.tcl RUN_LOG_NAME_STEM=6_1_eco_extract
 	$(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_1_eco
@@ -218,20 +218,56 @@ route-eco:
 	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_splice.tcl RUN_LOG_NAME_STEM=6_1_eco_splice && \
 	  $(MAKE) --no-print-directory route-eco-tail; \
 	else echo "route-eco: nothing to repair, 6_1_fill.odb unchanged"; fi
+	$(MAKE) --no-print-directory route-eco-timing
 	$(MAKE) --no-print-directory route-eco-finish
 
 route-eco-tail:
 	test -s $(FLOW_RESULTS)/6_1_fill.odb
 	test -s $(FLOW_RESULTS)/6_1_eco_nets.txt
 	round=$(ECO_FIRST_ROUND); while true; do \
-	  ECO_ROUND=$$round $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_check.tcl RUN_LOG_NAME_STEM=6_1_eco_check_$$round || exit 1; \
+	  ECO_ROUND=$$round ECO_TAG=$(ECO_TAG) $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_check.tcl RUN_LOG_NAME_STEM=6_1_eco_check$(ECO_TAG)_$$round || exit 1; \
 	  test -e $(FLOW_RESULTS)/6_1_eco_repair.txt || exit 1; \
 	  test -s $(FLOW_RESULTS)/6_1_eco_repair.txt || break; \
 	  if [ $$round -gt $(ECO_REPAIR_ROUNDS) ]; then echo "Violations remain after $(ECO_REPAIR_ROUNDS) repair rounds."; exit 1; fi; \
-	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_repair.tcl RUN_LOG_NAME_STEM=6_1_eco_repair_$$round || exit 1; \
-	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_held.tcl RUN_LOG_NAME_STEM=6_1_eco_held_$$round || exit 1; \
-	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_splice.tcl RUN_LOG_NAME_STEM=6_1_eco_splice_$$round || exit 1; \
+	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_repair.tcl RUN_LOG_NAME_STEM=6_1_eco_repair$(ECO_TAG)_$$round || exit 1; \
+	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_held.tcl RUN_LOG_NAME_STEM=6_1_eco_held$(ECO_TAG)_$$round || exit 1; \
+	  $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_splice.tcl RUN_LOG_NAME_STEM=6_1_eco_splice$(ECO_TAG)_$$round || exit 1; \
 	  round=$$((round + 1)); \
+	done
+
+# TIMING PASSES
+# The first pass repairs on the routed database's extraction, with the nets
+# that it changes (new clock twins, hold and slew buffers) at the wire-load
+# estimate (EST-0027), and each splice then extracts the result. route-13's
+# first pass repaired hold from -19.3 to +5.1 ps on those figures; its
+# splice's extraction read -5.7 ps at the fast corner on 3 endpoints
+# (u_hold/release_packet to u_admit/issue_entry), as sign-off did (-5.654 ps),
+# and nothing repaired it. So while the last extraction's worst setup or hold
+# slack (6_1_eco_state.txt, judged by scripts/eco_timing_state.sh) is below
+# ECO_TIMING_FLOOR_PS, a timing pass runs route_eco.tcl again with
+# ECO_STEPS=repair on that extraction (the same margins), then held routing,
+# splice and the router's check rounds, named _p<pass>; after
+# ECO_TIMING_PASSES such passes the stage fails. The floor is 1 ps, not 0:
+# route-13's splice and sign-off agreed to 0.05 ps, and 1 ps leaves room
+# for the two extractions to differ on another database.
+ECO_TIMING_PASSES ?= 2
+ECO_TIMING_FLOOR_PS ?= 1
+.PHONY: route-eco-timing
+route-eco-timing:
+	pass=2; while true; do \
+	  scripts/eco_timing_state.sh $(FLOW_RESULTS)/6_1_eco_state.txt $(ECO_TIMING_FLOOR_PS); status=$$?; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 1 ]; then exit 1; fi; \
+	  if [ $$pass -gt $$(( $(ECO_TIMING_PASSES) + 1 )) ]; then echo "Slack stays below $(ECO_TIMING_FLOOR_PS) ps after $(ECO_TIMING_PASSES) timing passes."; exit 1; fi; \
+	  rm -f $(FLOW_RESULTS)/6_1_eco_nets.txt $(FLOW_RESULTS)/6_1_eco_state.txt; \
+	  ECO_PASS=$$pass ECO_STEPS=repair $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_1_eco_p$$pass || exit 1; \
+	  test -e $(FLOW_RESULTS)/6_1_eco_nets.txt || exit 1; \
+	  if [ -s $(FLOW_RESULTS)/6_1_eco_nets.txt ]; then \
+	    $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_held.tcl RUN_LOG_NAME_STEM=6_1_eco_held_p$$pass || exit 1; \
+	    $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco_splice.tcl RUN_LOG_NAME_STEM=6_1_eco_splice_p$$pass || exit 1; \
+	    $(MAKE) --no-print-directory route-eco-tail ECO_TAG=_p$$pass ECO_FIRST_ROUND=1 || exit 1; \
+	  fi; \
+	  pass=$$((pass + 1)); \
 	done
 
 route-eco-finish:

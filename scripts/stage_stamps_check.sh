@@ -29,7 +29,7 @@ for entry in "$root"/*; do
 done
 
 (cd "$work" && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u NUM_STREAMS \
-  -u ECO_REPAIR_ROUNDS -u ECO_SETUP_MARGIN_PS -u ECO_HOLD_MARGIN_PS \
+  -u ECO_REPAIR_ROUNDS -u ECO_SETUP_MARGIN_PS -u ECO_HOLD_MARGIN_PS -u ECO_TIMING_PASSES -u ECO_TIMING_FLOOR_PS \
   make --no-print-directory FLOW_WORK=build/flow "${stages[@]/#/build/flow/stamps/}" > /dev/null) \
   || { echo "stage_stamps_check: FAILED: make of the stamps" >&2; exit 1; }
 

@@ -10,9 +10,20 @@
 # flow/scripts/route_eco_splice.tcl joins that wiring to 6_1_eco_placed.odb.
 # ECO_STEPS names the changes made, in this order (default: all of them):
 # scan ties clock repair.
+# ECO_PASS is the pass of the ECO (default 1). Pass 1 reads the extraction of
+# the routed database (6_1_eco_before.spef); a timing pass (2 and on, made by
+# route-eco-timing in flow/flow.mk with ECO_STEPS=repair) reads the last
+# splice's extraction (6_1_eco_after.spef) and keeps the database before it
+# as 6_1_fill_pre_eco_<pass>.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill_pre_eco.odb
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {![string is integer -strict $eco_pass] || $eco_pass < 1} {
+  error "ECO_PASS is $eco_pass, not a pass number."
+}
+set extraction [expr {$eco_pass == 1 ? "6_1_eco_before" : "6_1_eco_after"}]
+set pre_eco [expr {$eco_pass == 1 ? "6_1_fill_pre_eco.odb" : "6_1_fill_pre_eco_$eco_pass.odb"}]
+file copy -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/$pre_eco
 set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -23,8 +34,8 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 
 source [file join [file dirname [info script]] route_eco_timing.tcl]
-read_extraction 6_1_eco_before
-report_state "Before the ECO"
+read_extraction $extraction
+report_state "Before the ECO (pass $eco_pass)"
 
 # PLACEMENT AND CONNECTIONS BEFORE
 # A net is rerouted when any of its pins changes: a new, resized, moved or
@@ -156,8 +167,13 @@ if {"ties" in $eco_steps} {
 # load; route-3's worst sink read 63.0 ps there and 66.9 ps at the slow
 # corner, on a BUFx12f leaf whose wire set the slew. A leaf whose sinks see
 # more than ECO_CLOCK_LEAF_SLEW_PS at the slow corner gets a twin from the
-# same parent net, which takes the sinks on the far side of the leaf's
-# longer axis, so both stay one level deep.
+# same parent net, which takes the half of the sinks farthest from the
+# leaf's driver (Manhattan distance between cell origins), so both stay one
+# level deep. route-13 split the sinks along the leaf's longer axis and gave
+# the twin the half with the larger coordinate: on clkbuf_3_4_0_u_hold's
+# leaf, whose driver stands at x = 175 um right of all its sinks (81 to
+# 123 um), the twin took the near half and the far sinks stayed on the
+# driver, at 106 ps of slew at the typical corner in sign-off.
 if {"clock" in $eco_steps} {
   set leaf_slew_limit [expr {[info exists ::env(ECO_CLOCK_LEAF_SLEW_PS)] ? $::env(ECO_CLOCK_LEAF_SLEW_PS) : 60}]
   set leaves {}
@@ -184,17 +200,10 @@ if {"clock" in $eco_steps} {
   set twin_index 0
   foreach leaf $leaves {
     lassign $leaf net driver sinks worst
-    set xs {}
-    set ys {}
-    foreach iterm $sinks {
+    lassign [$driver getLocation] driver_x driver_y
+    set ordered [lsort -integer -index 1 [lmap iterm $sinks {
       lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$span_x >= $span_y ? 0 : 1}]
-    set ordered [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+      list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]}]]
     set far [lrange $ordered [expr {[llength $ordered] / 2}] end]
     set twin [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_twin_$twin_index]
     set twin_net [odb::dbNet_create $block clknet_eco_twin_$twin_index]
@@ -362,6 +371,7 @@ foreach name [dict keys $changed] {
 close $stream
 if {$changed_count == 0} {
   utl::info FLW 969 "Extraction shows nothing to repair: the routed database is kept unchanged."
+  write_state
   exit
 }
 utl::info FLW 964 "$changed_count nets changed and are routed again."

@@ -19,6 +19,8 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
+# ECO_TAG names a timing pass's rounds apart from the first pass's (flow.mk).
+set tag [expr {[info exists ::env(ECO_TAG)] ? $::env(ECO_TAG) : ""}]
 set margin [expr {round([expr {[info exists ::env(ECO_CHECK_MARGIN_UM)] ? $::env(ECO_CHECK_MARGIN_UM) : 2}] * $dbu)}]
 
 # Boxes: the die in tiles of ECO_CHECK_TILE_UM (default 30 um), each checked
@@ -67,7 +69,7 @@ foreach key [lsort [dict keys $tiles]] {
     [expr {min([$die xMax], ($tx + 1) * $tile + $overlap)}] [expr {min([$die yMax], ($ty + 1) * $tile + $overlap)}]]
 }
 
-set report $::env(REPORTS_DIR)/6_1_eco_check_$round.rpt
+set report $::env(REPORTS_DIR)/6_1_eco_check${tag}_$round.rpt
 set all [open $report w]
 set index 0
 foreach box $boxes {
@@ -138,7 +140,7 @@ close $stream
 # checks 3 and 4 with it, which the default repeats.
 set previous [dict create]
 set persist_from [expr {[info exists ::env(ECO_CHECK_PERSIST_FROM)] ? $::env(ECO_CHECK_PERSIST_FROM) : 3}]
-set last $::env(REPORTS_DIR)/6_1_eco_check_[expr {$round - 1}].rpt
+set last $::env(REPORTS_DIR)/6_1_eco_check${tag}_[expr {$round - 1}].rpt
 if {$round >= max(2, $persist_from)} {
   if {![file exists $last]} {
     error "Round $round: the last round's report $last is missing."
@@ -201,7 +203,7 @@ foreach violation [read_violations $report] {
 set carry_from [expr {[info exists ::env(ECO_REPAIR_CARRY_FROM)] ? $::env(ECO_REPAIR_CARRY_FROM) : 6}]
 set carried 0
 if {[dict size $repair] > 0 && $round >= max(2, $carry_from)} {
-  set last_list $::env(RESULTS_DIR)/6_1_eco_repair_[expr {$round - 1}].txt
+  set last_list $::env(RESULTS_DIR)/6_1_eco_repair${tag}_[expr {$round - 1}].txt
   if {![file exists $last_list]} {
     error "Round $round: the last round's repair list $last_list is missing."
   }
@@ -220,16 +222,16 @@ if {[dict size $repair] > 0 && $round >= max(2, $carry_from)} {
   close $stream
   utl::info FLW 977 "Round $round: $carried nets of the last round's list carried over."
 }
-foreach file [list $::env(RESULTS_DIR)/6_1_eco_repair.txt $::env(RESULTS_DIR)/6_1_eco_repair_$round.txt] {
+foreach file [list $::env(RESULTS_DIR)/6_1_eco_repair.txt $::env(RESULTS_DIR)/6_1_eco_repair${tag}_$round.txt] {
   set stream [open $file w]
   foreach name [dict keys $repair] {
     puts $stream $name
   }
   close $stream
 }
-set stream [open $::env(REPORTS_DIR)/6_1_eco_persistent_$round.txt w]
+set stream [open $::env(REPORTS_DIR)/6_1_eco_persistent${tag}_$round.txt w]
 foreach violation $persistent {
   puts $stream [join $violation " | "]
 }
 close $stream
-utl::info FLW 975 "Round $round: the router's check found $violations violations in [llength $boxes] boxes, $counted new ones with a net routed in the round ([join [lmap {t n} $types {format "%s %d" $t $n}] {, }]); [dict size $repair] signal nets to route again; [llength $persistent] found again where the last round had them (6_1_eco_persistent_$round.txt)."
+utl::info FLW 975 "Round $round: the router's check found $violations violations in [llength $boxes] boxes, $counted new ones with a net routed in the round ([join [lmap {t n} $types {format "%s %d" $t $n}] {, }]); [dict size $repair] signal nets to route again; [llength $persistent] found again where the last round had them (6_1_eco_persistent${tag}_$round.txt)."

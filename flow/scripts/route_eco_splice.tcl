@@ -3,7 +3,8 @@
 # flow/scripts/route_eco_held.tcl. Reads 6_1_eco_placed.odb (the change, with
 # every other net's wiring as it was), copies each changed net's wire from
 # 6_1_eco_routed.odb, places the filler cells again, extracts, and writes
-# 6_1_fill.odb for the final report.
+# 6_1_fill.odb for the final report, with its parasitics as
+# 6_1_eco_after.spef and its worst slacks as 6_1_eco_state.txt.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_eco_placed.odb 6_1_fill.sdc
 set ::block [ord::get_db_block]
@@ -156,3 +157,4 @@ check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 extract 6_1_eco_after
 report_state "After the ECO"
+write_state

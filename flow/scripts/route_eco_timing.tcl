@@ -24,3 +24,13 @@ proc report_state {when} {
     hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps,\
     slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 }
+
+# The worst setup and hold slack of every loaded corner, in ps, for
+# route-eco-timing in flow/flow.mk (scripts/eco_timing_state.sh reads it):
+# written by each splice after its extraction, and by route_eco.tcl when it
+# changes nothing.
+proc write_state {} {
+  set stream [open $::env(RESULTS_DIR)/6_1_eco_state.txt w]
+  puts $stream "setup [format %.3f [expr {[sta::worst_slack_cmd max] * 1e12}]] hold [format %.3f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
+  close $stream
+}
