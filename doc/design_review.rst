@@ -403,9 +403,10 @@ rows are added as they are found.
      - None needed in the flow: the stages take under six hours on this
        machine once nothing else runs beside detailed routing.
      - rebuild-1 (release 1.0.1: 5:48:37 in all). The mended design's
-       stages take longer: detailed routing 4:28:41 and the final stage
-       2:08 in route-13, so a whole ``make signoff`` of it takes about
-       nine and a half hours; not yet run in one piece
+       stages take longer: detailed routing 4:28:41 in route-13 and the
+       final stage 2:56:43 with its timing pass, so a whole
+       ``make signoff`` of it takes about ten and a half hours; not yet run
+       in one piece
    * - D4
      - The README named a tag, which does not travel with the repository.
      - minor
@@ -444,18 +445,31 @@ rows are added as they are found.
        sinks with the larger coordinate, whatever side the driver is on, so
        a leaf whose driver lies beyond its sinks keeps the farthest ones.
      - major
-     - Open: the twin is to take the half of the sinks farther from the
-       driver, and the final stage runs again from the routed database.
-     - route-13's A0 sign-off: 3 clock pins at 105.96 ps of slew at TT,
-       against 60 (``runs/route-13.rst``, section "Sign-off of A0")
+     - The twin takes the half of the sinks farthest from the driver
+       (Manhattan distance), in ``flow/scripts/route_eco.tcl``.
+     - route-13's first final stage: 3 clock pins at 105.96 ps of slew at
+       TT, against 60 (``runs/route-13.rst``, section "Sign-off of A0");
+       with the fix, the second final stage's A0 sign-off passes
+       ``clocks`` with 55.5 ps at the worst pin (section "Sign-off of the
+       second run")
    * - D9
      - The final stage repairs hold on estimates before the changed nets
        are routed, and only logs the hold that extraction reads after the
        splice.
      - major
-     - Open: a hold repair, or a failure, on the splice's extraction.
-     - route-13: +5.1 ps at the repair, -5.7 ps at FF after the splice
-       and in sign-off, on 3 endpoints (``runs/route-13.rst``)
+     - Each splice writes its extraction's worst setup and hold slack;
+       while either is under 1 ps a timing pass repairs again on that
+       extraction (route-eco-timing in ``flow/flow.mk``), and after two
+       such passes the stage fails. ``scripts/eco_timing_state.sh`` judges
+       the figures and fails on a missing or unreadable state.
+     - route-13's first final stage: +5.1 ps at the repair, -5.7 ps at FF
+       after the splice and in sign-off, on 3 endpoints. The second final
+       stage read +0.6 ps after its first pass; one timing pass added one
+       hold buffer and read +5.1 ps, and A0's sign-off passes ``slack``
+       with +5.1 ps at FF (``runs/route-13.rst``). The state script exits
+       1 on route-13's first figures (-5.7 ps) and 2 on a non-numeric
+       field, an extra line, an empty or missing file and a non-numeric
+       floor (run by hand, not in CI)
 
 Speed grade g1000
 -----------------

@@ -221,8 +221,8 @@ peak of 50,425,624 kB together (at 07:08, in iteration 2), with at most
 is below the need that ``flow/flow.mk`` holds (50,538,072 kB, read in the
 second start), so the need and its 2 GiB margin stand for the whole stage.
 
-Final stage
------------
+Final stage, first run
+----------------------
 
 ``make final`` (the ECO on the routed database, 8 threads) ran from 14:29
 to 16:37 on 29 December (2:08 against 1:18:41 in rebuild-1), with the
@@ -370,3 +370,105 @@ checks after its sign-off:
   fitted both changes: admission 12 gates, sticky flag 9 gates and a flop,
   both cones proven, credit path +510.8 ps and status path +348.5 ps at SS
   with placement parasitics.
+
+Final stage, second run
+-----------------------
+
+Commit 751fa45 changed the final stage for both misses (design review D8
+and D9): the clock-leaf twin takes the half of the sinks farthest from the
+leaf's driver, and timing passes repair again on the last splice's
+extraction while setup or hold is below 1 ps (``route-eco-timing`` in
+``flow/flow.mk``, at most two passes). Only the final stamp changed
+(``flow/stage_stamps.txt``), so ``make final`` (8 threads) ran again from
+the routed database of the sections above, from 21:47 on 29 December to
+00:44 (2:56:43, peak 20.2 GB resident).
+
+The first pass found the same four leaves over 60 ps at SS and gave the
+same counts of sinks to their twins, now the far ones:
+
+.. code-block:: text
+
+    [INFO FLW-0960] Before the ECO (pass 1): setup 20.6 ps, hold 2.0 ps, slew violations 0, capacitance violations 0
+    [INFO FLW-0963] Clock leaf clkbuf_3_4_0_u_hold\/buffer0_clk: 78.9 ps at its sinks, 3 of 6 sinks on clkbuf_eco_twin_3.
+    [INFO RSZ-0038] Inserted 13 buffers in 13 nets.
+    [INFO RSZ-0046] Found 12 endpoints with hold violations.
+        final |       0 |      18 |            0 |    +0.0% |   5.432 |   0.000 | u_admit/issue_entry[57]$_SDFF_PN0_/D
+    [INFO FLW-0964] 121 nets changed and are routed again.
+    [INFO FLW-0960] After the ECO: setup 20.8 ps, hold 0.6 ps, slew violations 0, capacitance violations 0
+
+Held routing ended at 0 violations (289, 48, 21, 4, 4, 0), and the tail
+ran two repair rounds:
+
+.. code-block:: text
+
+    Round 1: 1134 violations in 47 boxes, 33 new (Corner Spacing 9, Lef58SpacingEndOfLine 3, Lef58EolKeepOut 18, Metal Spacing 3); 22 nets
+    Round 2:  822 violations in 29 boxes, 22 new (Metal Spacing 3, Lef58EolKeepOut 15, Lef58SpacingEndOfLine 4); 5 nets
+    Round 3:  483 violations in 17 boxes,  0 new; 0 nets; 14 found again where the last round had them
+
+The 14 marks of round 3 lie at three places: M5 at (183.50, 147.24) um,
+M2 at (189.02, 39.87) um and M3 at (99.72, 31.52) um, the last as in the
+first run; they are left to the whole-die check and to sign-off's drc.
+The splice after the rounds read hold at +0.6 ps, below the floor, so the
+timing pass ran:
+
+.. code-block:: text
+
+    eco-timing-state: setup 20.761 ps, hold 0.629 ps, floor 1 ps: below the floor
+    [INFO FLW-0960] Before the ECO (pass 2): setup 20.8 ps, hold 0.6 ps, slew violations 0, capacitance violations 0
+    [INFO RSZ-0046] Found 1 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% |   0.629 |   0.000 | u_admit/issue_entry[0]$_SDFF_PN0_/D
+        final |       0 |       1 |            0 |    +0.0% |   5.194 |   0.000 | u_admit/issue_entry[10]$_SDFF_PN0_/D
+    [INFO FLW-0964] 4 nets changed and are routed again.
+    [INFO FLW-0971] Held routing left 0 violations.
+    [INFO FLW-0960] After the ECO: setup 20.8 ps, hold 5.1 ps, slew violations 0, capacitance violations 0
+    Round 1: 42 violations in 4 boxes, 0 new; 0 nets   (6_1_eco_check_p2_1)
+    eco-timing-state: setup 20.761 ps, hold 5.090 ps, floor 1 ps: met
+
+The endpoint that the pass repaired, ``u_admit/issue_entry[0]``, is the
+one that missed by 5.7 ps in the first run. The final report's own drop
+analysis reads 2.58% (16.3 mV) on VDD and 2.34% on VSS. ``runs/route-13/layout.png`` is now this
+final database (``make picture-final``).
+
+Sign-off of the second run
+--------------------------
+
+``make signoff`` at commit 751fa45 with the final database above started
+at 00:45 on 30 December (A0 line on 8 threads beside the A1 line on 7). No
+stage ran again. A0's sign-off ended at 01:46 (3,650 s for its last group)
+with **SIGNOFF OPEN**: 24 checks pass, ``slack`` and ``clocks`` among them,
+none fails, and ``bench``, ``coverage``, ``mutants`` and ``gatesim`` are
+open on the rows of ``signoff/pending`` (the bench's listed miss):
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed, 1461 s
+    PASS  clocks       10 of 10 items passed, 3002 s
+    PASS  drc          3 of 3 items passed, 3086 s
+    PASS  routing      5 of 5 items passed, 3650 s
+    SIGNOFF OPEN meagre_wot (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of A0 (sign-off's ``report.json``):
+
+================================ ==========================================================
+figure                           route-13 A0, second final stage
+================================ ==========================================================
+setup at func SS                 +20.8 ps (20.761)
+setup at TT, FF; shift SS        +289.4, +395.3; +235.1 ps
+hold at FF, TT, SS               +5.1, +10.3, +20.8 ps (both modes)
+clock slew (worst pin, TT)       55.5 ps (at most 60)
+port skew at SS                  28.1 ps, mean clock arrival 300.4 ps
+routing, lvs, drc                pass: 0 opens, shorts, rule violations; nothing above M7
+static drop                      VDD 2.54% (17.8 mV), VSS 2.32%, at 121.7 mW
+die                              295.650 x 186.300 um, 55,080 um2; core 291.330 x 181.980 um
+utilization (sign-off's count)   54.6%
+cells                            132,659 synthesized (111,585 by the size count), 148,608 placed
+wire                             1,010,198 um, 1,543,383 vias
+bench goals                      108.8 GB/s, flush latency 7 cycles
+================================ ==========================================================
+
+Both misses of the first run are gone: the hold-buffer leaf's far sinks
+now have the twin, and the worst clock pin reads 55.5 ps against 105.96;
+hold at FF reads +5.1 ps, as the timing pass's extraction did (+5.090).
+This run's ``--record`` wrote these figures into ``runs/signoff.csv``;
+that copy is not committed, since the file keeps release 1.0.1's figures
+until a sign-off of the mended layout passes.

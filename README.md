@@ -25,13 +25,11 @@ the fabric pins on the north edge and the port pins on the south edge.
 **Release 1.0.1 is commit d792e22. A0: SIGNOFF PASS. A1: SIGNOFF PASS.**
 Its figures and recipe are under "Release 1.0.1" below. **The RTL at this
 commit is not release 1.0.1's and is not signed off: it carries three
-mends. Its layout, run route-13 (`runs/route-13.rst`, final database at
-commit 5412010), is built through the final stage and A1's stepping. A0's
-sign-off gives SIGNOFF FAIL: hold at FF misses by 5.7 ps on three
-endpoints of the release's issue slot, and three clock pins read 106 ps
-of slew at TT against 60, both left by the final stage's ECO; the bench,
+mends. Its layout, run route-13 (`runs/route-13.rst`), is built through
+the final stage (its scripts at commit 751fa45) and A1's stepping. A0's
+sign-off gives SIGNOFF OPEN: 24 checks pass, none fails, and the bench,
 coverage, mutant and gate-level groups are open on the bench's listed
-miss.**
+miss, so no release is named for it.**
 
 ![Layout of the mended RTL](runs/route-13/layout.png)
 
@@ -80,27 +78,21 @@ Open at this commit, and why:
   groups, which need every run to pass and so are not judged while the miss
   stands. The interface specification ("Throughput") gives the measured
   rates.
-- **The layout of the mended RTL: two sign-off misses from the final
-  stage.** Route-13 (`runs/route-13.rst`) built the mended RTL with the
-  committed recipe: no overflow at global route, detailed routing to 0
-  violations in 4:13:50 on 12 threads (release 1.0.1: 2:00:16), and the
-  final stage's ECO in 2:08. A0's sign-off (commit 5412010) passes 22
-  checks, setup among them (+20.6 ps at func SS), with the static drop at
-  2.54% and port skew 25.8 ps, and fails two:
-  - `clocks`: 3 of 17,371 clock pins read 105.96 ps of slew at TT (bar
-    60). The ECO's clock-leaf step (`flow/scripts/route_eco.tcl`) gives a
-    slow leaf a twin and moves to it the half of the sinks with the larger
-    coordinate, whatever side the driver is on; on one hold-buffer leaf
-    the driver lies east of every sink, so the farthest sinks stayed on it.
-  - `slack`: hold at FF is -5.7 ps on 3 of 35,893 endpoints, from
-    `u_hold/release_packet` to `u_admit/issue_entry` (total 7.0 ps). The
-    ECO's repair reached +5.1 ps on its estimates, the routed nets read
-    -5.7 ps after extraction, and the stage has no hold repair after that.
-  Both are for the final stage to repair on the routed database: the twin
-  takes the sinks far from the driver, and hold is repaired again after
-  the splice's extraction. A rerun of the final stage (about 2 hours) and
-  of sign-off (about 1 hour 10 minutes) follows from `5_route.odb`; neither
-  could run before this work had to land.
+- **The layout of the mended RTL is not signed off.** Route-13
+  (`runs/route-13.rst`) built the mended RTL with release 1.0.1's recipe
+  up to detailed routing (0 violations in 4:13:50 on 12 threads; release
+  1.0.1: 2:00:16). The final stage (2:56:43 on 8 threads) now gives a slow
+  clock leaf's twin the sinks farthest from the driver, and repairs timing
+  again on the splice's extraction until setup and hold are at 1 ps or
+  more (one such pass here). A0's sign-off at commit 751fa45 passes slack
+  (+20.8 ps setup at func SS, +5.1 ps hold at FF), clocks (55.5 ps worst
+  clock slew at TT), routing, lvs, drc and ir (VDD 2.54%) and fails
+  nothing; it is open only on the listed miss above. A1's sign-off, both
+  lines' own checks and views, and `signoff run --release` on both
+  revisions are not part of this commit's record (see the run record for
+  what was read). The target table below stays release 1.0.1's, and
+  `runs/signoff.csv` keeps release 1.0.1's figures, until a sign-off of
+  the mended layout passes.
 - **Memory for detailed routing.** The router on its 12 threads needs more
   memory for the mended design than the machine's 47.2 GiB: its first start
   was killed by the kernel at 49,002,900 kB resident, in the second
@@ -140,8 +132,10 @@ Up to commit 0e70370, the commits after d792e22 changed only checks that
 read a finished database, CI's report, documents and run records, and added
 speed grade g1000 in files that only it reads. The mends after 0e70370
 change the RTL, so `make signoff` at this commit builds the mended design,
-not release 1.0.1. The ECO and A1 scripts of release 1.0.1 (`eco/`,
-`flow/scripts/route_eco*.tcl`) are the same at both commits.
+not release 1.0.1. The A1 scripts (`eco/`) are release 1.0.1's. The final
+stage's scripts (`flow/scripts/route_eco*.tcl`, `route-eco` in
+`flow/flow.mk`) changed at commit 751fa45; release 1.0.1's versions run at
+d792e22.
 
 #### Rebuilding release 1.0.1
 
@@ -281,7 +275,7 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 | `make fourstate` | the four-state reset simulation with Icarus: every register known after the first edge of its clock under reset |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `floorplan`, `place`, `place-detail`, `cts`, `groute`, `route`, `final` | the flow stages, each saving its database under `build/flow`, on the fixed thread counts of `flow/flow.mk` (12 up to detailed routing, 8 for `final`); a stage reruns when the content of its inputs, its thread count among them, changes; `final` is `make route-eco` and streams the GDS too |
-| `make route-eco` | the ECO on the routed database, which `make final` runs: extraction in a session that keeps no database (`flow/scripts/route_eco_extract.tcl`), the change (`route_eco.tcl`: scan-input buffers, tie split, clock-leaf twins, design, setup and hold repair, legalization, global routing of the changed nets and of the nets whose M1/M2 wiring lies over a changed cell), which keeps the database unchanged when extraction shows nothing to repair; otherwise detailed routing of the changed nets alone with every other net held as STRIPE special boxes (`route_eco_held.tcl`), the copy of their wires into the changed database (`route_eco_splice.tcl`) and `route-eco-tail`, the router's check around the nets just routed with repair rounds (`route_eco_check.tcl`, `route_eco_repair.tcl`, at most `ECO_REPAIR_ROUNDS`, default 8; `ECO_FIRST_ROUND` resumes a stopped tail at that round's check); then `route-eco-finish`: the final report and GDS. `ECO_STEPS` picks the changes; setup is repaired to `ECO_SETUP_MARGIN_PS` (20) and hold to `ECO_HOLD_MARGIN_PS` (5) |
+| `make route-eco` | the ECO on the routed database, which `make final` runs: extraction in a session that keeps no database (`flow/scripts/route_eco_extract.tcl`), the change (`route_eco.tcl`: scan-input buffers, tie split, clock-leaf twins on the sinks farthest from the driver, design, setup and hold repair, legalization, global routing of the changed nets and of the nets whose M1/M2 wiring lies over a changed cell), which keeps the database unchanged when extraction shows nothing to repair; otherwise detailed routing of the changed nets alone with every other net held as STRIPE special boxes (`route_eco_held.tcl`), the copy of their wires into the changed database (`route_eco_splice.tcl`) and `route-eco-tail`, the router's check around the nets just routed with repair rounds (`route_eco_check.tcl`, `route_eco_repair.tcl`, at most `ECO_REPAIR_ROUNDS`, default 8; `ECO_FIRST_ROUND` resumes a stopped tail at that round's check); then `route-eco-timing`: while the last extraction's worst setup or hold slack (`6_1_eco_state.txt`, judged by `scripts/eco_timing_state.sh`) is under `ECO_TIMING_FLOOR_PS` (1), a timing pass repairs again on it (`route_eco.tcl` with `ECO_STEPS=repair`, held routing, splice and check rounds named `_p<pass>`), failing after `ECO_TIMING_PASSES` (2); then `route-eco-finish`: the final report and GDS. `ECO_STEPS` picks the changes; setup is repaired to `ECO_SETUP_MARGIN_PS` (20) and hold to `ECO_HOLD_MARGIN_PS` (5) |
 | `make route-check` | the router's check over the whole final database in tiles (`flow/scripts/route_check_full.tcl`), then each place it marks checked again in a box under 1.4 um (four sessions side by side), where only rule workers that read every shape around it run; fails on any place marked again. `make signoff` runs it as the first own check of A0 |
 | `make route-check-bad` | the check on a real violation: a copy of the final database with a new net's M3 wire 9 nm from another net's wire (`scripts/route_check_bad.sh`); passes only when `make route-check` fails there and marks the wire |
 | `make route-memory-check` | the memory check of detailed routing: the machine's memory and swap, then the memory and swap free now, against the router's peak plus 2 GiB (`scripts/route_memory_check.sh`) |
