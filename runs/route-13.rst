@@ -472,3 +472,32 @@ hold at FF reads +5.1 ps, as the timing pass's extraction did (+5.090).
 This run's ``--record`` wrote these figures into ``runs/signoff.csv``;
 that copy is not committed, since the file keeps release 1.0.1's figures
 until a sign-off of the mended layout passes.
+
+A1's line (``make a1`` on 7 threads on this final database) connected both
+changes from spares, metal and via only: admission 12 spare cells, sticky
+flag 10 (``FLW-0980``), 61 nets routed again with 0 violations left in the
+held routing, and a check round with no new mark. Its sign-off ended at
+about 02:35 with **SIGNOFF OPEN**: 25 checks pass, ``frozen`` (12 of 12),
+``slack`` and ``clocks`` among them, none fails, and the same four groups
+are open on the listed miss:
+
+.. code-block:: text
+
+    SIGNOFF OPEN meagre_wot_a1 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults, record
+
+A1's figures: setup +20.7 ps at func SS (TT +289.4, FF +395.3, shift SS
++235.0), hold +5.1 ps at FF (+10.5 at TT, +21.1 at SS), clock slew
+55.5 ps, port skew 28.0 ps, static drop 2.54% at 121.7 mW; 132,717 cells
+synthesized from the patched RTL (111,676 by the size count), 148,608
+placed, 1,010,964 um of wire.
+
+Own checks of the second run, as read when this record was written
+(02:40): ``make route-check`` (the tiles marked 1,591 places, none marked
+again in its box, 648 boxes in four parts), ``make bench-listed`` (every
+failure of the 12 runs is the listed miss) and ``make fourstate`` pass.
+``scan-shift``, ``clock-targets``, ``final-check``, ``a1-trial``, the
+views and their check, and A1's own checks (``a1-slack``,
+``a1-scan-shift``, ``a1-fourstate``, ``a1-clock-targets``) and views were
+still running or waiting when the work had to land; a stop ends them, so
+they were not read. ``signoff run --release`` was not run on either
+revision.

@@ -27,9 +27,9 @@ Its figures and recipe are under "Release 1.0.1" below. **The RTL at this
 commit is not release 1.0.1's and is not signed off: it carries three
 mends. Its layout, run route-13 (`runs/route-13.rst`), is built through
 the final stage (its scripts at commit 751fa45) and A1's stepping. A0's
-sign-off gives SIGNOFF OPEN: 24 checks pass, none fails, and the bench,
-coverage, mutant and gate-level groups are open on the bench's listed
-miss, so no release is named for it.**
+and A1's sign-offs give SIGNOFF OPEN: 24 and 25 checks pass, none fails,
+and the bench, coverage, mutant and gate-level groups are open on the
+bench's listed miss, so no release is named for it.**
 
 ![Layout of the mended RTL](runs/route-13/layout.png)
 
@@ -87,10 +87,13 @@ Open at this commit, and why:
   more (one such pass here). A0's sign-off at commit 751fa45 passes slack
   (+20.8 ps setup at func SS, +5.1 ps hold at FF), clocks (55.5 ps worst
   clock slew at TT), routing, lvs, drc and ir (VDD 2.54%) and fails
-  nothing; it is open only on the listed miss above. A1's sign-off, both
-  lines' own checks and views, and `signoff run --release` on both
-  revisions are not part of this commit's record (see the run record for
-  what was read). The target table below stays release 1.0.1's, and
+  nothing; it is open only on the listed miss above. A1 (admission 12
+  spare cells, sticky flag 10, metal and via only) passes the same and
+  `frozen`, with hold +5.1 ps at FF. Of the own checks, route-check,
+  bench-listed and fourstate pass on A0; the others, the views and A1's
+  own checks were not read, and `signoff run --release` was not run on
+  either revision (it cannot pass while `signoff/pending` has rows). The
+  target table below stays release 1.0.1's, and
   `runs/signoff.csv` keeps release 1.0.1's figures, until a sign-off of
   the mended layout passes.
 - **Memory for detailed routing.** The router on its 12 threads needs more
