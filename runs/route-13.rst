@@ -492,12 +492,19 @@ synthesized from the patched RTL (111,676 by the size count), 148,608
 placed, 1,010,964 um of wire.
 
 Own checks of the second run, as read when this record was written
-(02:40): ``make route-check`` (the tiles marked 1,591 places, none marked
-again in its box, 648 boxes in four parts), ``make bench-listed`` (every
-failure of the 12 runs is the listed miss) and ``make fourstate`` pass.
-``scan-shift``, ``clock-targets``, ``final-check``, ``a1-trial``, the
-views and their check, and A1's own checks (``a1-slack``,
-``a1-scan-shift``, ``a1-fourstate``, ``a1-clock-targets``) and views were
-still running or waiting when the work had to land; a stop ends them, so
-they were not read. ``signoff run --release`` was not run on either
-revision.
+(03:00), all passing:
+
+* A0: ``make route-check`` (the tiles marked 1,591 places, none marked
+  again in its box, 648 boxes in four parts), ``make bench-listed`` (every
+  failure of the 12 runs is the listed miss), ``make fourstate``,
+  ``make scan-shift`` (8 chains), ``make clock-targets`` (insertion at most
+  343.2 ps and mean 300.4 ps at SS, interface skew 50.6 ps; TT 263.9 /
+  49.4, FF 227.0 / 49.8; both modes) and ``make final-check`` (354 items).
+* A1: ``make a1-slack`` (credit path +494.0 ps and status path +356.4 ps
+  at SS, extracted; A0 +781.3 and +442.8), ``make a1-scan-shift`` and
+  ``make a1-fourstate``.
+
+A0's ``a1-trial`` on the final database, A1's ``a1-clock-targets``, and
+both lines' views and their checks were still running when the work had
+to land; a stop ends them, so they were not read. ``signoff run --release``
+was not run on either revision.

@@ -89,10 +89,13 @@ Open at this commit, and why:
   clock slew at TT), routing, lvs, drc and ir (VDD 2.54%) and fails
   nothing; it is open only on the listed miss above. A1 (admission 12
   spare cells, sticky flag 10, metal and via only) passes the same and
-  `frozen`, with hold +5.1 ps at FF. Of the own checks, route-check,
-  bench-listed and fourstate pass on A0; the others, the views and A1's
-  own checks were not read, and `signoff run --release` was not run on
-  either revision (it cannot pass while `signoff/pending` has rows). The
+  `frozen`, with hold +5.1 ps at FF. The own checks read pass: on A0
+  route-check, bench-listed, fourstate, scan-shift, clock-targets
+  (insertion at most 343.2 ps, interface skew 50.6 ps at SS) and
+  final-check; on A1 a1-slack (credit path +494.0 ps at SS), scan shift
+  and fourstate. A0's a1-trial, A1's clock targets and both lines' views
+  were not read, and `signoff run --release` was not run on either
+  revision (it cannot pass while `signoff/pending` has rows). The
   target table below stays release 1.0.1's, and
   `runs/signoff.csv` keeps release 1.0.1's figures, until a sign-off of
   the mended layout passes.
