@@ -6,9 +6,12 @@ ports, two per processor. Its north edge faces the mesh stop, two rows away,
 and its south edge abuts the eight CXL controllers in port order. These notes
 give what the chip has to provide around the block. Port definitions and
 behaviour are in *Interface specification*, and the floorplan and clocking in
-*Meagre-WOT specification*. The figures are from the views of route-12's
-final database, the closing run (see the run records), unless a passage
-names another run.
+*Meagre-WOT specification*. The figures are from the views of route-13's
+final databases, A0 and A1, built from the RTL at this commit (see the run
+records), unless a passage names another run. That layout is not signed
+off: sign-off is open on the bench's listed miss (see the README), so no
+release is named for it. The notes of release 1.0.1 are at its commit,
+d792e22.
 
 Clocks and resets
 -----------------
@@ -26,10 +29,11 @@ Clocks and resets
   two lockup latches, and both the shift constraints and the scan-shift
   simulation take the two clocks as one. If the chip's test clock control
   kept the 100 MHz reference on ``ref_clk`` during shift, chain 7 would skip
-  or lose bits. The window was read on the clock-tree database of route-13
-  with placement parasitics, at SS and FF, in steps of 500 ps
+  or lose bits. The window was read on route-13's final database with its
+  extracted parasitics, at SS and FF, in steps of 500 ps
   (``scripts/shift_window.sh``): the setup margin through the latches is
-  47 ps at 4.5 ns early and 486 ps at 4.5 ns late at SS.
+  113 ps at 4.5 ns early and 453 ps at 4.5 ns late at SS, and hold is met
+  by at least 399 ps across the window.
 * ``rst_n`` must reset the fabric's credit counters for this block (to 16 a
   class) and the eight port controllers together with the block. The block
   starts with 16 M2S credits a port and no tag in use, and NDRs or credits for
@@ -130,27 +134,26 @@ Clock latency
 ~~~~~~~~~~~~~
 
 The chip tree must allow for the latency from our ``clk`` pin to our
-registers. We read it from route-12's A0 views in two ways. The Liberty models
+registers. We read it from route-13's A0 views in two ways. The Liberty models
 carry a clock tree path for ``clk``, which is what a chip tool reads. The
 arrival sessions of ``make views`` time the final database with the
 project's func constraints (a ``BUFx2`` driver on ``clk``, 5% derates) and
-give the rise arrival at all 17,206 register clock pins and the 20 macro
+give the rise arrival at all 17,360 register clock pins and the 20 macro
 clock pins.
 
 ====== ============== ============== ============ ============ ============
 corner model min (ps) model max (ps) earliest     mean         latest
 ====== ============== ============== ============ ============ ============
-SS     194.3          267.3          234.8        287.4        339.5
-TT     154.8          221.1          not run      not run      not run
-FF     133.1          198.3          145.1        181.4        229.8
+SS     197.7          291.5          240.8        300.4        368.0
+TT     157.1          234.6          not run      not run      not run
+FF     136.4          209.6          149.9        189.2        243.2
 ====== ============== ============== ============ ============ ============
 
 The earliest figure is the smallest early arrival and the latest the largest
 late arrival, both with derates, while the mean is taken over the midpoints
-of early and late, as the clock-target check counts it (287.4 ps at SS on
-route-12's first final database; the final stage that followed changed no
-clock net). The macro clock pins lie inside the same spread, with a mean of
-280.2 ps at SS and 178.7 ps at FF. The model's figures are lower than the
+of early and late, as the clock-target check counts it (300.4 ps at SS on
+the same database). The macro clock pins lie inside the same spread, with
+a mean of 296.9 ps at SS and 190.0 ps at FF. The model's figures are lower than the
 register spread, and we have not established which sinks
 ``write_timing_model`` counts, so we recommend that the chip tree is balanced
 on the mean arrival. That mean is also the reference of the port budgets
@@ -178,48 +181,56 @@ The ``-max`` delays use the late arrival at SS and the ``-min`` delays the
 early arrival at FF. The files therefore reproduce the project's
 constraints for setup at SS and for hold at FF, the corners that bind. For
 any other check (TT, setup at FF, hold at SS) they do not, and the arrivals
-of that corner must be used instead. On route-12 they hold these delays:
+of that corner must be used instead. On route-13's A0 they hold these delays:
 
 =============== ======= =========== =========== ============ ============
 interface       mode    input -max  input -min  output -max  output -min
 =============== ======= =========== =========== ============ ============
-``fab_*``       func    838.873     168.676     221.127      -168.676
-``port_*``      func    778.873     168.676     161.127      -168.676
-scan            func    779.273     168.676     161.527      -168.676
-``fab_*``       shift   835.774     170.197     224.226      -170.197
-``port_*``      shift   775.774     170.197     164.226      -170.197
-scan            shift   4305.774    170.197     3694.226     -170.197
+``fab_*``       func    853.025     175.897     206.975      -175.897
+``port_*``      func    793.025     175.897     146.975      -175.897
+scan            func    793.425     175.897     147.375      -175.897
+``fab_*``       shift   852.261     179.638     207.739      -179.638
+``port_*``      shift   792.261     179.638     147.739      -179.638
+scan            shift   4322.261    179.638     3677.739     -179.638
 =============== ======= =========== =========== ============ ============
 
-The reference arrival was 308.873 ps (late, SS) and 168.676 ps (early, FF) in
-func, and 305.774 ps and 170.197 ps in shift.
+The reference arrival was 323.025 ps (late, SS) and 175.897 ps (early, FF) in
+func, and 322.261 ps and 179.638 ps in shift.
 
 ``make views-check`` reads each integration SDC into OpenSTA (``sta``) with
 the A0 netlist, SPEF and Liberty, and compares the slack through eleven
 sample ports with the slack under the project's SDC in the arrival sessions,
 setup at SS and hold at FF. It fails when any slack differs by more than
 0.1 ps, when a path exists in one session only, or when fewer than four
-slacks could be compared. On route-12's A0 views (the same figures as on
-route-10's):
+slacks could be compared. On route-13's A0 views:
 
 ====== ========================= =================================
 mode   slacks compared           largest difference
 ====== ========================= =================================
 func   22                        0.001 ps
-shift  16 (3 ports have no path) 0.001 ps
+shift  14 (4 ports have no path) 0.001 ps
 ====== ========================= =================================
+
+In ``shift`` the clock gates' test enable is held at 1, and OpenSTA then
+passes no clock edge through a gate, so it leaves the registers behind the
+gates untimed under both SDCs alike; sign-off times them. Three of the four
+ports were traced in the netlist to such a register: ``scan_in[2]`` to the
+first flop of chain 2, ``fab_rsp_data[17]`` and ``port_m2s_addr[100]`` from
+their output registers. ``fab_req1_addr[7]`` was not traced past its first
+gates. A chip tool that handles a gate this way sees no shift path at these
+ports either.
 
 Pins
 ----
 
-Signal pins sit on the edges of the 293.922 x 185.220 um outline, as the
+Signal pins sit on the edges of the 295.650 x 186.300 um outline, as the
 floorplan places them (*Floorplan*, section "Pins").
 
 ====== ===== ===== ====================================================================
 edge   pins  layer pins
 ====== ===== ===== ====================================================================
-north  291   M5    fabric request, response and credit pins between x = 119 and 202 um,
-                   ``clk`` (x = 147.47 um) and ``rst_n`` (x = 146.41 um)
+north  291   M5    fabric request, response and credit pins between x = 130 and 200 um,
+                   ``clk`` (x = 148.24 um) and ``rst_n`` (x = 148.33 um)
 south  672   M5    port pins, 84 a port, each port in its own slot of one eighth of the
                    core width, port 0 at the west end
 west   4     M4    ``ref_clk``, ``ref_rst_n``, ``pwr_fail``, ``pwr_fail_done``
@@ -232,7 +243,7 @@ Supplies and grid
 The block has one supply pair, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.7 V
 (TT) and 0.77 V (FF). Its power pins are the M9 straps of the grid: 14 for
 each net, 1.6 um wide, vertical over the core height (y = 2.151 to
-183.069 um), at a pitch of 21.6 um for each net. The chip grid connects to
+184.36 um for ``VDD`` and to 184.149 um for ``VSS``), at a pitch of 21.6 um for each net. The chip grid connects to
 these straps.
 
 ====== ======== ========== ========== ======================================
@@ -247,7 +258,8 @@ M9     1.6      21.6       vertical   mesh and block power pins
 ====== ======== ========== ========== ======================================
 
 The grid is described in *Floorplan*, section "Power grid". Sign-off's static
-drop on route-12 was 2.57% on ``VDD`` and 2.35% on ``VSS`` at 120.9 mW.
+drop on route-13 was 2.54% on ``VDD`` and 2.32% on ``VSS`` at 121.7 mW, on
+A0 and A1 alike.
 
 Signals use M1 to M7, but M8 and M9 carry the grid over the whole block, and
 the abstract LEF obstructs every layer from M1 to M9 over the whole outline.
@@ -302,9 +314,10 @@ by default). Each is read for ``6_final.odb`` and ``6_final.gds``, and A0's
   FF), and a Tcl script writes the integration SDC from them.
 * The spare map comes from one session on the revision's database.
 
-On route-10 a session took 2 to 5 minutes and at most 2.3 GB. Route-12's A0
-views took 30 minutes with ``make -j2 views-a0`` (two sessions of two
-threads at a time), beside the A0 sign-off and the A1 build.
+On route-10 a session took 2 to 5 minutes and at most 2.3 GB. Route-13's
+views took 40 minutes for A0 and 45 for A1, each with ``make views-a0``
+or ``make views-a1`` (one session of two threads at a time), side by side
+and beside two sign-off runs; a session took 4 to 11 minutes.
 
 Spare map
 ~~~~~~~~~
@@ -342,27 +355,28 @@ after the unit of its loads. The map fails when a group is driven from neither
 unit or from both, when a listed spare is missing from the database, when the
 database holds a spare that is not listed, and on A0 when any spare is used.
 
-Route-12 has 3,696 spare cells in 44 clusters:
+Route-13 has 4,092 spare cells in 44 clusters:
 
 ========================= ======
 master                    cells
 ========================= ======
 ``SDFHx1_ASAP7_75t_L``    88
-``TIELOx1_ASAP7_75t_R``   440
-``NAND2x1_ASAP7_75t_R``   396
-``NOR2x1_ASAP7_75t_R``    396
-``INVx1_ASAP7_75t_R``     396
-``INVx2_ASAP7_75t_R``     396
-``AOI22x1_ASAP7_75t_R``   396
-``OAI22x1_ASAP7_75t_R``   396
-``XOR2x1_ASAP7_75t_R``    396
-``AO22x1_ASAP7_75t_R``    396
+``TIELOx1_ASAP7_75t_R``   484
+``NAND2x1_ASAP7_75t_R``   440
+``NOR2x1_ASAP7_75t_R``    440
+``INVx1_ASAP7_75t_R``     440
+``INVx2_ASAP7_75t_R``     440
+``AOI22x1_ASAP7_75t_R``   440
+``OAI22x1_ASAP7_75t_R``   440
+``XOR2x1_ASAP7_75t_R``    440
+``AO22x1_ASAP7_75t_R``    440
 ========================= ======
 
-All 3,696 are free in A0's map. In A1's map, built from the A1 database,
+All 4,092 are free in A0's map. In A1's map, built from the A1 database,
 12 are used by the admission change and 10 by the sticky flag (9 gates and
-a flop), the same cells that ``make a1`` connected (``6_1_a1.map`` in the
-A1 results).
+a flop): 11 ``AO22x1``, 4 ``NOR2x1``, 3 ``NAND2x1``, 3 ``INVx1`` and one
+``SDFHx1``, the same cells that ``make a1`` connected (``6_1_a1.map`` in
+the A1 results).
 
 A0 and A1
 ---------
@@ -371,27 +385,27 @@ A1 changes metal and via layers only. No cell is added, moved or resized, and
 the clock tree is unchanged, so A1 keeps A0's outline, pins, obstruction,
 power pins and cell list. Sign-off's frozen check holds A1 to A0's ports,
 placement, clock tree, pins, pin order, outline and the layers V7 to V9.
-Between route-12's A0 and A1 views (``make views``, both revisions):
+Between route-13's A0 and A1 views (``make views-a0`` and ``make views-a1``):
 
 * GDS: the metal and via shapes of the changed nets.
 * LEF: identical.
-* Netlist: the same 145,032 cell instances; 21 more wires, and the
+* Netlist: the same 148,608 cell instances; 21 more wires, and the
   connections of the 22 spares that the changes use and of the cut nets
-  (192 lines differ).
+  (190 lines differ).
 * SPEF: the changed nets, and the coupling of the nets around them, since
   the extraction runs again on the whole block.
-* Liberty: every model carries the re-extracted delays. Most figures move
-  by hundredths of a picosecond; the largest change is the clock to
-  output of ``fab_crd_return[1]``, 5.2 ps later at SS (444.7 to 449.8 ps
-  in the first table entry), 3.4 ps at TT and 2.6 ps at FF, since the
-  admission change feeds the credit-return registers. The chip must time
-  A1 with A1's models.
+* Liberty: every model carries the re-extracted delays. Both hold the same
+  3,860 tables, and no value moves by more than 0.42 ps: the largest change
+  is the clock to output of ``fab_rsp_stream[2]``, 0.42 ps later at SS,
+  0.23 ps at TT, and at FF ``fab_rsp_stream[3]``'s, 0.17 ps. The clock tree
+  path of ``clk`` moves by 0.05 ps. The chip must still time A1 with A1's
+  models.
 * Integration SDC: the reference register nearest the mean arrival differs,
-  and every delay moves by less than 0.5 ps (func: 308.873 to 309.049 ps
-  late at SS, 168.676 to 168.734 ps early at FF; shift: 305.774 to
-  305.342 ps and 170.197 to 170.493 ps).
+  and every delay moves by less than 0.8 ps (func: 323.025 to 322.938 ps
+  late at SS, 175.897 to 175.937 ps early at FF; shift: 322.261 to
+  322.983 ps and 179.638 to 179.683 ps).
 * Spare map: 12 spares are marked ``used`` by ``admission`` and 10 by
-  ``sticky`` (9 gates and the flop ``spare_40_flop1``); the other 3,674
+  ``sticky`` (9 gates and the flop ``spare_40_flop1``); the other 4,070
   stay free.
 
 Figures on typical SRAM models

@@ -49,7 +49,7 @@ g1000-c1  25a166f                global route, DRT 0 -20.5    -148     +3.9     
 r6-mmap   25a166f                DRT iteration 0     n/a      n/a      n/a       0        41,351 g1000-c1's first iteration on 6 threads: 44,866,704 kB resident, 44,273,316 kB with the mmap threshold fixed; projected route peak 1.6 GiB under free memory
 bench-5   97bdf7a                testbench, sign-off n/a      n/a      n/a       n/a      n/a    three mends; 11 of 12 runs, the listed miss fails: either-lane parking 1.995 packets a cycle at 28% parked, 1.901 at 50%
 route-13  922f8ee, 5412010       GDS, sign-off run   +20.6    0        -5.7      0        0      mended RTL, release 1.0.1's recipe; router 0 violations in 4:13:50 with swap (50.4 GB); first final stage: A0 and A1 SIGNOFF FAIL, hold at FF on 3 endpoints and clock slew 106 ps at TT on 3 pins, both from the ECO
-route-13b 751fa45                GDS, sign-off run   +20.8    0        +5.1      0        0      route-13's routed database, final stage again with the twin on the far sinks and a timing pass (2:56:43); A0 and A1 SIGNOFF OPEN: 24 and 25 pass, none fails, open on the bench's listed miss; clock slew 55.5 ps
+route-13b 751fa45                GDS, sign-off run   +20.8    0        +5.1      0        0      route-13's routed database, final stage again with the twin on the far sinks and a timing pass (2:56:43); A0 and A1 SIGNOFF OPEN: 24 and 25 pass, none fails, open on the bench's listed miss; clock slew 55.5 ps; every own check and both revisions' views pass; --release FAIL on the listed miss's four groups
 ci-9      fede28b                global placement    n/a      n/a      n/a       n/a      n/a    clean-clone CI in 25:35 on the mended RTL: design 4:36 on 3 threads, place 22:32 on 12, early 3:02 on 14
 ========= ====================== =================== ======== ======== ========= ======== ====== ===================================================================
 
@@ -64,6 +64,9 @@ flow's estimates. Route-13's DRC figure is sign-off drc's, and route-3's the rou
 iteration.
 
 ``signoff.csv`` is generated: ``signoff run --record`` wrote it in
-route-12's sign-off runs on its final database (``make signoff``), and
-rebuild-1's runs wrote the same figures again, leaving it unchanged. CI and a release compare
-their figures with it. It is not edited by hand.
+route-13b's sign-off runs on its final databases (``make signoff`` at
+751fa45), A0's rows in the A0 run and A1's in the A1 run; the file holds
+the rows of each run as it wrote them, joined, since the file had been
+set back to release 1.0.1's between the two runs. Release 1.0.1's copy,
+written by route-12's runs and again by rebuild-1's, is at d792e22. A
+release compares its figures with it. No figure in it is edited by hand.

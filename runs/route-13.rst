@@ -111,7 +111,8 @@ offset  SS setup     SS hold     FF setup     FF hold
 ======= ============ =========== ============ ===========
 
 Both checks are met from 4.5 ns early to 4.5 ns late at both corners, which
-the integration notes give as the window.
+the integration notes give as the window. The same window read on the
+final database is under "Own checks, views and release runs" below.
 
 Detailed routing out of memory
 ------------------------------
@@ -469,9 +470,10 @@ bench goals                      108.8 GB/s, flush latency 7 cycles
 Both misses of the first run are gone: the hold-buffer leaf's far sinks
 now have the twin, and the worst clock pin reads 55.5 ps against 105.96;
 hold at FF reads +5.1 ps, as the timing pass's extraction did (+5.090).
-This run's ``--record`` wrote these figures into ``runs/signoff.csv``;
-that copy is not committed, since the file keeps release 1.0.1's figures
-until a sign-off of the mended layout passes.
+This run's ``--record`` wrote these figures into ``runs/signoff.csv``.
+The file went back to release 1.0.1's figures before A1's run recorded
+its own rows, and was committed with both runs' rows on 30 December
+(see "Own checks, views and release runs").
 
 A1's line (``make a1`` on 7 threads on this final database) connected both
 changes from spares, metal and via only: admission 12 spare cells, sticky
@@ -508,3 +510,79 @@ A0's ``a1-trial`` on the final database, A1's ``a1-clock-targets``, and
 both lines' views and their checks were still running when the work had
 to land; a stop ends them, so they were not read. ``signoff run --release``
 was not run on either revision.
+
+Own checks, views and release runs
+----------------------------------
+
+On 30 December, from 03:33, with the final databases of the second final
+stage and A1 still in the build folder: a copy of the stage stamps was
+made again from the tree's inputs first and equalled the build's, so no
+stage ran. Four jobs ran side by side: A0's ``make a1-trial`` and then
+``make views-a0 views-check``; ``make a1-clock-targets`` and then ``make
+views-a1 views-paths-a1``; and ``signoff run --release`` on each revision
+(``-j 4``, each with its own ``--out``).
+
+* ``make a1-trial`` on A0's final database: **A1 TRIAL: FITS**. Admission
+  12 gates and sticky flag 9 gates and a flop, farthest spare 19.7 um; both
+  cones proven; credit path 793.7 to 510.8 ps and status path 436.2 to
+  348.5 ps at SS with placement parasitics.
+* ``make a1-clock-targets``: **CLOCK TARGETS PASS**, insertion at most
+  343.4 ps and mean 300.5 ps at SS with 50.6 ps of interface skew; TT
+  263.9 / 49.4, FF 227.0 / 49.7; both modes, 17,388 sinks.
+* ``make views-a0 views-check``: 19 text views name no absolute path, and
+  the integration SDCs match the project's constraints through 22 func and
+  14 shift port slacks within 0.001 ps. In shift four sample ports have no
+  path under either SDC, since OpenSTA passes no clock edge through a gate
+  whose test enable is held at 1; three were traced in the netlist to a
+  register behind such a gate (``doc/integration.rst``, "Integration SDC").
+* ``make views-a1 views-paths-a1``: 19 text views name no absolute path.
+* The views took 40 minutes for A0 and 45 for A1 (a session 4 to 11
+  minutes, two threads). The figures that ``doc/integration.rst`` gives
+  now come from them: clock latency (models 197.7 to 291.5 ps at SS,
+  register arrivals 240.8 to 368.0 with a mean of 300.4), the integration
+  SDC's delays (reference arrival 323.025 ps late at SS and 175.897 ps
+  early at FF in func), the spare maps (4,092 spares in 44 clusters, all
+  free on A0, 22 used on A1, the same cells that ``make a1`` connected)
+  and the A0 to A1 differences (identical LEF, 148,608 instances on both,
+  190 netlist lines differ, no Liberty value moves by more than 0.42 ps).
+
+The ``ref_clk`` window in shift was read again on A0's final database with
+its extraction (``scripts/shift_window.sh`` now takes the SPEF as a third
+argument; given a missing SPEF it fails). The files
+``runs/route-13/shift_window_final_SS.csv`` and ``_FF.csv`` are written by
+that script:
+
+======= ============ =========== ============ ===========
+offset  SS setup     SS hold     FF setup     FF hold
+======= ============ =========== ============ ===========
+-4.5 ns 112.5 ps     399.8 ps    242.6 ps     414.8 ps
+0       4,612.5 ps   4,899.8 ps  4,742.6 ps   4,914.8 ps
++4.5 ns 453.0 ps     757.2 ps    479.4 ps     661.9 ps
+======= ============ =========== ============ ===========
+
+Both checks are met from 4.5 ns early to 4.5 ns late at both corners, with
+more margin early and a little less late than on the tree database.
+
+``signoff run --release`` on each revision (A0 ``signoff/meagre_wot.toml``
+and A1 ``signoff/meagre_wot_a1.toml``, 4 threads each, beside the views)
+ran from 03:36 to 05:13 and from 03:38 to 05:16 (drc last, at 5,893 and
+6,027 s). With the release bars an open item fails, so both end in
+**SIGNOFF FAIL**:
+
+.. code-block:: text
+
+    SIGNOFF FAIL meagre_wot (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, record; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL meagre_wot_a1 (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, record; not applicable: antenna, rebuilt, levels, faults
+
+Bench, coverage, mutants and gatesim fail on the bench's listed miss
+alone (park50_either, 1.901 packets a cycle at 0.501 of the writes
+parked, on the RTL and on both netlists), as the rows of
+``signoff/pending`` state. ``record`` failed because ``runs/signoff.csv``
+still held release 1.0.1's figures (wire length 1,010,200 um against
+945,505, cell area, synthesized cells on A1, the workload window and
+excepted endpoints, and nine parking figures that a failing parking run
+does not give). Every other check passes, and every figure of both
+reports equals that of the sign-off runs above.
+
+``runs/signoff.csv`` now holds the rows that route-13b's two sign-off runs
+recorded: A0's from the A0 run, A1's from the A1 run.

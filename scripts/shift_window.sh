@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
-# Usage: shift_window.sh ODB OUT_DIR
+# Usage: shift_window.sh ODB OUT_DIR [SPEF]
+# With SPEF (a routed database's extraction) the sessions read it; without,
+# they estimate parasitics from placement.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -7,6 +9,11 @@ odb=$1
 out=$(realpath -m "$2")
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 [[ -f $odb ]] || { echo "shift_window: FAILED: no $odb" >&2; exit 1; }
+spef=${3:-}
+if [[ -n $spef ]]; then
+  [[ -f $spef ]] || { echo "shift_window: FAILED: no $spef" >&2; exit 1; }
+  spef=$(realpath "$spef")
+fi
 mkdir -p "$out"
 
 # LIBRARIES
@@ -22,7 +29,7 @@ rc=$(value SET_RC_TCL)
 offsets=$(seq -5000 500 5000 | tr '\n' ' ')
 status=0
 for corner in SS FF; do
-  WINDOW_LIBS=${libs[$corner]} WINDOW_ODB=$odb WINDOW_RC=$rc WINDOW_OFFSETS=$offsets \
+  WINDOW_LIBS=${libs[$corner]} WINDOW_ODB=$odb WINDOW_SPEF=$spef WINDOW_RC=$rc WINDOW_OFFSETS=$offsets \
   WINDOW_OUT=$out/window_$corner.csv timeout 3600 openroad -no_init -exit -threads 1 scripts/shift_window.tcl \
     > "$out/window_$corner.log" 2>&1 &
 done

@@ -14,7 +14,13 @@ source constraints/scan_ports.sdc
 # paths into them none of the checks read here.
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# Extracted parasitics when a SPEF is given (a routed database), placement
+# estimates otherwise.
+if {[info exists ::env(WINDOW_SPEF)] && $::env(WINDOW_SPEF) ne ""} {
+  read_spef $::env(WINDOW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # CROSSINGS OF CHAIN 7
 # The clk lockup latch feeds the first ref_clk flop, and the ref_clk lockup

@@ -29,7 +29,9 @@ mends. Its layout, run route-13 (`runs/route-13.rst`), is built through
 the final stage (its scripts at commit 751fa45) and A1's stepping. A0's
 and A1's sign-offs give SIGNOFF OPEN: 24 and 25 checks pass, none fails,
 and the bench, coverage, mutant and gate-level groups are open on the
-bench's listed miss, so no release is named for it.**
+bench's listed miss. Every own check of both lines and both lines' views
+pass. `signoff run --release` gives SIGNOFF FAIL on both revisions, on
+those four groups alone, so no release is named for it.**
 
 ![Layout of the mended RTL](runs/route-13/layout.png)
 
@@ -50,7 +52,7 @@ The mends, in the RTL of A0 and so of A1:
   entries a cycle, so parks on either lane lose no issue slots.
 
 Figures of the RTL at this commit (`make bench`, sign-off's design and bench
-groups, run bench-5):
+groups, run bench-5; the layout's figures follow under "The mended layout"):
 
 | target (the specification's) | figure | run |
 |---|---|---|
@@ -61,6 +63,34 @@ groups, run bench-5):
 | a port with every tag retired keeps the block working | the completions run's case passes: TIMEOUTS 256 after 2,070 cycles, the flushes behind it answered, 5 writes retired at the head, `pwr_fail_done` 1,204 cycles after the synchronized `pwr_fail` | `make bench`, completions run |
 | `pwr_fail_done` under configuration packets | rises 2 cycles after the synchronized `pwr_fail` with STATUS reads every cycle, every second cycle, and unlisted writes on both lanes | `make bench`, power run |
 | ordering rules, clock by clock (Murphi models) | both models follow the present RTL (the release's own issue slot, head retirement, NDRs of retired writes that may be lost) and find no error: 13,222,152 and 2,771,988 states; without head retirement each ends in a deadlock (`doc/models.rst`) | `make model`, rumur 2025.02.02 |
+
+**The mended layout.** Route-13's final databases, built by the flow at
+commit 751fa45, whose stage inputs equal this commit's (`make
+stamps-check`; run record `runs/route-13.rst`). The figures come from
+sign-off's runs at 751fa45 unless a row names an own script. They are not
+release figures: sign-off is open on the bench's listed miss.
+
+| target (the specification's) | A0 | A1 | run |
+|---|---|---|---|
+| main clock 850 MHz at SS, 0.63 V, 100 C | setup WNS +20.8 ps at func SS (`g_port[1]`'s queue room flag to an entry of `g_port[7]`'s queue); TT +289.4, FF +395.3; shift +235.1 at SS, +468.8 at TT, +589.9 at FF | +20.7 ps at func SS (the same path); TT +289.4, FF +395.3; shift SS +235.0 | sign-off slack |
+| hold at FF, uncertainty 35 ps setup and 8 ps hold | +5.1 ps at FF (a hold-buffer release register to an issue entry in `u_admit`), +10.3 at TT, +20.8 at SS, both modes | +5.1 at FF (the same path), +10.5 at TT, +21.1 at SS | sign-off slack |
+| insertion at most 350 ps, port-register skew at most 80 ps | 343.2 ps max (mean 300.4) and 50.6 ps interface skew at SS; TT 263.9 / 49.4, FF 227.0 / 49.8, extracted, both modes; sign-off's port skew 25.7 ps at SS | 343.4 ps max (mean 300.5) and 50.6 ps at SS; TT 263.9 / 49.4, FF 227.0 / 49.7 (`make a1-clock-targets`); sign-off's port skew 25.7 ps at SS | `scripts/clock_targets.sh`, sign-off clocks |
+| fabric I/O 530 ps, port I/O 470 ps | in the SDC from the mean clock arrival; sign-off's sdc, constrained and exceptions pass; the integration SDCs match the project's constraints through 22 func and 14 shift port slacks within 0.001 ps | sdc, constrained and exceptions pass | sign-off; `make views-check` |
+| admission compare and credit return in one cycle | credit path +781.3 ps at SS (status path +442.8) | credit path through the change +494.0 ps at SS (status path +356.4) | `make a1-slack`, extracted |
+| utilization 53% +- 2 with spares, aspect 1.6 | 54.5% and aspect 1.601 (sign-off counts 54.6%) | unchanged (frozen) | `scripts/check_floorplan.py`, sign-off |
+| die area 52,400 to 56,500 um2 | core 291.330 x 181.980 um, die 295.650 x 186.300 um (55,080 um2) | the same | sign-off goals |
+| fabric north, ports south in order, reference clock and power failure west | held by the floorplan check; pins by edge in `doc/integration.rst` | the same pins (frozen) | `make final-check` |
+| signal routing M1 to M7 | detailed routing to zero violations in 4:13:50 on 12 threads (the stage with fill 4:28:41), with swap; sign-off's routing, lvs and drc pass; the router's whole-die check: 1,591 places marked by the tiles, none marked again in a small box | 61 nets rerouted, M1 to M7; routing, lvs and drc pass | sign-off; `make route-check` |
+| clock slew at most 60 ps at TT | 55.5 ps | 55.5 ps | sign-off clocks |
+| static IR drop at most 3% a rail | VDD 2.54% (17.8 mV), VSS 2.32%, at 121.7 mW | the same | sign-off ir |
+| SLVT at most 28% of cells | 3.28% (4,815 of 146,892) | unchanged | `scripts/check_floorplan.py` |
+| spares 2 to 3% of cell area, every point within 30 um of two flops | 2.23%, worst 26.7 um; 4,092 spares in 44 clusters, all free | 22 used (12 admission, 10 sticky flag), 4,070 free | `scripts/check_floorplan.py`, spare maps |
+| full scan, eight chains | 8 chains shifted in the final netlist, every scan flop stitched | 8 chains shifted | `make scan-shift`, `make a1-scan-shift` |
+| two writes a cycle, 108.8 GB/s | 108.80 GB/s; the parking run fails on the listed miss (1.901 packets a cycle at 50% parked on either lane), on the RTL and on both netlists | the same | sign-off bench, gatesim |
+| NDR to flush response at most 8 cycles | 7 cycles | 7 cycles | sign-off bench |
+| about 108,000 cells (size check's count), at most 216,000 | 132,659 synthesized (111,585 by the size count), 148,608 placed | 132,717 synthesized from the patched RTL (111,676), 148,608 placed | sign-off size, placement |
+| A1 changes under 30 gates, metal only | - | admission 12 spare cells, sticky flag 9 gates and a spare flop; frozen: 0 cells added, removed, resized or moved; `make a1-trial` on A0's final database fits both and proves their cones | `make a1`, sign-off frozen, `make a1-trial` |
+| release bars | `signoff run --release`: SIGNOFF FAIL, on bench, coverage, mutants and gatesim alone | the same | `signoff run --release` |
 
 Open at this commit, and why:
 
@@ -89,16 +119,17 @@ Open at this commit, and why:
   clock slew at TT), routing, lvs, drc and ir (VDD 2.54%) and fails
   nothing; it is open only on the listed miss above. A1 (admission 12
   spare cells, sticky flag 10, metal and via only) passes the same and
-  `frozen`, with hold +5.1 ps at FF. The own checks read pass: on A0
-  route-check, bench-listed, fourstate, scan-shift, clock-targets
-  (insertion at most 343.2 ps, interface skew 50.6 ps at SS) and
-  final-check; on A1 a1-slack (credit path +494.0 ps at SS), scan shift
-  and fourstate. A0's a1-trial, A1's clock targets and both lines' views
-  were not read, and `signoff run --release` was not run on either
-  revision (it cannot pass while `signoff/pending` has rows). The
-  target table below stays release 1.0.1's, and
-  `runs/signoff.csv` keeps release 1.0.1's figures, until a sign-off of
-  the mended layout passes.
+  `frozen`, with hold +5.1 ps at FF. Every own check of both lines
+  passes: on A0 route-check, bench-listed, fourstate, scan-shift,
+  clock-targets, final-check and a1-trial, and the views with their
+  check; on A1 a1-slack, scan shift, fourstate, clock targets and the
+  views with their path check. `signoff run --release` on each revision
+  gives SIGNOFF FAIL on the bench, coverage, mutant and gate-level groups
+  alone, as it must while `signoff/pending` has rows. The table above
+  gives the layout's figures, the table under "Release 1.0.1" keeps
+  release 1.0.1's, and `runs/signoff.csv` holds the figures that
+  route-13b's sign-off runs recorded. `doc/integration.rst` gives
+  route-13's figures, from its views.
 - **Memory for detailed routing.** The router on its 12 threads needs more
   memory for the mended design than the machine's 47.2 GiB: its first start
   was killed by the kernel at 49,002,900 kB resident, in the second
@@ -110,7 +141,6 @@ Open at this commit, and why:
   need, with a 2 GiB margin. The start that ran to the end peaked at
   50,425,624 kB, with at most 1,732,544 kB in swap, so the need holds for
   the whole stage.
-- `signoff run --release` cannot pass while `signoff/pending` has rows.
 - CI took 25:35 in a clean clone of fede28b (`runs/ci-1.rst`, ci-9),
   over the aim of 20 minutes. Global placement of the mended RTL takes
   727 s. Its log shows four routability passes, each of which reverts to
@@ -118,9 +148,6 @@ Open at this commit, and why:
   its target, and 354 of its 698 iterations are in that mode. Release
   1.0.1's log of the step was not kept, so whether it did the same was not
   read. Changing the step's settings changes the layout, so it was left.
-- The `ref_clk` window in scan shift (integration notes, "Clocks and
-  resets") was read on route-13's tree database with placement parasitics;
-  the extracted figure waits for the final database.
 
 ### Release 1.0.1 (commit d792e22)
 
