@@ -377,26 +377,30 @@ rows are added as they are found.
      - rebuild-1: plain ``make signoff`` in a fresh clone of d792e22, every
        stage's result equal to route-12's (``runs/rebuild-1.rst``)
    * - D2
-     - Detailed routing on 12 threads peaks at 46.0 GiB on a 47.2 GiB
-       machine, so anything beside it, or a machine with a little less
-       memory, ends it hours into the run.
+     - Detailed routing on 12 threads peaks near the machine's 47.2 GiB
+       (46.0 GiB for release 1.0.1's design, more than the machine for the
+       mended design with the C library's allocator), so anything beside
+       it, or a machine with a little less memory, ends it hours into the
+       run.
      - major
-     - ``scripts/route_memory_check.sh`` fails a make that will route at
-       once when the machine's memory is below the router's peak plus
-       256 MiB, and fails the stage before the router starts when less is
-       free. The README states the machine that the rebuild needs; the
-       router's thread count stays, since a change would change the
-       released database.
+     - The router runs with jemalloc preloaded (``flow/flow.mk``,
+       ``scripts/route_allocator.sh``, which installs Debian's libjemalloc2
+       when it is missing, and ``flow/scripts/route_allocator.tcl``, which
+       stops the step when it is not mapped). ``scripts/route_memory_check.sh``
+       fails a make that will route at once when the machine's memory and
+       swap are below the router's peak plus 2 GiB, and fails the stage
+       before the router starts when less is free. The router's thread
+       count stays, since it is part of the stage's inputs.
      - the check failing with 1.3 GB held by another process and with a
-       larger peak set, and passing in rebuild-1 (46.8 GiB free at the
-       router's start, 0.83 GiB at its peak). The mended design's route
-       outgrew the machine (route-13's first start, killed at 49.0 GB in
-       its second iteration, after the check had passed on release 1.0.1's
-       peak). The check now counts swap with memory and holds the mended
-       design's peak, and the machine needs a swap file; route-13's third
-       start ran to its end with 0 violations at a sampled peak of
-       50,425,624 kB resident and swapped, within the held need
-       (``runs/route-13.rst``)
+       larger peak set, and passing in rebuild-1 (``runs/rebuild-1.rst``).
+       route-14 (``runs/route-14.rst``): with jemalloc the mended design
+       routes to 0 violations with route-13's count after every iteration,
+       wire length and vias, at a resident high-water mark of
+       43,487,328 kB with nothing swapped, against 50,425,624 kB resident
+       and swapped with the C library's allocator (route-13); the check
+       holds that peak and passes with swap turned off, and the allocator
+       checks fail on a missing library, on another library and without
+       the preload
    * - D3
      - ``make signoff`` had never run uninterrupted (C3).
      - major

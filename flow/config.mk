@@ -97,3 +97,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
 # The router runs its own iterations to convergence (the stock end iteration)
 # and repairs antennas after it. A first iteration alone (route-3) left 50,208
 # violations; each of the first three iterations reroutes every net.
+# The router runs with jemalloc in place of the C library's allocator
+# (flow/flow.mk, "MEMORY FOR DETAILED ROUTING"); this step stops the stage
+# when the allocator is not mapped in the router's session.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_allocator.tcl

@@ -92,32 +92,41 @@ $(STAMPS)/groute: FORCE
 	@STAMP_TEXT="threads $(FLOW_STAGE_CORES)" $(STAMP) $@ "ROUTING" flow/scripts/groute_layers.tcl
 
 $(STAMPS)/route: FORCE
-	@STAMP_TEXT="threads $(FLOW_STAGE_CORES)" $(STAMP) $@ "ROUTING|DETAILED ROUTING"
+	@STAMP_TEXT="threads $(FLOW_STAGE_CORES)" $(STAMP) $@ "ROUTING|DETAILED ROUTING" flow/scripts/route_allocator.tcl
 
 $(STAMPS)/final: FORCE
 	@STAMP_TEXT="$(ECO_REPAIR_ROUNDS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_TIMING_PASSES) $(ECO_TIMING_FLOOR_PS) threads $(FLOW_FINAL_CORES)" $(STAMP) $@ "ROUTING|DETAILED ROUTING|FINISHING" \
 	  flow/scripts/layer_rc.tcl $(wildcard flow/scripts/route_eco*.tcl) scripts/eco_timing_state.sh
 
 # MEMORY FOR DETAILED ROUTING
-# The router on its 12 threads needs more than the machine's 47.2 GiB for the
-# mended design: its first start in route-13 was killed by the kernel at
-# 49,002,900 kB resident in its second iteration, with no swap. With a 32 GiB
-# swap file the second start held at most 50,538,072 kB resident and
-# swapped together (a sample every 30 s), with at most 1,794,944 kB in swap.
-# Most of the router's memory holds windows it has routed and seldom reads
-# again, so the kernel can page them out: in five readings of vmstat in the
-# second iteration no page moved in or out of swap. Its thread count is fixed
-# (above), so the need is stated and checked, not worked round:
+# The router holds every window of a batch until the batch ends, so its
+# memory hardly follows its thread count, which is fixed (above). It runs
+# with jemalloc preloaded in place of the C library's allocator
+# (ROUTE_ALLOCATOR, Debian package libjemalloc2, which
+# scripts/route_allocator.sh installs when it is missing). With the C
+# library's allocator the router needs more than the machine's 47.2 GiB on
+# this design (50,425,624 kB resident and swapped at its sampled peak,
+# route-13); with jemalloc its resident high-water mark is 43,487,328 kB and
+# nothing is swapped (route-14), with the same violations after every
+# iteration, the same wire length and the same via count.
+# flow/scripts/route_allocator.tcl stops the stage when the allocator is not
+# mapped in the router's session. ROUTE_MEMORY_PEAK_KB is that peak:
 # scripts/route_memory_check.sh fails a make that will route at once on a
-# machine whose memory and swap cannot hold it, and fails the stage before
-# the router starts when less than that is free. The margin covers the makes
-# and shells around the router and the peak between samples.
-ROUTE_MEMORY_PEAK_KB = 50538072
+# machine whose memory and swap cannot hold it plus the margin, and fails the
+# stage before the router starts when less than that is free. The margin
+# covers the makes and shells around the router.
+ROUTE_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ROUTE_MEMORY_PEAK_KB = 43487328
 ROUTE_MEMORY_MARGIN_KB = 2097152
 ROUTE_MEMORY_CHECK = ROUTE_MEMORY_PEAK_KB=$(ROUTE_MEMORY_PEAK_KB) ROUTE_MEMORY_MARGIN_KB=$(ROUTE_MEMORY_MARGIN_KB) \
                      ROUTE_THREADS=$(FLOW_STAGE_CORES) scripts/route_memory_check.sh
 ifneq ($(filter route final signoff,$(MAKECMDGOALS)),)
 ifeq ($(wildcard $(ROUTE_ODB)),)
+ROUTE_ALLOCATOR_STATE := $(shell scripts/route_allocator.sh $(ROUTE_ALLOCATOR) 2>&1; echo " exit $$?")
+$(info $(ROUTE_ALLOCATOR_STATE))
+ifneq ($(lastword $(ROUTE_ALLOCATOR_STATE)),0)
+$(error detailed routing has no allocator)
+endif
 ROUTE_MEMORY_MACHINE := $(shell $(ROUTE_MEMORY_CHECK) machine 2>&1; echo " exit $$?")
 $(info $(ROUTE_MEMORY_MACHINE))
 ifeq ($(lastword $(ROUTE_MEMORY_MACHINE)),0)
@@ -129,6 +138,7 @@ endif
 
 .PHONY: route-memory-check
 route-memory-check:
+	scripts/route_allocator.sh $(ROUTE_ALLOCATOR)
 	$(ROUTE_MEMORY_CHECK) machine
 	$(ROUTE_MEMORY_CHECK) state
 
@@ -157,7 +167,9 @@ $(GROUTE_ODB): $(CTS_ODB) $(STAMPS)/groute
 
 $(ROUTE_ODB): $(GROUTE_ODB) $(STAMPS)/route
 	$(ROUTE_MEMORY_CHECK) state
-	$(ORFS_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	scripts/route_allocator.sh $(ROUTE_ALLOCATOR)
+	LD_PRELOAD=$(ROUTE_ALLOCATOR) ROUTE_ALLOCATOR=$(ROUTE_ALLOCATOR) $(ORFS_STAGE) do-5_2_route
+	$(ORFS_STAGE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final stage is the ECO on the routed database (route-eco, below): the
 # fill, the repair of what extraction shows with held routing, the router's

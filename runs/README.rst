@@ -51,17 +51,18 @@ bench-5   97bdf7a                testbench, sign-off n/a      n/a      n/a      
 route-13  922f8ee, 5412010       GDS, sign-off run   +20.6    0        -5.7      0        0      mended RTL, release 1.0.1's recipe; router 0 violations in 4:13:50 with swap (50.4 GB); first final stage: A0 and A1 SIGNOFF FAIL, hold at FF on 3 endpoints and clock slew 106 ps at TT on 3 pins, both from the ECO
 route-13b 751fa45                GDS, sign-off run   +20.8    0        +5.1      0        0      route-13's routed database, final stage again with the twin on the far sinks and a timing pass (2:56:43); A0 and A1 SIGNOFF OPEN: 24 and 25 pass, none fails, open on the bench's listed miss; clock slew 55.5 ps; every own check and both revisions' views pass; --release FAIL on the listed miss's four groups
 ci-9      fede28b                global placement    n/a      n/a      n/a       n/a      n/a    clean-clone CI in 25:35 on the mended RTL: design 4:36 on 3 threads, place 22:32 on 12, early 3:02 on 14
+route-14  f744a36 + allocator    detailed route      n/a      n/a      n/a       0        0      stages to global route at route-13's stamps; router with jemalloc: 0 violations in 3:52:53, peak 43,487,328 kB resident, none swapped; route-13's counts, wire and vias; final stage not run
 ========= ====================== =================== ======== ======== ========= ======== ====== ===================================================================
 
 The records: ``synth-1.rst``, ``place.rst`` (place-0 and place-1),
 ``bench.rst`` (bench-1 to bench-4), ``parking.rst``, ``ci-1.rst`` (ci-1 to ci-6, ci-8), ``cts.rst`` (the tree
-trials, cts-1 and cts-2), ``route.rst`` (route-1 to route-10, eco-1), ``trial-11.rst``, ``route-12.rst``, ``rebuild-1.rst`` (with release-1), ``g1000-trial.rst`` (g1000-t1 and g1000-t2), ``g1000-outline.rst`` (g1000-b0, g1000-c1, r6-mmap) and
+trials, cts-1 and cts-2), ``route.rst`` (route-1 to route-10, eco-1), ``trial-11.rst``, ``route-12.rst``, ``rebuild-1.rst`` (with release-1), ``route-14.rst``, ``g1000-trial.rst`` (g1000-t1 and g1000-t2), ``g1000-outline.rst`` (g1000-b0, g1000-c1, r6-mmap) and
 ``signoff.rst`` (the whole sign-off run on route-3). route-5's WNS, TNS
 and hold are sign-off's (``--only`` some checks, listed in its record), and
 its DRC figure is the router's count; route-7's, route-8's and route-10's DRC figures are sign-off drc's judged markers in its 105 sampled windows, and route-12's in 114 of 570 windows. From route-3 on, WNS,
 TNS and hold are sign-off's, after extraction; the rows above route-3 are the
-flow's estimates. Route-13's DRC figure is sign-off drc's, and route-3's the router's count after its first
-iteration.
+flow's estimates. Route-13's DRC figure is sign-off drc's, route-3's the router's count after its first
+iteration, and route-14's the router's count at its end.
 
 ``signoff.csv`` is generated: ``signoff run --record`` wrote it in
 route-13b's sign-off runs on its final databases (``make signoff`` at

@@ -137,9 +137,9 @@ The least memory free was 31,788 kB a few minutes before the kill. The
 run record of the 1.0 GHz grade found that most of the router's memory holds
 the windows it has already routed and that it hardly follows the thread
 count, so fewer threads would save little and would change the database.
-We added a 32 GiB swap file instead, so that the kernel can page out
+A 32 GiB swap file was added instead, so that the kernel can page out
 windows that the router no longer reads, and ``scripts/route_memory_check.sh``
-now counts swap with memory. Detailed routing was started again on the same
+was made to count swap with memory. Detailed routing was started again on the same
 global-route database at 23:40. That start still ran the old check, which
 passed on memory alone; the check was changed while the router ran.
 
@@ -166,10 +166,10 @@ violations, where release 1.0.1's first two iterations left 41,501 and
 5,276.
 
 The peak of the router's resident and swapped memory together, sampled
-every 30 s, was 50,538,072 kB, which ``flow/flow.mk`` now holds as the
-need, with a margin of 2 GiB for the processes around the router and the
-peak between samples. The check fails on a machine without swap and passes
-on this one:
+every 30 s, was 50,538,072 kB, which ``flow/flow.mk`` held as the
+need from then until route-14 (``runs/route-14.rst``), with a margin of 2 GiB for the processes around the router and the
+peak between samples. With that need the check failed on a machine without
+swap and passed on this one:
 
 .. code-block:: text
 
@@ -219,8 +219,9 @@ long on the same 12 threads.
 A sample every 30 s of the router's resident and swapped memory gave a
 peak of 50,425,624 kB together (at 07:08, in iteration 2), with at most
 1,732,544 kB in swap, while the kernel's available memory reached 0. That
-is below the need that ``flow/flow.mk`` holds (50,538,072 kB, read in the
-second start), so the need and its 2 GiB margin stand for the whole stage.
+is below the need that ``flow/flow.mk`` then held (50,538,072 kB, read in
+the second start). Detailed routing now runs with jemalloc, whose peak
+``flow/flow.mk`` holds (route-14).
 
 Final stage, first run
 ----------------------

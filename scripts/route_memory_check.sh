@@ -7,7 +7,7 @@
 #   state:   the memory free for use now (MemAvailable) must hold the need;
 #            run just before detailed routing starts.
 # The need is ROUTE_MEMORY_PEAK_KB, the router's peak size (resident plus
-# swapped) at its fixed thread count, plus ROUTE_MEMORY_MARGIN_KB for the
+# swapped) at its fixed thread count with its allocator, plus ROUTE_MEMORY_MARGIN_KB for the
 # processes around it. Swap counts: most of the router's memory holds the
 # windows it has already routed, which it seldom reads again, so the kernel
 # can page it out. MEMINFO names the file read

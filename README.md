@@ -31,7 +31,10 @@ and A1's sign-offs give SIGNOFF OPEN: 24 and 25 checks pass, none fails,
 and the bench, coverage, mutant and gate-level groups are open on the
 bench's listed miss. Every own check of both lines and both lines' views
 pass. `signoff run --release` gives SIGNOFF FAIL on both revisions, on
-those four groups alone, so no release is named for it.**
+those four groups alone, so no release is named for it.** Detailed
+routing at this commit runs with jemalloc and fits a machine of 47.2 GiB
+without swap (run route-14, `runs/route-14.rst`); the final stage and
+sign-off have not been run on route-14's routed database.
 
 ![Layout of the mended RTL](runs/route-13/layout.png)
 
@@ -65,8 +68,13 @@ groups, run bench-5; the layout's figures follow under "The mended layout"):
 | ordering rules, clock by clock (Murphi models) | both models follow the present RTL (the release's own issue slot, head retirement, NDRs of retired writes that may be lost) and find no error: 13,222,152 and 2,771,988 states; without head retirement each ends in a deadlock (`doc/models.rst`) | `make model`, rumur 2025.02.02 |
 
 **The mended layout.** Route-13's final databases, built by the flow at
-commit 751fa45, whose stage inputs equal this commit's (`make
-stamps-check`; run record `runs/route-13.rst`). The figures come from
+commit 751fa45 (run record `runs/route-13.rst`). Its stage inputs equal
+this commit's up to global route; the detailed-routing and final stamps
+differ by the allocator's lines in `flow/config.mk` ("DETAILED ROUTING")
+and the step's check script (`make stamps-check`). Route-14 rebuilt the
+stages to detailed routing at this commit with route-13's counts after
+every router iteration, wire length and vias; its routed database file
+differs from route-13's. The figures come from
 sign-off's runs at 751fa45 unless a row names an own script. They are not
 release figures: sign-off is open on the bench's listed miss.
 
@@ -80,7 +88,7 @@ release figures: sign-off is open on the bench's listed miss.
 | utilization 53% +- 2 with spares, aspect 1.6 | 54.5% and aspect 1.601 (sign-off counts 54.6%) | unchanged (frozen) | `scripts/check_floorplan.py`, sign-off |
 | die area 52,400 to 56,500 um2 | core 291.330 x 181.980 um, die 295.650 x 186.300 um (55,080 um2) | the same | sign-off goals |
 | fabric north, ports south in order, reference clock and power failure west | held by the floorplan check; pins by edge in `doc/integration.rst` | the same pins (frozen) | `make final-check` |
-| signal routing M1 to M7 | detailed routing to zero violations in 4:13:50 on 12 threads (the stage with fill 4:28:41), with swap; sign-off's routing, lvs and drc pass; the router's whole-die check: 1,591 places marked by the tiles, none marked again in a small box | 61 nets rerouted, M1 to M7; routing, lvs and drc pass | sign-off; `make route-check` |
+| signal routing M1 to M7 | detailed routing to zero violations in 4:13:50 on 12 threads (the stage with fill 4:28:41) with the C library's allocator and swap; at this commit, with jemalloc, 3:52:53 (4:02:50) at a resident peak of 43,487,328 kB, none swapped, with the same counts, wire length and vias (route-14); sign-off's routing, lvs and drc pass; the router's whole-die check: 1,591 places marked by the tiles, none marked again in a small box | 61 nets rerouted, M1 to M7; routing, lvs and drc pass | sign-off; `make route-check` |
 | clock slew at most 60 ps at TT | 55.5 ps | 55.5 ps | sign-off clocks |
 | static IR drop at most 3% a rail | VDD 2.54% (17.8 mV), VSS 2.32%, at 121.7 mW | the same | sign-off ir |
 | SLVT at most 28% of cells | 3.28% (4,815 of 146,892) | unchanged | `scripts/check_floorplan.py` |
@@ -130,17 +138,6 @@ Open at this commit, and why:
   release 1.0.1's, and `runs/signoff.csv` holds the figures that
   route-13b's sign-off runs recorded. `doc/integration.rst` gives
   route-13's figures, from its views.
-- **Memory for detailed routing.** The router on its 12 threads needs more
-  memory for the mended design than the machine's 47.2 GiB: its first start
-  was killed by the kernel at 49,002,900 kB resident, in the second
-  iteration, although the memory check had passed on release 1.0.1's peak.
-  A machine that builds this commit needs swap. A swap file of 32 GiB was
-  added for the second start (`fallocate`, `mkswap` and `swapon`, as root),
-  and `scripts/route_memory_check.sh` now counts swap with memory. `flow/flow.mk` holds 50,538,072 kB, resident and swapped together (a
-  sample every 30 s of the second start's first three iterations), as the
-  need, with a 2 GiB margin. The start that ran to the end peaked at
-  50,425,624 kB, with at most 1,732,544 kB in swap, so the need holds for
-  the whole stage.
 - CI took 25:35 in a clean clone of fede28b (`runs/ci-1.rst`, ci-9),
   over the aim of 20 minutes. Global placement of the mended RTL takes
   727 s. Its log shows four routability passes, each of which reverts to
@@ -148,6 +145,25 @@ Open at this commit, and why:
   its target, and 354 of its 698 iterations are in that mode. Release
   1.0.1's log of the step was not kept, so whether it did the same was not
   read. Changing the step's settings changes the layout, so it was left.
+- A whole `make signoff` from a clean checkout has not been run at this
+  commit (its parts: route-14 to detailed routing, route-13b from the
+  final stage on).
+
+Closed at this commit:
+
+- **Memory for detailed routing.** The router runs with jemalloc
+  preloaded (Debian's libjemalloc2 5.3.0; `scripts/route_allocator.sh`
+  installs it with `apt-get` when it is missing, and
+  `flow/scripts/route_allocator.tcl` stops the step when it is not mapped
+  in the router's session). On route-14 its resident high-water mark was
+  43,487,328 kB with nothing swapped, where the C library's allocator needed
+  50,425,624 kB resident and swapped (route-13). `flow/flow.mk` holds that
+  peak, so the memory check needs 45,584,480 kB (43.5 GiB) of memory and
+  swap together, and a machine of 47.2 GiB passes without swap: `make
+  route-memory-check` passed with the swap file turned off. The check fails
+  a make that will route at once, and the stage before the router starts,
+  when the machine or its free memory falls short, and fails on a missing
+  or other allocator (`runs/route-14.rst`).
 
 ### Release 1.0.1 (commit d792e22)
 
@@ -296,7 +312,9 @@ The project needs the installed tools of its machine and nothing else:
 OpenROAD-flow-scripts in `$FLOW_HOME` (OpenROAD, Yosys with the slang front
 end), Verilator, Icarus Verilog, the ASAP7 platform of the flow, the
 `signoff` command (the project's sign-off: only SIGNOFF PASS is signed off),
-and, outside CI, `rumur` (Debian package) for `make model`.
+and, outside CI, `rumur` (Debian package) for `make model` and Debian's
+`libjemalloc2` for detailed routing, which the flow installs with
+`apt-get` when it is missing.
 
 ## Commands
 
@@ -311,7 +329,7 @@ and, outside CI, `rumur` (Debian package) for `make model`.
 | `make route-eco` | the ECO on the routed database, which `make final` runs: extraction in a session that keeps no database (`flow/scripts/route_eco_extract.tcl`), the change (`route_eco.tcl`: scan-input buffers, tie split, clock-leaf twins on the sinks farthest from the driver, design, setup and hold repair, legalization, global routing of the changed nets and of the nets whose M1/M2 wiring lies over a changed cell), which keeps the database unchanged when extraction shows nothing to repair; otherwise detailed routing of the changed nets alone with every other net held as STRIPE special boxes (`route_eco_held.tcl`), the copy of their wires into the changed database (`route_eco_splice.tcl`) and `route-eco-tail`, the router's check around the nets just routed with repair rounds (`route_eco_check.tcl`, `route_eco_repair.tcl`, at most `ECO_REPAIR_ROUNDS`, default 8; `ECO_FIRST_ROUND` resumes a stopped tail at that round's check); then `route-eco-timing`: while the last extraction's worst setup or hold slack (`6_1_eco_state.txt`, judged by `scripts/eco_timing_state.sh`) is under `ECO_TIMING_FLOOR_PS` (1), a timing pass repairs again on it (`route_eco.tcl` with `ECO_STEPS=repair`, held routing, splice and check rounds named `_p<pass>`), failing after `ECO_TIMING_PASSES` (2); then `route-eco-finish`: the final report and GDS. `ECO_STEPS` picks the changes; setup is repaired to `ECO_SETUP_MARGIN_PS` (20) and hold to `ECO_HOLD_MARGIN_PS` (5) |
 | `make route-check` | the router's check over the whole final database in tiles (`flow/scripts/route_check_full.tcl`), then each place it marks checked again in a box under 1.4 um (four sessions side by side), where only rule workers that read every shape around it run; fails on any place marked again. `make signoff` runs it as the first own check of A0 |
 | `make route-check-bad` | the check on a real violation: a copy of the final database with a new net's M3 wire 9 nm from another net's wire (`scripts/route_check_bad.sh`); passes only when `make route-check` fails there and marks the wire |
-| `make route-memory-check` | the memory check of detailed routing: the machine's memory and swap, then the memory and swap free now, against the router's peak plus 2 GiB (`scripts/route_memory_check.sh`) |
+| `make route-memory-check` | the allocator of detailed routing (`scripts/route_allocator.sh`: jemalloc, installed when missing), then the memory check: the machine's memory and swap, then the memory and swap free now, against the router's peak with jemalloc plus 2 GiB (`scripts/route_memory_check.sh`) |
 | `make ir-placed` | the tool's static drop analysis on the placed database, to judge the grid before routing |
 | `make route-more` | continues detailed routing on `5_2_route.odb` (`ROUTE_MORE_END_ITERATION`, default 20), with a snapshot after each iteration; never run by the stages above. On route-3 it stopped with DRT-1231 (`runs/route.rst`) |
 | `make signoff` | A0 to its final database, then two lines side by side (8 and 7 cores): the whole `signoff` run on A0, every own check below (the router's whole-die check first), A0's views and their check; and A1 (`make a1`), its own sign-off (`signoff/meagre_wot_a1.toml`), its own checks and A1's views; each line's log is in `build/signoff-lines`; fails if any part fails |
