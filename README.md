@@ -146,8 +146,8 @@ Open at this commit, and why:
   1.0.1's log of the step was not kept, so whether it did the same was not
   read. Changing the step's settings changes the layout, so it was left.
 - A whole `make signoff` from a clean checkout has not been run at this
-  commit (its parts: route-14 to detailed routing, route-13b from the
-  final stage on).
+  commit: route-14 ran the stages to detailed routing, and the final stage
+  and sign-off last ran in route-13b, on route-13's routed database.
 
 Closed at this commit:
 
